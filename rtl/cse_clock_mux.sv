@@ -1,0 +1,16 @@
+// Test clock select at the root of a clock tree
+module cse_clock_mux (
+  input  logic func_clk,
+  input  logic test_clk,
+  input  logic test_mode,
+  output logic clk
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (func_clk),
+    .A1 (test_clk),
+    .S  (test_mode),
+    .X  (clk)
+  );
+
+endmodule
