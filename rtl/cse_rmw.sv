@@ -44,17 +44,11 @@ module cse_rmw #(
   logic        issue_clear;
 
   logic        wait_valid;
-  logic [8:0]  wait_addr;
-  logic [63:0] wait_operand;
-  logic        wait_clear;
   logic        wait_forward;
-  logic [63:0] wait_aligned;
-  logic [3:0]  wait_exponent;
 
   logic        add_valid;
   logic [8:0]  add_addr;
   logic [63:0] add_operand;
-  logic [3:0]  add_exponent;
   logic        add_use_read;
   logic        add_use_result;
 
@@ -132,28 +126,24 @@ module cse_rmw #(
       wait_valid     <= issue_valid;
       wait_forward   <= issue_valid & add_valid & (add_addr == issue_addr);
       add_valid      <= wait_valid;
-      add_use_read   <= wait_valid & ~wait_clear & ~wait_forward;
-      add_use_result <= wait_valid & ~wait_clear & wait_forward;
+      add_use_read   <= wait_valid & ~issue_clear & ~wait_forward;
+      add_use_result <= wait_valid & ~issue_clear & wait_forward;
       res_valid      <= add_valid;
     end
   end
 
   // Update pipeline data
+  // The next update is accepted two cycles later at the earliest, so the
+  // issue registers still hold this one in its wait cycle.
   always_ff @(posedge clk) begin
     if (update_take) begin
       issue_addr    <= upd_addr;
       issue_operand <= upd_operand;
       issue_clear   <= upd_clear;
     end
-    if (issue_valid) begin
-      wait_addr    <= issue_addr;
-      wait_operand <= issue_operand;
-      wait_clear   <= issue_clear;
-    end
     if (wait_valid) begin
-      add_addr     <= wait_addr;
-      add_operand  <= wait_aligned;
-      add_exponent <= wait_exponent;
+      add_addr     <= issue_addr;
+      add_operand  <= issue_operand;
     end
     if (add_valid) begin
       res_addr <= add_addr;
@@ -162,36 +152,25 @@ module cse_rmw #(
   end
 
   // Add stage
-  // The result register is the forward source, so the mantissa select, the
-  // add and the renormalization form the one-cycle loop that sets the clock.
-  assign stored_word[59:0] = ({60{add_use_read}} & sram_rdata[59:0]) | ({60{add_use_result}} & res_word[59:0]);
+  // The result register is the forward source, so the word select, the
+  // alignment, the add and the renormalization form the one-cycle loop that
+  // sets the clock.
+  assign stored_word = ({64{add_use_read}} & sram_rdata) | ({64{add_use_result}} & res_word);
 
   if (FORMAT == 0) begin : g_block_float
-    logic [3:0]  read_shift;
+    logic [3:0]  exponent;
     logic [9:0]  aligned [6];
     logic [10:0] lane_sum [6];
     logic        carry;
 
-    // Align a forwarded or cleared update one stage early, against the
-    // result register, so that only a read word is aligned in the loop.
-    assign wait_exponent = (wait_forward & ~wait_clear) ? res_word[63:60] : 4'd0;
-
-    always_comb begin
-      wait_aligned = '0;
-      for (int lane = 0; lane < 6; lane++) begin
-        wait_aligned[10*lane +: 10] = wait_operand[10*lane +: 10] >> wait_exponent;
-      end
-    end
-
-    assign read_shift = sram_rdata[63:60] & {4{add_use_read}};
-    assign stored_word[63:60] = add_use_read ? sram_rdata[63:60] : add_exponent;
+    assign exponent = stored_word[63:60];
 
     // The overflow test is written as a compare against the complement of
     // the mantissa, so that it does not wait for the sum bits.
     always_comb begin
       carry = 1'b0;
       for (int lane = 0; lane < 6; lane++) begin
-        aligned[lane] = add_operand[10*lane +: 10] >> read_shift;
+        aligned[lane] = add_operand[10*lane +: 10] >> exponent;
         lane_sum[lane] = {1'b0, stored_word[10*lane +: 10]} + {1'b0, aligned[lane]};
         carry = carry | (aligned[lane] > ~stored_word[10*lane +: 10]);
       end
@@ -202,12 +181,12 @@ module cse_rmw #(
     // at exponent 10 and above, so a carry only occurs up to exponent 9 and
     // a word at exponent 10 or more no longer changes.
     always_comb begin
-      sum_word[63:60] = stored_word[63:60];
+      sum_word[63:60] = exponent;
       for (int lane = 0; lane < 6; lane++) begin
         sum_word[10*lane +: 10] = lane_sum[lane][9:0];
       end
       if (carry) begin
-        sum_word[63:60] = stored_word[63:60] + 4'd1;
+        sum_word[63:60] = exponent + 4'd1;
         for (int lane = 0; lane < 6; lane++) begin
           sum_word[10*lane +: 10] = lane_sum[lane][10:1];
         end
@@ -215,10 +194,6 @@ module cse_rmw #(
     end
   end else if (FORMAT == 1) begin : g_unsigned
     logic [16:0] lane_sum [4];
-
-    assign wait_aligned = wait_operand;
-    assign wait_exponent = 4'd0;
-    assign stored_word[63:60] = ({4{add_use_read}} & sram_rdata[63:60]) | ({4{add_use_result}} & res_word[63:60]);
 
     always_comb begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -228,10 +203,6 @@ module cse_rmw #(
     end
   end else begin : g_signed
     logic [16:0] lane_sum [4];
-
-    assign wait_aligned = wait_operand;
-    assign wait_exponent = 4'd0;
-    assign stored_word[63:60] = ({4{add_use_read}} & sram_rdata[63:60]) | ({4{add_use_result}} & res_word[63:60]);
 
     // Overflow shows as the two top bits of the 17-bit sum differing.
     always_comb begin
