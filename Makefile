@@ -1,0 +1,137 @@
+# Figurine-CSE block build
+
+include tools/tools.mk
+
+BUILD      ?= build/cse
+DESIGN     ?= design.json
+CORR_LANES ?= 4
+PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM       := RM_IHPSG13_1P_512x64_c2_bm_bist
+SLOW_LIBS  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+
+SYNTH_DIR  := $(BUILD)/synth
+FLOW_DIR   := $(BUILD)/flow
+PLACE_DIR  := $(BUILD)/place
+STAMPS     := $(BUILD)/stamps
+
+SOURCES    := $(SYNTH_DIR)/sources.txt
+NETLIST    := $(SYNTH_DIR)/cse_top.v
+FLOORPLAN  := $(FLOW_DIR)/1_floorplan.odb
+SCAN       := $(FLOW_DIR)/2_scan.odb
+PDN        := $(FLOW_DIR)/3_pdn.odb
+GPLACE     := $(FLOW_DIR)/4_gplace.odb
+STITCH     := $(FLOW_DIR)/5_stitch.odb
+PLACED     := $(FLOW_DIR)/6_place.odb
+PLACED_DEF := $(PLACE_DIR)/cse_top.def
+PLACED_V   := $(PLACE_DIR)/cse_top.v
+CHAINS     := $(PLACE_DIR)/scan_chains.txt
+TIMING     := $(PLACE_DIR)/timing_8.421.rpt $(PLACE_DIR)/timing_8.138.rpt
+
+.PHONY: all synth floorplan place timing eqcheck early check-floorplan picture ci-flow clean-flow FORCE
+
+all: place timing
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN)
+place: $(PLACED)
+timing: $(TIMING)
+
+# Content stamps. A stamp is rewritten only when the content of its inputs
+# changes, so a stage reruns on a real change and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@sum=$$( { cat $(filter-out FORCE,$^); echo "$(1)"; } | sha256sum); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
+endef
+
+# Sources, as design.json lists them
+$(SOURCES): FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+$(STAMPS)/synth: $(SOURCES) tools/synth.tcl constraints/cse_func.sdc FORCE
+	@mkdir -p $(@D)
+	@sum=$$( { cat $(SOURCES) $$(cat $(SOURCES)) tools/synth.tcl constraints/cse_func.sdc; \
+	    echo "$(CORR_LANES)"; } | sha256sum); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
+
+$(NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES=$(SOURCES) SYNTH_THREADS=4 CORR_LANES=$(CORR_LANES) \
+	    $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1
+
+# Layout stages, one database each
+$(STAMPS)/floorplan: $(NETLIST) flow/floorplan.tcl flow/config.tcl FORCE
+	$(call stamp)
+$(FLOORPLAN): $(STAMPS)/floorplan
+	@mkdir -p $(@D)
+	NETLIST=$(NETLIST) STAGE_OUT=$@ $(PNR_RUN) flow/floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1
+
+$(STAMPS)/scan: $(FLOORPLAN) flow/scan_insert.tcl flow/load.tcl flow/config.tcl FORCE
+	$(call stamp)
+$(SCAN): $(STAMPS)/scan
+	STAGE_IN=$(FLOORPLAN) STAGE_OUT=$@ $(PNR_RUN) flow/scan_insert.tcl > $(FLOW_DIR)/2_scan.log 2>&1
+
+$(STAMPS)/pdn: $(SCAN) flow/pdn.tcl flow/load.tcl flow/config.tcl FORCE
+	$(call stamp)
+$(PDN): $(STAMPS)/pdn
+	STAGE_IN=$(SCAN) STAGE_OUT=$@ $(PNR_RUN) flow/pdn.tcl > $(FLOW_DIR)/3_pdn.log 2>&1
+
+$(STAMPS)/gplace: $(PDN) flow/global_place.tcl flow/load.tcl flow/config.tcl constraints/cse_func.sdc FORCE
+	$(call stamp)
+$(GPLACE): $(STAMPS)/gplace
+	STAGE_IN=$(PDN) STAGE_OUT=$@ $(PNR_RUN) flow/global_place.tcl > $(FLOW_DIR)/4_gplace.log 2>&1
+
+$(STAMPS)/stitch: $(GPLACE) flow/scan_stitch.tcl flow/load.tcl flow/config.tcl FORCE
+	$(call stamp)
+$(STITCH): $(STAMPS)/stitch
+	@mkdir -p $(PLACE_DIR)
+	STAGE_IN=$(GPLACE) STAGE_OUT=$@ SCAN_REPORT=$(CHAINS) $(PNR_RUN) flow/scan_stitch.tcl > $(FLOW_DIR)/5_stitch.log 2>&1
+
+$(STAMPS)/place: $(STITCH) flow/place.tcl flow/load.tcl flow/config.tcl constraints/cse_func.sdc FORCE
+	$(call stamp)
+$(PLACED): $(STAMPS)/place
+	STAGE_IN=$(STITCH) STAGE_OUT=$@ DEF_OUT=$(PLACED_DEF) NETLIST_OUT=$(PLACED_V) \
+	    $(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/6_place.log 2>&1
+$(PLACED_DEF) $(PLACED_V): $(PLACED)
+
+# Placed timing at the slow corner, ideal clocks, at both periods
+$(PLACE_DIR)/timing_%.rpt: $(PLACED) flow/report_timing.tcl constraints/cse_func.sdc
+	STAGE_IN=$(PLACED) CORE_PERIOD=$* $(PNR_RUN) flow/report_timing.tcl > $@ 2>&1
+
+# Equivalence of the placed netlist, scan ports taken off, with the RTL
+$(STAMPS)/eqcheck: $(PLACED_V) $(SOURCES) scripts/strip_ports.py tools/tools.mk FORCE
+	$(call stamp,$(CORR_LANES))
+$(BUILD)/eqcheck/pass: $(STAMPS)/eqcheck
+	@mkdir -p $(BUILD)/eqcheck-input
+	python3 scripts/strip_ports.py $(PLACED_V) $(BUILD)/eqcheck-input/cse_top.v 'scan_in' 'scan_out'
+	$(call EQUIV_RUN,$(BUILD)/eqcheck,$(BUILD)/eqcheck-input/cse_top.v,$(SOURCES),$(CORR_LANES),$(SYNTH_DIR)/stages,$(SLOW_LIBS))
+	touch $@
+eqcheck: $(BUILD)/eqcheck/pass
+
+# Sign-off's early check of the constraints on the placed layout
+early: $(PLACED_DEF)
+	signoff run signoff/cse.toml -j 4 --early $(PLACED_DEF) --out $(BUILD)/early
+
+# Floorplan and scan targets of the plan
+check-floorplan: $(PLACED_DEF) $(CHAINS)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAINS) --config flow/config.tcl \
+	    --lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(SRAM).lef
+
+# Picture of the placed layout
+picture: doc/layout_placed.png
+doc/layout_placed.png: $(PLACED_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(PLACED_DEF) PICTURE_OUT=$@ openroad -no_init -no_splash -exit flow/picture.tcl
+
+ci-flow:
+	$(MAKE) place
+	$(MAKE) timing
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+clean-flow:
+	rm -rf $(BUILD)

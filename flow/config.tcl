@@ -1,0 +1,70 @@
+# Figurine-CSE layout settings, by stage
+
+# Kit. Cell views as the OpenROAD platform packs them, which sign-off reads
+# too. The SRAM's Liberty comes from the kit itself, because the platform's
+# copy limits A_DOUT to 6.4e-14 pF where the kit gives 0.064 pF.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $platform/lef/$sram_master.lef]
+set slow_libs [list \
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set layer_rc $platform/setRC.tcl
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set flow_threads 4
+
+# Floorplan
+set utilization 0.52
+set aspect_ratio 1.5
+set keepout_share [expr {1.0 / 3.0}]
+set core_margin_x 10.08
+set core_margin_y 11.34
+set macro_width 784.48
+set macro_height 191.34
+set column_gap 10.0
+set pair_gap 10.0
+set band_min 90.0
+set macro_halo_x 10.0
+set macro_halo_y 20.0
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set signal_layers Metal2-Metal5
+set pin_layer_south Metal2
+set pin_layer_west Metal3
+
+# Pin stretches, as shares of the core width from its west edge
+set status_pins {0.25 0.38}
+set link_pins {0.44 0.56}
+set softbit_start 0.60
+
+# Power grid
+set rail_width 0.44
+set m5_strap_width 1.0
+set m5_strap_pitch 52.92
+set tm1_strap_width 5.0
+set tm1_strap_pitch 75.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.16
+
+# Scan
+set scan_chains 8
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set lockup_master sg13g2_dllrq_1
+set scan_port_stretch 60.0
+set scan_port_pitch 2.52
+set tie_high_master sg13g2_tiehi
+
+# Placement
+set place_density 0.60
+set place_seed 1
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp
+}
