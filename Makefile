@@ -118,7 +118,7 @@ early: $(PLACED_DEF)
 
 # Floorplan and scan targets of the plan
 check-floorplan: $(PLACED_DEF) $(CHAINS)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAINS) --config flow/config.tcl \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAINS) --config flow/config.tcl --netlist $(NETLIST) \
 	    --lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(SRAM).lef
 
 # Picture of the placed layout

@@ -44,7 +44,7 @@ set usable [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {sqrt($usable / ($aspect_ratio - $keepout_share * $keepout_share))}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
-set keepout [snap [expr {$keepout_share * $core_height}] $row_height]
+set keepout [expr {ceil($keepout_share * $core_height / $row_height - 1e-9) * $row_height}]
 set core_lx $core_margin_x
 set core_ly $core_margin_y
 set core_ux [expr {$core_lx + $core_width}]
