@@ -257,12 +257,15 @@ module cse_pkt_status #(
   end
 
   // Error on the port
-  // An ERROR header that waits in the output register still counts as
-  // waiting, so a repeat of its code is dropped. An ABORTED that names a
-  // unit the waiting header lacks cannot be merged into a beat already
-  // offered, so it starts a new packet.
+  // An ERROR header that is loading or waits in the output register still
+  // counts as waiting, so a repeat of its code is dropped. An ABORTED that
+  // names a unit the header lacks cannot change a beat already offered, so
+  // it starts a new packet.
   logic       error_out;
   logic [8:1] error_on_port;
+  logic [8:1] error_clear;
+  logic [8:1] error_held;
+  logic [2:0] aborted_offered;
   logic [8:1] error_new;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -280,17 +283,15 @@ module cse_pkt_status #(
     end
   end
 
-  assign error_new[7:1] = error_set[7:1] & ~error_on_port[7:1];
-  assign error_new[8]   = error_set[8] && !(error_on_port[8] && ((aborted_units & ~st_data[2:0]) == 3'd0));
+  assign error_clear     = (beat_loaded && select_error) ? error_first : 8'd0;
+  assign error_held      = error_pending & ~error_clear;
+  assign aborted_offered = error_clear[8] ? aborted_detail : st_data[2:0];
+
+  assign error_new[7:1] = error_set[7:1] & ~error_on_port[7:1] & ~error_clear[7:1];
+  assign error_new[8]   = error_set[8] && !((error_on_port[8] || error_clear[8])
+                                            && ((aborted_units & ~aborted_offered) == 3'd0));
 
   // Error flags
-  // An error that is set in the cycle its header loads starts a new packet,
-  // so its detail is taken fresh rather than merged into the one leaving.
-  logic [8:1] error_clear;
-  logic [8:1] error_held;
-
-  assign error_clear = (beat_loaded && select_error) ? error_first : 8'd0;
-  assign error_held  = error_pending & ~error_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -265,9 +265,9 @@ Errors
 ~~~~~~
 
 Each error code has one flag. A repeat of a code while its flag is set, or
-while its ERROR header waits in the output register, is merged into the
-waiting packet. An event in the cycle in which its header is loaded starts
-a new packet. The detail field (bits 9 to 0 of the header) is given below.
+while its ERROR header moves into or waits in the output register, is
+merged into the waiting packet. The detail field (bits 9 to 0 of the
+header) is given below.
 
 ========== ==================================================================================
 Code       Detail and merging
@@ -276,8 +276,8 @@ Code       Detail and merging
 5 OVERRUN  the frame of the first event. A later event while one waits is dropped
 6 CUT      the same as OVERRUN
 8 ABORTED  the units, 1 PSS, 2 SSS, 4 PBCH. Units of a later ABORT are or'ed in while the flag
-           is set. Once the header is in the output register its bits cannot change, so an
-           ABORTED that names a further unit then waits as a new packet
+           is set. Once the header is loaded its bits cannot change, so an ABORTED that
+           names a further unit then waits as a new packet
 ========== ==================================================================================
 
 Each ``pbch_error_valid`` pulse is one event of its code (5 or 6), and other
@@ -350,11 +350,12 @@ unit stops during a symbol routed to it     the rest of the symbol is dropped
 Size and timing
 ~~~~~~~~~~~~~~~
 
-Synthesized alone against the slow corner at 8.138 ns, the unit has 1,882
-cells, 315 of them flops, and meets the period with 0.42 ns to spare by the
-synthesis estimate. The latest path runs from the buffer read pointer
-through the head decode and the read-value mux into the REG_VALUE register.
-The ``st_ready`` paths into the error flags come next.
+Synthesized alone against the slow corner at 8.138 ns, the unit has 1,905
+cells, 315 of them flops, and meets the period with 0.82 ns to spare by the
+synthesis estimate, which trades the rest for area. The latest path runs
+from the buffer read pointer through the head decode and the config range
+check into a configuration register. The figures are from a run with only
+the clock and the link port delays constrained.
 
 Verification
 ~~~~~~~~~~~~
@@ -369,7 +370,8 @@ list, every unit beat with the symbols sent, and a refused status beat must
 stay unchanged until taken. The tests cover the registers with their limits
 and refusals, READ, unknown kinds and opcodes, BUSY, the START held behind a
 result, ABORT with every mix of units, SAMPLE_GAP, routing by type and
-running state, RE_COUNT in all its forms, merging on the port, the priority
+running state, RE_COUNT in all its forms, merging on the port (also in the
+cycle in which the first header loads), the priority
 order, and a core reset in the middle of a PSS_RESULT with a READ offered
 in the first cycle after it. ``make`` in that folder runs it (about a
 second), and ``SEED=n`` picks the seed.

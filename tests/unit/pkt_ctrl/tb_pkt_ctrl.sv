@@ -777,6 +777,22 @@ module tb_pkt_ctrl;
     ready_mode = READY_DROPS;
     wait_quiet();
 
+    // A repeat in the cycle the first header loads
+    ready_mode = READY_HELD;
+    re_gap_percent = 0;
+    wait_cycles(2);
+    expect_error(BAD_KIND);
+    expect_error(RE_COUNT);
+    re_queue.push_back({4'd7, 36'd0});
+    re_queue.push_back({4'd12, 36'd0});
+    re_queue.push_back(beat_re(24'd1));
+    re_queue.push_back(beat_command(4'd9));
+    re_queue.push_back(beat_re(24'd2));
+    wait_link_drained();
+    ready_mode = READY_DROPS;
+    wait_quiet();
+    re_gap_percent = 30;
+
     // OVERRUN on the port keeps its frame
     ready_mode = READY_HELD;
     wait_cycles(2);
