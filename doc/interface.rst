@@ -152,7 +152,7 @@ Address Name              Value
 0x13    STATE             bit 0 PSS running, bit 1 SSS running, bit 2 PBCH running
 ======= ================= ========================================================================
 
-A READ of any other address returns 0.
+A READ of any other address returns 0, and a config beat to any other address is ignored.
 
 Status packets
 --------------

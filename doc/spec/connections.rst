@@ -70,9 +70,10 @@ at ``sss_start``.
 
 ``pbch_announce_valid`` asks for a PBCH_STREAM packet with ``pbch_announce``
 (``[11:10]`` ports used, ``[9:0]`` first frame). It stays 1 until
-``pbch_announce_ready``, a one-cycle pulse in the cycle in which that packet's
-header beat is taken on the status link. The combiner offers the first
-soft-bit beat after that pulse. ``pbch_error_valid`` is a one-cycle pulse
+``pbch_announce_ready``, a one-cycle pulse from a flop in the cycle after
+that packet's header beat is taken on the status link, and falls on the next
+edge. The packet control does not look at ``pbch_announce_valid`` in the
+pulse cycle. The combiner offers the first soft-bit beat after the pulse. ``pbch_error_valid`` is a one-cycle pulse
 with ``pbch_error_code`` (5 OVERRUN or 6 CUT) and ``pbch_error_frame``.
 ``pbch_fold_cycles`` is register PBCH_FOLD_CYCLES.
 
