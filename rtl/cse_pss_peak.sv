@@ -5,6 +5,8 @@
 // candidate is inserted, the next is compared with the old list and with the
 // one being inserted, and its compare results are moved the same way as the
 // entries, so the insert stage always sees results for the list it changes.
+// Values are compared as a 15-bit key, the place of the leading one above
+// the mantissa shifted up to it, which orders exactly as mantissa << exponent.
 module cse_pss_peak (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,12 +26,14 @@ module cse_pss_peak (
   logic [12:0]      slot_position [RANKS];
   logic [3:0]       slot_exponent [RANKS];
   logic [9:0]       slot_mantissa [RANKS];
+  logic [14:0]      slot_key      [RANKS];
 
   // Candidate in the insert stage
   logic             held_valid;
   logic [12:0]      held_position;
   logic [3:0]       held_exponent;
   logic [9:0]       held_mantissa;
+  logic [14:0]      held_key;
   logic [RANKS-1:0] held_near;
   logic [RANKS-1:0] held_outranked;
 
@@ -45,8 +49,9 @@ module cse_pss_peak (
   logic [12:0]      next_position [RANKS];
   logic [3:0]       next_exponent [RANKS];
   logic [9:0]       next_mantissa [RANKS];
+  logic [14:0]      next_key      [RANKS];
 
-  logic [24:0]      offer_value;
+  logic [14:0]      offer_key;
   logic [RANKS-1:0] offer_near;
   logic [RANKS-1:0] offer_outranked;
   logic             offer_near_held;
@@ -54,8 +59,15 @@ module cse_pss_peak (
   logic [RANKS-1:0] moved_near;
   logic [RANKS-1:0] moved_outranked;
 
-  function automatic logic [24:0] value_of(input logic [3:0] exponent, input logic [9:0] mantissa);
-    return 25'(mantissa) << exponent;
+  function automatic logic [14:0] key_of(input logic [3:0] exponent, input logic [9:0] mantissa);
+    logic [14:0] key;
+    key = '0;
+    for (int leading = 0; leading < 10; leading++) begin
+      if (mantissa[leading]) begin
+        key = {5'(leading) + 5'(exponent), mantissa << (9 - leading)};
+      end
+    end
+    return key;
   endfunction
 
   // Circular distance of at most two over 4800 positions. The 14-bit
@@ -76,7 +88,7 @@ module cse_pss_peak (
   always_comb begin
     logic [2:0] kept_before;
 
-    drop = (held_mantissa == 10'd0) | (|(held_near & held_outranked));
+    drop = (held_key == 15'd0) | (|(held_near & held_outranked));
     change = held_valid & ~drop;
     keep = slot_valid & ~held_near;
 
@@ -102,25 +114,27 @@ module cse_pss_peak (
       next_position[slot] = source_held[slot] ? held_position : '0;
       next_exponent[slot] = source_held[slot] ? held_exponent : '0;
       next_mantissa[slot] = source_held[slot] ? held_mantissa : '0;
+      next_key[slot] = source_held[slot] ? held_key : '0;
       for (int old = 0; old < RANKS; old++) begin
         if (source[slot][old]) begin
           next_position[slot] = next_position[slot] | slot_position[old];
           next_exponent[slot] = next_exponent[slot] | slot_exponent[old];
           next_mantissa[slot] = next_mantissa[slot] | slot_mantissa[old];
+          next_key[slot] = next_key[slot] | slot_key[old];
         end
       end
     end
   end
 
   // Compare stage
-  assign offer_value = value_of(offer_exponent, offer_mantissa);
+  assign offer_key = key_of(offer_exponent, offer_mantissa);
   assign offer_near_held = is_near(held_position, offer_position);
-  assign offer_outranked_by_held = value_of(held_exponent, held_mantissa) >= offer_value;
+  assign offer_outranked_by_held = held_key >= offer_key;
 
   always_comb begin
     for (int slot = 0; slot < RANKS; slot++) begin
       offer_near[slot] = slot_valid[slot] & is_near(slot_position[slot], offer_position);
-      offer_outranked[slot] = slot_valid[slot] & (value_of(slot_exponent[slot], slot_mantissa[slot]) >= offer_value);
+      offer_outranked[slot] = slot_valid[slot] & (slot_key[slot] >= offer_key);
     end
     for (int slot = 0; slot < RANKS; slot++) begin
       moved_near[slot] = (|(source[slot] & offer_near)) | (source_held[slot] & offer_near_held);
@@ -137,6 +151,7 @@ module cse_pss_peak (
         slot_position[slot] <= '0;
         slot_exponent[slot] <= '0;
         slot_mantissa[slot] <= '0;
+        slot_key[slot]      <= '0;
       end
     end else if (clear) begin
       held_valid <= 1'b0;
@@ -145,6 +160,7 @@ module cse_pss_peak (
         slot_position[slot] <= '0;
         slot_exponent[slot] <= '0;
         slot_mantissa[slot] <= '0;
+        slot_key[slot]      <= '0;
       end
     end else begin
       held_valid <= offer_valid;
@@ -154,6 +170,7 @@ module cse_pss_peak (
           slot_position[slot] <= next_position[slot];
           slot_exponent[slot] <= next_exponent[slot];
           slot_mantissa[slot] <= next_mantissa[slot];
+          slot_key[slot]      <= next_key[slot];
         end
       end
     end
@@ -164,6 +181,7 @@ module cse_pss_peak (
       held_position  <= offer_position;
       held_exponent  <= offer_exponent;
       held_mantissa  <= offer_mantissa;
+      held_key       <= offer_key;
       held_near      <= moved_near;
       held_outranked <= moved_outranked;
     end

@@ -103,12 +103,9 @@ module cse_rmw #(
     end
   end
 
+  // Write data counts only with sram_write, so it loads every cycle.
   always_ff @(posedge clk) begin
-    if (add_valid) begin
-      sram_wdata <= sum_word;
-    end else if (write_take) begin
-      sram_wdata <= wr_data;
-    end
+    sram_wdata <= add_valid ? sum_word : wr_data;
   end
 
   // Update pipeline control
@@ -134,19 +131,19 @@ module cse_rmw #(
 
   // Update pipeline data
   // The next update is accepted two cycles later at the earliest, so the
-  // issue registers still hold this one in its wait cycle.
+  // issue registers still hold this one in its wait cycle. The add stage
+  // registers load every cycle and count only with add_valid. The result
+  // word holds until the next result, because it is the forward source.
   always_ff @(posedge clk) begin
     if (update_take) begin
       issue_addr    <= upd_addr;
       issue_operand <= upd_operand;
       issue_clear   <= upd_clear;
     end
-    if (wait_valid) begin
-      add_addr     <= issue_addr;
-      add_operand  <= issue_operand;
-    end
+    add_addr    <= issue_addr;
+    add_operand <= issue_operand;
+    res_addr    <= add_addr;
     if (add_valid) begin
-      res_addr <= add_addr;
       res_word <= sum_word;
     end
   end
@@ -165,14 +162,12 @@ module cse_rmw #(
 
     assign exponent = stored_word[63:60];
 
-    // The overflow test is written as a compare against the complement of
-    // the mantissa, so that it does not wait for the sum bits.
     always_comb begin
       carry = 1'b0;
       for (int lane = 0; lane < 6; lane++) begin
         aligned[lane] = add_operand[10*lane +: 10] >> exponent;
         lane_sum[lane] = {1'b0, stored_word[10*lane +: 10]} + {1'b0, aligned[lane]};
-        carry = carry | (aligned[lane] > ~stored_word[10*lane +: 10]);
+        carry = carry | lane_sum[lane][10];
       end
     end
 
