@@ -32,7 +32,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=pss",
+      "+test=sss",
+      "+test=pbch_ports",
+      "+test=pbch_boundary",
+      "+test=ready +seed=1",
+      "+test=rf_reset",
+      "+test=core_reset",
+      "+test=abort",
+      "+test=overrun",
+      "+test=registers",
+      "+test=ready +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cse_model.py",

@@ -46,6 +46,7 @@ ABORTED = 8
 PACKET_PRIORITY = [RESET_DONE, ERROR, REG_VALUE, PSS_RESULT, SSS_RESULT, PBCH_STREAM]
 
 RES_PER_SYMBOL = 72
+FOLD_CYCLES = 240
 SOFT_BEATS = 240
 SAMPLES_PER_HALF_FRAME = 9600
 POSITIONS = 4800
@@ -158,12 +159,7 @@ class Packet:
 
 def error_packet(code, detail=0):
     packet = Packet(ERROR, (code << 16) | (detail & 0x3FF))
-    if code in (OVERRUN, CUT):
-        packet.masks[0] = 0xFFFF03FF
-    elif code == ABORTED:
-        packet.masks[0] = 0xFFFF0007
-    else:
-        packet.masks[0] = 0xFFFF0000
+    packet.masks[0] = 0xFFFF03FF
     return packet
 
 
@@ -198,6 +194,7 @@ class CseModel:
     def __init__(self, lanes=4):
         self.lanes = lanes
         self.packets = []
+        self.hold_streams = False
         self.core_reset()
 
     # Resets
@@ -251,6 +248,8 @@ class CseModel:
             return
 
         if self.symbol is not None:
+            if self.symbol[1] == "pbch" and self.pbch is not None:
+                self.pbch.symbol_cut()
             self.symbol = None
             self.emit(error_packet(RE_COUNT))
 
@@ -297,9 +296,10 @@ class CseModel:
             state = sum(1 << n for n, unit in enumerate(UNITS) if self.running[unit])
             return reg_value_packet(address, state)
         if address == PSS_SAMPLE_CYCLES:
-            return reg_value_packet(address, 0, exact=not self.sample_cycles_seen)
+            from model.pss_corr import sample_cycles
+            return reg_value_packet(address, sample_cycles(self.lanes) if self.sample_cycles_seen else 0)
         if address == PBCH_FOLD_CYCLES:
-            return reg_value_packet(address, 0, exact=not self.fold_cycles_seen)
+            return reg_value_packet(address, FOLD_CYCLES if self.fold_cycles_seen else 0)
         return reg_value_packet(address, 0)
 
     # Commands
@@ -330,9 +330,10 @@ class CseModel:
             from model.pbch import PbchCombiner
             config = self.config["pbch"]
             self.pbch = PbchCombiner(config["CELL_ID"], config["PBCH_PORTS"],
-                                     config["LLR_SHIFT"], config["STREAM_SHIFT"])
+                                     config["LLR_SHIFT"], config["STREAM_SHIFT"],
+                                     hold_streams=self.hold_streams)
 
-    def abort(self, stream_beats_taken=None):
+    def abort(self):
         stopped = 0
         for unit in UNITS:
             if self.running[unit]:
@@ -377,10 +378,20 @@ class CseModel:
     def deliver(self, unit, header, res):
         if unit == "sss":
             self.sss_symbol(header, res)
-        else:
-            for event in self.pbch.symbol(header, res):
-                self.pbch_event(event)
+            return
+        from model.pbch import slot_of
+        ring, slot = slot_of(header["target"])
+        held = self.pbch.slots[ring][slot]
+        dropped = held is not None and held["frame"] == header["target"] and held["complete"]
+        for event in self.pbch.symbol(header, res):
+            self.pbch_event(event)
+        if header["core"] == 3 and not dropped:
             self.fold_cycles_seen = True
+
+    def pbch_stream_done(self):
+        """With held streams: the running stream has gone, and the next may start."""
+        for event in self.pbch.stream_done():
+            self.pbch_event(event)
 
     def sss_symbol(self, header, res):
         from model.sss import pair_symbols, sss_detect
@@ -395,9 +406,7 @@ class CseModel:
         self.sss_symbols = []
         cell = 3 * group + config["SSS_NID2"]
         payload = (group << 24) | (subframe << 23) | (frequency << 20) | (metric & 0xFFFF)
-        packet = Packet(SSS_RESULT, cell, [payload])
-        packet.masks[0] = 0xFF0001FF
-        self.emit(packet)
+        self.emit(Packet(SSS_RESULT, cell, [payload]))
 
     def pbch_event(self, event):
         if event[0] == "stream":

@@ -35,6 +35,7 @@ module cse_tb;
   localparam logic [7:0] OP_LIMIT = 8'h13;
   localparam logic [7:0] OP_FIGURE = 8'h14;
   localparam logic [7:0] OP_WAIT_OFFER = 8'h15;
+  localparam logic [7:0] OP_RF_RESET_END = 8'h16;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // Ready modes
@@ -126,6 +127,7 @@ module cse_tb;
   int unsigned random_state = 32'h2545F491;
   int failures = 0;
   int cycle = 0;
+  int op_index = 0;
   bit checking = 1'b0;
   int limit_cycles = 4000000;
   logic [55:0] label = '0;
@@ -191,7 +193,7 @@ module cse_tb;
 
   task automatic fail(string message);
     failures++;
-    $display("BENCH FAIL %s: %s (cycle %0d, time %0t)", test_name, message, cycle, $realtime);
+    $display("BENCH FAIL %s: %s (op %0d, cycle %0d, time %0t)", test_name, message, op_index, cycle, $realtime);
     $finish;
   endtask
 
@@ -595,6 +597,7 @@ module cse_tb;
     for (int index = 1; index <= op_count; index++) begin
       logic [63:0] op = ops[index];
       logic [55:0] argument = op[55:0];
+      op_index = index;
 
       if (abandon_block && op[63:56] != OP_BLOCK)
         continue;
@@ -625,11 +628,12 @@ module cse_tb;
           @(negedge core_clk);
           re_valid = 1'b0;
           wait_until_done(int'(argument[39:32]), int'(argument[31:0]));
-          if (label != '0)
+          if (label != '0) begin
             $display("check %s: %0d packets, %0d soft-bit beats", label_text(label), label_packets, label_beats);
-          label = '0;
-          label_packets = 0;
-          label_beats = 0;
+            label = '0;
+            label_packets = 0;
+            label_beats = 0;
+          end
         end
 
         OP_ST_READY: begin
@@ -656,6 +660,15 @@ module cse_tb;
           #(rf_period * 0.4);
           rf_rst_n = 1'b0;
           repeat (int'(argument[31:0])) @(posedge rf_clk);
+          if (!argument[40]) begin
+            @(negedge rf_clk);
+            rf_rst_n = 1'b1;
+          end
+        end
+
+        // Released on a falling edge, so that an aligned sample is taken on
+        // the first rising edge after the release.
+        OP_RF_RESET_END: begin
           @(negedge rf_clk);
           rf_rst_n = 1'b1;
         end
@@ -702,7 +715,8 @@ module cse_tb;
           repeat (int'(argument[31:0])) begin
             @(negedge core_clk);
             if (st_valid || sb_valid)
-              fail("status or soft-bit beat offered where none is due");
+              fail($sformatf("beat offered where none is due (status %b %h, soft-bit %b)",
+                             st_valid, st_data, sb_valid));
           end
         end
 
@@ -745,9 +759,17 @@ module cse_tb;
     wait (edges_since_rise >= 2);
     @(negedge core_clk);
     reset_window = 1'b0;
+
+    // The core sees the sample side in reset for three rf_clk edges and a
+    // synchronizer after rf_rst_n rises, and a START_PSS in that time would
+    // end at once with SAMPLE_GAP.
+    fork
+      repeat (64) @(negedge core_clk);
+    join_none
     checking = 1'b1;
     st_mode = READY_ON;
     sb_mode = READY_ON;
+    wait fork;
 
     run_ops();
 

@@ -2,13 +2,17 @@
 """Writes the testbench's case files under tests/cases from the top-level model."""
 
 import argparse
+import cmath
+import math
 import os
+import random
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(HERE))
 
 from model.cse_model import *  # noqa: E402,F403
+from model import gen_pss_tables, pbch, pss_accum, sss  # noqa: E402
 
 # Sequencer opcodes, as in the testbench
 OP_RE = 0x01
@@ -31,6 +35,7 @@ OP_ALIGN_SAMPLES = 0x12
 OP_LIMIT = 0x13
 OP_FIGURE = 0x14
 OP_WAIT_OFFER = 0x15
+OP_RF_RESET_END = 0x16
 OP_END = 0xFF
 
 READY_ON = 0
@@ -72,6 +77,7 @@ class Case:
         self.held_errors = None
         self.captures = 0
         self.stream_hook = None
+        self.expected_packets = {}
         self.collect()
 
     # Expectations
@@ -104,6 +110,7 @@ class Case:
             self.expect(packet, ordered=True)
 
     def expect(self, packet, ordered=False):
+        self.expected_packets.setdefault(packet.kind, []).append(packet)
         for n, word in enumerate(packet.words()):
             flags = 0
             aux = 0
@@ -162,17 +169,18 @@ class Case:
     # Samples
 
     def samples(self, block, period=16):
-        for i, q in block:
-            self.sample_words.append(((i & 0xFFF) << 12) | (q & 0xFFF))
-        self.op(OP_SAMPLES, (period << 48) | len(block))
-        self.model.samples(list(block))
-        self.collect()
+        self.samples_ignored(block, period)
+        self.feed_samples(block)
 
     def samples_ignored(self, block, period=16):
-        """Samples that the block must ignore (in reset or with no search)."""
+        """Samples that the model does not see: in reset, with no search, or fed later."""
         for i, q in block:
             self.sample_words.append(((i & 0xFFF) << 12) | (q & 0xFFF))
         self.op(OP_SAMPLES, (period << 48) | len(block))
+
+    def feed_samples(self, block):
+        self.model.samples(list(block))
+        self.collect()
 
     def wait_samples(self):
         self.op(OP_WAIT_SAMPLES)
@@ -226,6 +234,9 @@ class Case:
     def limit(self, cycles):
         self.op(OP_LIMIT, cycles)
 
+    def model_packets_of(self, kind):
+        return self.expected_packets.get(kind, [])
+
     # Files
 
     def write(self, root):
@@ -247,6 +258,198 @@ class Case:
                                 for flags, aux, phase, mask, word in self.entries])
         dump("soft.hex", 16, self.soft)
         return folder
+
+
+# Test signals
+
+SAMPLE_RATE = 1.92e6
+NCO_STEP_HZ = SAMPLE_RATE / 65536
+
+
+def clip12(value):
+    return max(-2048, min(2047, int(round(value))))
+
+
+def pss_samples(count, cells, noise, offset_hz, seed):
+    """1.92 Msps samples with a PSS symbol of each cell in every half-frame.
+
+    A cell is (root, start, amplitude, every): the 128-sample symbol body
+    begins at sample `start` of each half-frame, or only once at sample
+    `start` when `every` is false. The whole signal is turned by offset_hz,
+    as a carrier offset would.
+    """
+    rng = random.Random(seed)
+    signal = [complex(rng.gauss(0, noise), rng.gauss(0, noise)) for _ in range(count)]
+    for root, start, amplitude, every in cells:
+        wave = gen_pss_tables.pss_time(gen_pss_tables.ROOTS[root], 128)
+        peak = max(abs(value) for value in wave)
+        bases = range(-SAMPLES_PER_HALF_FRAME, count, SAMPLES_PER_HALF_FRAME) if every else [0]
+        for base in bases:
+            for t, value in enumerate(wave):
+                n = base + start + t
+                if 0 <= n < count:
+                    signal[n] += amplitude * value / peak
+    step = 2 * math.pi * offset_hz / SAMPLE_RATE
+    return [(clip12((value * cmath.exp(1j * step * n)).real),
+             clip12((value * cmath.exp(1j * step * n)).imag))
+            for n, value in enumerate(signal)]
+
+
+def pss_peak_position(start):
+    """Grid position of the energy peak of a PSS body starting at sample `start`."""
+    return (start // 2 + 65) % POSITIONS
+
+
+def peak_rules_used(samples, halfframes, shift, nco=0):
+    """Which top-four rules the last half-frame of a search exercises.
+
+    The counts come from watching the model's tracker: a better value that
+    replaces kept neighbours, an equal value next to a kept one, a neighbour
+    found across the 4799-to-0 wrap, and energies clamped to 1023.
+    """
+    from model import front_end, pss_corr
+    energies = pss_corr.root_energies(front_end.front_end(samples, nco))
+    used = {"replaced": 0, "tie": 0, "wrap": 0, "clamped": 0}
+    original = pss_accum.Tracker.offer
+
+    def offer(tracker, position, exponent, mantissa):
+        value = mantissa << exponent
+        near = [entry for entry in tracker.entries
+                if pss_accum.circular_distance(entry[1], position) <= pss_accum.NEAR]
+        if value and near and all(entry[0] < value for entry in near):
+            used["replaced"] += 1
+        if value and any(entry[0] == value and abs(entry[1] - position) == 1 for entry in near):
+            used["tie"] += 1
+        if value and any(abs(entry[1] - position) > pss_accum.NEAR for entry in near):
+            used["wrap"] += 1
+        return original(tracker, position, exponent, mantissa)
+
+    pss_accum.Tracker.offer = offer
+    try:
+        pss_accum.pss_search(energies, halfframes, shift)
+    finally:
+        pss_accum.Tracker.offer = original
+    last = energies[(halfframes - 1) * POSITIONS:halfframes * POSITIONS]
+    used["clamped"] = sum(1 for energy in last for value in energy if value >> shift > 1023)
+    return used
+
+
+def sss_pair(case, frame, subframe, nid2, group, rng, label=None, phase_step=0.0,
+             amplitude=700.0, noise=250.0):
+    """An SSS symbol and the PSS symbol after it, in the order the modem sends them.
+
+    `label` is the subframe that the headers give, which differs from the true
+    one when the modem's frame timing is off by half a frame.
+    """
+    label = subframe if label is None else label
+    channel = sss.flat_channel(rng.uniform(-math.pi, math.pi), rng.uniform(-0.02, 0.02))
+    sss_res, pss_res = sss.received_pair(nid2, group, subframe, amplitude, channel,
+                                         phase_step, noise, rng)
+    case.symbol(header_beat(SYMBOL_SSS, frame, label, 5), sss_res)
+    case.symbol(header_beat(SYMBOL_PSS, frame, label, 6), pss_res)
+
+
+def other_symbol(case, frame, subframe, symbol, rng, kind=SYMBOL_OTHER):
+    res = [(rng.randint(-600, 600), rng.randint(-600, 600)) for _ in range(RES_PER_SYMBOL)]
+    case.symbol(header_beat(kind, frame, subframe, symbol), res)
+
+
+class PbchCell:
+    """A cell's PBCH as received: coded bits per 40 ms period, port gains and noise."""
+
+    def __init__(self, cell_id, ports, seed, amplitude=300.0, noise=40.0, gains=None):
+        self.cell_id = cell_id
+        self.ports = ports
+        self.rng = random.Random(seed)
+        self.amplitude = amplitude
+        self.noise = noise
+        self.gains = gains or [cmath.exp(1j * self.rng.uniform(-math.pi, math.pi)) * (1 - 0.15 * port)
+                               for port in range(ports)]
+        self.periods = {}
+
+    def bits(self, frame):
+        period = (frame & 0x3FF) // 4
+        if period not in self.periods:
+            self.periods[period] = [self.rng.randint(0, 1) for _ in range(pbch.STREAM_LLRS)]
+        return self.periods[period]
+
+    def copy(self, frame):
+        """The four core symbols of one copy for target `frame`, as 72 (I, Q) REs each."""
+        grids = pbch.pbch_reference_copy(self.cell_id, self.ports, frame & 0x3FF, self.bits(frame))
+        symbols = []
+        for core in range(4):
+            res = []
+            for index in range(RES_PER_SYMBOL):
+                value = sum(complex(*grids[port][core][index]) * self.gains[port]
+                            for port in range(self.ports))
+                value = value * self.amplitude + complex(self.rng.gauss(0, self.noise),
+                                                         self.rng.gauss(0, self.noise))
+                res.append((clip12(value.real), clip12(value.imag)))
+            symbols.append(res)
+        return symbols
+
+    def check_stream(self, packet, stream_shift=0):
+        """The stream that starts on a 40 ms boundary must give back the coded bits."""
+        first = packet.header & 0x3FF
+        if first % 4:
+            return False
+        bits = self.bits(first)
+        for index in range(pbch.STREAM_LLRS):
+            value = (packet.stream[index // 8] >> (8 * (index % 8))) & 0xFF
+            value = value - 256 if value > 127 else value
+            assert value != 0 and (value < 0) == bool(bits[index]), (first, index, value)
+        return True
+
+
+def pbch_copy(case, cell, target, frame, subframe, symbol, last=False, cores=range(4)):
+    symbols = cell.copy(target)
+    for core in cores:
+        case.symbol(header_beat(SYMBOL_PBCH, frame, subframe, symbol + core, target & 0x3FF,
+                                core, last and core == max(cores)), symbols[core])
+
+
+def pbch_frame(case, cell, target, copies):
+    """Copies of one target frame as LTE-M FDD sends them: the first in subframe 9
+    of the frame before, the rest in subframe 0, the last with the last flag."""
+    for n in range(copies):
+        last = n == copies - 1
+        if n == 0 and copies > 1:
+            pbch_copy(case, cell, target, target - 1, 9, 3, last)
+        else:
+            pbch_copy(case, cell, target, target, 0, 3 if n < copies - 1 else 7, last)
+
+
+def configure_pbch(case, cell_id, ports_mode, llr_shift, stream_shift):
+    case.config("CELL_ID", cell_id)
+    case.config("PBCH_PORTS", ports_mode)
+    case.config("LLR_SHIFT", llr_shift)
+    case.config("STREAM_SHIFT", stream_shift)
+
+
+def stop_pbch(case):
+    case.command(ABORT)
+    case.sync()
+    case.wait(100)
+    case.read(STATE)
+    case.sync()
+
+
+def held_stream_zeros(case, beat):
+    """The running stream keeps beats up to the held one and is zero after it."""
+    start = len(case.soft) - SOFT_BEATS
+    for index in range(start + beat + 1, len(case.soft)):
+        case.soft[index] = 0
+
+
+def start_pss(case, halfframes, shift, nco=0):
+    case.config("NCO_FREQ", nco)
+    case.config("PSS_HALFFRAMES", halfframes)
+    case.config("PSS_SHIFT", shift)
+    case.command(START_PSS)
+    # The search numbers its positions from the first sample after the start,
+    # so no sample is sent before STATE shows it running.
+    case.read(STATE)
+    case.sync()
 
 
 # Runs
@@ -333,6 +536,24 @@ def run_registers(case):
     case.read("SSS_NID2")
     case.sync("re count")
 
+    # BUSY for each running unit, ABORT of all three, and ABORT of none
+    case.command(ABORT)
+    case.read(STATE)
+    case.sync()
+    case.command(START_SSS)
+    case.command(START_PBCH)
+    case.command(START_PSS)
+    case.read(STATE)
+    case.sync()
+    for opcode in (START_SSS, START_PBCH, START_PSS):
+        case.command(opcode)
+        case.read(STATE)
+        case.sync()
+    case.command(ABORT)
+    case.wait(100)
+    case.read(STATE)
+    case.sync("busy")
+
     # The highest-priority packet waits on the port, then lower ones queue
     # behind it in reverse order of priority.
     case.hold_status()
@@ -348,7 +569,372 @@ def run_registers(case):
     case.sync("order")
 
 
+def run_pss(case):
+    case.limit(900000)
+    case.sync("reset")
+
+    # A single root 0 burst peaks at position 0 of the second half-frame, with
+    # its neighbour at 4799 of the first, so the peak crosses the wrap. It
+    # clamps at 1023, and positions 0 and 1 share a word with equal mantissas.
+    # A weaker root 1 cell repeats in both half-frames.
+    samples = pss_samples(2 * SAMPLES_PER_HALF_FRAME,
+                          [(0, 9470, 450, False), (1, 3001, 250, True)], 120, 0, 3)
+    used = peak_rules_used(samples, 2, 6)
+    assert all(used.values()), used
+
+    start_pss(case, 2, 6)
+    half = SAMPLES_PER_HALF_FRAME
+
+    # Samples come at the fastest rate that the interface allows, and config
+    # beats in mid-search must not reach the running search.
+    case.samples(samples[:half], period=8)
+    case.config("PSS_SHIFT", 0)
+    case.config("PSS_HALFFRAMES", 1)
+    case.config("NCO_FREQ", 0x1234)
+    case.samples(samples[half:], period=8)
+    case.wait_samples()
+    case.sync("pss", watchdog=20000)
+
+    case.read(PSS_SAMPLE_CYCLES)
+    case.read(STATE)
+    case.read("PSS_SHIFT")
+    case.sync("after")
+
+
+def run_rf_reset(case):
+    case.limit(900000)
+    case.sync("reset")
+
+    samples = pss_samples(SAMPLES_PER_HALF_FRAME + 7000,
+                          [(2, 5200, 500, True)], 120, 1500, 11)
+    nco = round(1500 / NCO_STEP_HZ)
+
+    # An rf reset in mid-half-frame stops the search with SAMPLE_GAP, and the
+    # samples that follow it must not finish it.
+    start_pss(case, 1, 6, nco)
+    case.samples(samples[:4000], period=8)
+    case.wait_samples()
+    case.samples_ignored(samples[4000:6000], period=8)
+    case.wait(3000)
+    case.rf_reset(40)
+    case.wait_samples()
+    case.sync("gap", watchdog=20000)
+    case.quiet(2000)
+    case.read(STATE)
+    case.sync("stopped")
+
+    # A START_PSS while the sample side is held in reset starts the search and
+    # stops it at once. The first sample after the release comes in the first
+    # rf_clk cycle, while no search runs, and must change nothing.
+    case.op(OP_RF_RESET, (1 << 40) | 600)
+    case.wait(100)
+    case.command(START_PSS)
+    case.model.rf_reset()
+    case.collect()
+    case.op(OP_ALIGN_SAMPLES)
+    case.samples_ignored(samples[6000:7000], period=8)
+    case.op(OP_RF_RESET_END)
+    case.wait_samples()
+    case.read(STATE)
+    case.sync("held", watchdog=20000)
+
+    # The next search runs normally.
+    start_pss(case, 1, 6, nco)
+    case.samples(samples[7000:7000 + SAMPLES_PER_HALF_FRAME], period=8)
+    case.wait_samples()
+    case.sync("pss", watchdog=20000)
+    case.read(STATE)
+    case.sync("after")
+
+
+def run_sss(case):
+    case.limit(400000)
+    case.sync("reset")
+    rng = random.Random(5)
+
+    case.config("SSS_NID2", 1)
+    case.config("SSS_SHIFT", 9)
+    case.config("SSS_FRAMES", 129)
+    case.read("SSS_FRAMES")
+    case.sync("refuse")
+
+    # One frame: the pair of subframe 0 and the pair of subframe 5, with the
+    # PSS turned by pi/8 against its SSS, and symbols of other types around
+    # them that the detector must not take.
+    case.command(START_SSS)
+    other_symbol(case, 500, 0, 4, rng)
+    sss_pair(case, 500, 0, 1, 131, rng, phase_step=math.pi / 8)
+    other_symbol(case, 500, 0, 8, rng, SYMBOL_PBCH)
+    case.config("SSS_NID2", 2)
+    case.config("SSS_SHIFT", 0)
+    other_symbol(case, 500, 4, 5, rng, SYMBOL_SSS)
+    sss_pair(case, 500, 5, 1, 131, rng, phase_step=math.pi / 8)
+    other_symbol(case, 501, 0, 5, rng, SYMBOL_SSS)
+    case.sync("sss", watchdog=150000)
+
+    case.read(STATE)
+    case.read("SSS_NID2")
+    case.sync("after")
+
+
+def run_pbch_ports(case):
+    case.limit(300000)
+    case.sync("reset")
+
+    # Fixed port counts, then the automatic choice on cells of one, two and
+    # four ports, each over four frames so that one stream comes out
+    settings = [(1, 1, 17, 8), (2, 2, 254, 8), (3, 4, 503, 7),
+                (0, 2, 88, 8), (0, 4, 3, 7), (0, 1, 460, 8)]
+    for mode, ports, cell_id, llr_shift in settings:
+        cell = PbchCell(cell_id, ports, seed=cell_id)
+        configure_pbch(case, cell_id, mode, llr_shift, 2)
+        case.command(START_PBCH)
+        for target in range(40, 44):
+            pbch_frame(case, cell, target, 2)
+        case.sync("ports %d/%d" % (mode, ports))
+        case.read(PBCH_FOLD_CYCLES)
+        stop_pbch(case)
+
+
+def run_pbch_boundary(case):
+    case.limit(400000)
+    case.sync("reset")
+    cell = PbchCell(301, 2, seed=9)
+    right = []
+    case.stream_hook = lambda packet: right.append(cell.check_stream(packet))
+
+    # The first frame sent lies at each of the four offsets from a 40 ms
+    # boundary. The numbers cross 1023 to 0, and the subframe-9 copies cross
+    # slot and ring boundaries. Frames take 2, 3 or 5 copies, and one frame
+    # ends with the last flag on core symbol 0.
+    for offset, first in enumerate([1020, 1021, 1022, 1023]):
+        configure_pbch(case, 301, 2, 8, 3)
+        case.command(START_PBCH)
+        for n in range(7):
+            target = (first + n) & 0x3FF
+            copies = (2, 3, 5, 2, 3, 2, 2)[n]
+            if offset == 2 and n == 4:
+                pbch_frame(case, cell, target, 1)
+                pbch_copy(case, cell, target, target, 0, 7, last=True, cores=[0])
+                pbch_copy(case, cell, target, target, 0, 8, cores=[1, 2, 3])
+            else:
+                pbch_frame(case, cell, target, copies)
+        case.sync("offset %d" % offset)
+        stop_pbch(case)
+    case.stream_hook = None
+    assert right.count(True) == 4 and len(right) == 16, right
+
+
+def run_abort(case):
+    case.limit(200000)
+    case.sync("reset")
+    cell = PbchCell(77, 2, seed=77)
+
+    # ABORT while beat 100 waits on the port: the stream goes on to 240
+    # beats, zero after beat 100, with no CUT error.
+    configure_pbch(case, 77, 2, 8, 2)
+    case.command(START_PBCH)
+    case.sb_ready(READY_HOLD_AT, 100)
+    for target in range(200, 204):
+        pbch_frame(case, cell, target, 2)
+    case.op(OP_WAIT_OFFER)
+    case.command(ABORT)
+    held_stream_zeros(case, 100)
+    case.wait_status(error_key(ABORTED), 1)
+    case.wait(200)
+    case.sb_ready(READY_ON)
+    case.sync("abort", watchdog=50000)
+    case.wait(100)
+    case.read(STATE)
+    case.sync("stopped")
+
+    # A new start gives whole, correct streams.
+    configure_pbch(case, 78, 2, 8, 2)
+    cell = PbchCell(78, 2, seed=78)
+    case.command(START_PBCH)
+    for target in range(204, 209):
+        pbch_frame(case, cell, target, 2)
+    case.sync("restart")
+
+
+def run_overrun(case):
+    case.limit(300000)
+    case.sync("reset")
+    cell = PbchCell(5, 1, seed=5)
+    case.model.hold_streams = True
+
+    # The first stream holds at beat 30, within its oldest frame, while frames
+    # go on: four more streams wait, the fifth finds the queue full, the claim
+    # of frame 8 after the oldest cuts the held stream, and the next claim
+    # overruns the oldest waiting one.
+    configure_pbch(case, 5, 1, 8, 2)
+    case.command(START_PBCH)
+    case.sb_ready(READY_HOLD_AT, 30)
+    for target in range(600, 604):
+        pbch_frame(case, cell, target, 2)
+    case.op(OP_WAIT_OFFER)
+    for target in range(604, 611):
+        pbch_frame(case, cell, target, 2)
+    held_stream_zeros(case, 30)
+    case.wait(200)
+    case.sb_ready(READY_ON)
+    for _ in range(4):
+        case.model.pbch_stream_done()
+        case.collect()
+    case.sync("overrun", watchdog=60000)
+    case.model.hold_streams = False
+
+
+def run_core_reset(case):
+    case.limit(300000)
+    case.sync("reset")
+    cell = PbchCell(140, 4, seed=140)
+
+    # A core reset while beat 100 of a stream is on the port and a REG_VALUE
+    # waits on the status link. Neither may move in reset, RESET_DONE comes
+    # first, and a READ offered in the first cycle after the reset is taken.
+    configure_pbch(case, 140, 3, 7, 2)
+    case.command(START_PBCH)
+    for target in range(10, 14):
+        pbch_frame(case, cell, target, 2)
+    case.st_ready(READY_OFF)
+    case.op(OP_RE, command_beat(READ, ADDRESS["CELL_ID"]))
+    case.op(OP_WAIT_BEAT, 100)
+    case.core_reset(6)
+    case.st_ready(READY_ON)
+    case.read(STATE)
+    case.read("CELL_ID")
+    case.read(PBCH_FOLD_CYCLES)
+    case.sync("port reset")
+
+    configure_pbch(case, 140, 3, 7, 2)
+    case.command(START_PBCH)
+    for target in range(14, 18):
+        pbch_frame(case, cell, target, 2)
+    case.sync("stream after")
+
+    # A core reset in mid-traffic on the RE link, with the SSS and PBCH units
+    # taking symbols that give no result. The beat after the block is offered
+    # while the block is in reset.
+    rng = random.Random(3)
+    case.config("SSS_FRAMES", 128)
+    case.command(START_SSS)
+    case.op(OP_CORE_RESET_LATER, (5 << 32) | 900)
+    case.op(OP_BLOCK, 1)
+    for frame in range(20, 23):
+        sss_pair(case, frame, 0, 0, 40, rng)
+        pbch_copy(case, cell, frame + 1, frame, 9, 3)
+        other_symbol(case, frame, 2, 1, rng)
+    case.op(OP_BLOCK, 0)
+    case.model.core_reset()
+    case.collect()
+    case.read(STATE)
+    case.read("SSS_FRAMES")
+    case.sync("link reset")
+
+
+def run_ready(case):
+    case.limit(400000)
+    case.sync("reset")
+    cell = PbchCell(222, 2, seed=222)
+    rng = random.Random(8)
+    configure_pbch(case, 222, 2, 8, 2)
+    case.command(START_PBCH)
+
+    # Single-cycle drops on both output links and gaps on the RE link, then
+    # long stalls. Each frame adds a stream and a burst of REG_VALUE packets.
+    case.re_gaps(40)
+    for target in range(300, 303):
+        pbch_frame(case, cell, target, 2)
+    target = 303
+    for mode, param in [(READY_RANDOM, 128), (READY_RANDOM, 230), (READY_STALLS, 6)]:
+        case.st_ready(mode, param)
+        case.sb_ready(mode, param)
+        for _ in range(2):
+            pbch_frame(case, cell, target, 2)
+            target += 1
+            for _ in range(12):
+                case.read(rng.choice(list(CONFIG_REGISTERS) + [CAPABILITY, STATE]))
+            case.sync(watchdog=100000)
+    case.st_ready(READY_ON)
+    case.sb_ready(READY_ON)
+    case.re_gaps(0)
+    case.sync("ready")
+
+
+def run_workload(case):
+    case.limit(800000)
+    case.sync("reset")
+    rng = random.Random(21)
+
+    # One cell: PSS root 1 at a known position with a 7.53 kHz carrier offset
+    # that NCO_FREQ removes, its SSS group 77 with the modem's half-frame
+    # labels swapped, and its PBCH on two ports.
+    nid2 = 1
+    group = 77
+    cell_id = 3 * group + nid2
+    pss_start_sample = 4400
+    offset_hz = 7532.0
+    nco = round(offset_hz / NCO_STEP_HZ)
+    samples = pss_samples(SAMPLES_PER_HALF_FRAME, [(nid2, pss_start_sample, 400, True)],
+                          120, offset_hz, 21)
+    cell = PbchCell(cell_id, 2, seed=cell_id)
+
+    case.config("SSS_NID2", nid2)
+    case.config("SSS_FRAMES", 2)
+    case.config("SSS_SHIFT", 9)
+    configure_pbch(case, cell_id, 0, 8, 3)
+    case.command(START_SSS)
+    case.command(START_PBCH)
+    start_pss(case, 1, 7, nco)
+
+    # Samples at the modem's rate for the whole half-frame, with every other
+    # search fed at the same time. Sixteen frames of REs are spread over it.
+    case.samples_ignored(samples, period=16)
+    frame = 900
+    for n in range(16):
+        pbch_copy(case, cell, frame, frame, 0, 3, cores=[0, 1])
+        if n < 2:
+            sss_pair(case, frame, 0, nid2, group, rng, label=5, phase_step=-math.pi / 8)
+        else:
+            other_symbol(case, frame, 0, 5, rng)
+        pbch_copy(case, cell, frame, frame, 0, 7, cores=[2, 3])
+        for copy in range(3):
+            pbch_copy(case, cell, frame, frame, 0, 7, last=(copy == 2))
+        if n < 2:
+            sss_pair(case, frame, 5, nid2, group, rng, label=0, phase_step=-math.pi / 8)
+        other_symbol(case, frame, 5, 2, rng)
+        pbch_copy(case, cell, frame + 1, frame, 9, 3)
+        case.wait(27000)
+        frame += 1
+
+    case.feed_samples(samples)
+    case.wait_samples()
+    case.sync("workload", watchdog=100000)
+
+    case.read(STATE)
+    case.sync()
+    case.read_figure(PSS_SAMPLE_CYCLES, FIGURE_SAMPLE_CYCLES)
+    case.read_figure(CAPABILITY, FIGURE_LANES)
+    case.read_figure(PBCH_FOLD_CYCLES, FIGURE_FOLD_CYCLES)
+    case.sync("figures")
+
+    candidates = [beat for beat in case.model_packets_of(PSS_RESULT)[0].payload]
+    best = (candidates[4 * nid2] >> 15) & 0x1FFF
+    assert abs(best - pss_peak_position(pss_start_sample)) <= 1, best
+
+
 RUNS = {
+    "workload": run_workload,
+    "pbch_ports": run_pbch_ports,
+    "pbch_boundary": run_pbch_boundary,
+    "abort": run_abort,
+    "overrun": run_overrun,
+    "core_reset": run_core_reset,
+    "ready": run_ready,
+    "sss": run_sss,
+    "pss": run_pss,
+    "rf_reset": run_rf_reset,
     "registers": run_registers,
 }
 

@@ -1,0 +1,186 @@
+Figurine-CSE verification
+=========================
+
+The top-level testbench ``tb/cse_tb.sv`` drives ``cse_top`` at its ports only
+and checks every status packet and every soft-bit beat bit by bit against a
+reference model. It is written from *Figurine-CSE interface* and the unit
+sections of the specification, not from the RTL. Each run is a case folder
+under ``tests/cases``, which ``tests/gen_cases.py`` writes from the model, so
+the bench itself holds no expected values.
+
+Bench
+-----
+
+The bench reads four files per run with ``$readmemh``, each starting with its
+entry count:
+
+============ ==========================================================================
+File         Contents
+============ ==========================================================================
+ops.hex      the sequencer program: RE beats, waits, sample bursts, resets, ready modes
+samples.hex  the 1.92 Msps samples, ``{I, Q}`` 24 bits each, in the order they are sent
+status.hex   every expected status beat with its compare mask, phase and flags
+soft.hex     the 240 beats of every expected stream, in the order of the PBCH_STREAM packets
+============ ==========================================================================
+
+One process runs the ops. It sends RE beats under the valid/ready rule, starts
+sample bursts on rf_clk (one sample every 16 or 8 rf_clk cycles), applies the
+two resets, and sets the ready pattern of each output link. A SYNC op closes
+a phase: it waits until every packet and stream that the model expects in that
+phase has arrived, under a watchdog, and prints one line for the phase when it
+has a label. A global cycle limit stops any run that hangs.
+
+A monitor judges the links half a cycle before each rising edge of core_clk,
+where the block's outputs and the bench's inputs are both stable, so the two
+never race. In every cycle after the first reset it checks:
+
+* no unknown value on ``re_ready``, ``st_valid``, ``sb_valid``, or on the data of a valid beat;
+* a beat that was not taken is offered again unchanged in the next cycle;
+* ``re_ready``, ``st_valid`` and ``sb_valid`` change only at a core_clk edge;
+* all three are low from the second edge after ``core_rst_n`` falls until after its release;
+* a soft-bit beat is offered only after its PBCH_STREAM header has been taken;
+* the first packet after every core reset is RESET_DONE.
+
+Status packets are matched per type, and errors per code, so the order within
+one type is exact while the order across types is free, as the interface has
+it. Where the interface fixes the order of packets that wait together, a group
+of packets carries an order flag and must arrive in the order of types
+RESET_DONE, ERROR, REG_VALUE, PSS_RESULT, SSS_RESULT, PBCH_STREAM, after the
+packet already on the port. Header and payload bits that neither the interface
+nor the packet control section defines are masked: bits 23 to 4 of RESET_DONE,
+23 to 12 of PBCH_STREAM, 15 to 10 of ERROR, 23 to 8 of the REG_VALUE header and
+31 to 24 of its payload. The correlator lane count is taken from the first
+RESET_DONE and must stay the same in later ones and in CAPABILITY.
+
+The ready patterns of ``st_ready`` and ``sb_ready`` are: always high, always
+low, a random drop in each cycle, random stalls of up to 200 cycles, and (for
+``sb_ready``) high until a given beat of the stream is on the port. The random
+patterns come from the bench's own generator, seeded by ``+seed``, so a run
+repeats under every simulator.
+
+Reference model
+---------------
+
+``model/cse_model.py`` is the block at its ports. Its own part follows the
+interface and the packet control section: the RE link parser with its symbol
+counting and RE_COUNT, the registers with their fields and refusals, the
+commands with BUSY and ABORT, the error codes with their details, REG_VALUE,
+RESET_DONE and the packet formats. For the searches it calls the unit models,
+which the unit designers wrote from their own sections:
+
+=================== ====================================================== ==================
+Unit                Model                                                  Section
+=================== ====================================================== ==================
+front end           ``front_end(samples, nco_freq)``                       Front end
+PSS correlator      ``root_energies(decimated)``                           PSS correlator
+PSS accumulator     ``pss_search(energies, half_frames, shift)``           PSS accumulator
+SSS detector        ``pair_symbols``, ``sss_detect``                       SSS detector
+PBCH combiner       ``PbchCombiner``                                       PBCH combiner
+=================== ====================================================== ==================
+
+The model has no clock. Where an outcome depends on timing, the case fixes the
+timing instead: it waits for a packet before it causes the next error of the
+same code, it holds ``st_ready`` low to make errors merge, and it holds
+``sb_ready`` low at a known beat before an ABORT, a CUT or a core reset. The
+PBCH model runs with held streams in the overrun case, so that it knows which
+stream is on the port when a fold overtakes it.
+
+The test signals are made in ``tests/gen_cases.py``: time-domain PSS bursts
+of the three roots with noise and a carrier offset, SSS and PSS symbol pairs
+from the SSS model's reference sequences through a flat channel with a phase
+turn, and PBCH copies from ``pbch_reference_copy`` with one gain per antenna
+port and noise. The generator also asserts that each case still exercises what
+it is meant to (for example that the PSS case uses every top-four rule, and
+that the stream on a 40 ms boundary gives back the transmitted bits).
+
+Runs
+----
+
+=============== ========================================================================= ================
+Run             What it does and checks                                                   Covers
+=============== ========================================================================= ================
+workload        All three searches at once for one half-frame at the modem's sample rate. R5, R8, R2,
+                PSS root 1 at a known position with a 7.5 kHz offset that NCO_FREQ        throughput
+                removes, two frames of SSS pairs with the half-frame labels swapped
+                (h = 1) and a phase turn, and 16 frames of five-copy PBCH on two ports
+                in automatic mode, with SSS and other symbols between PBCH symbols.
+                Reads PSS_SAMPLE_CYCLES, CAPABILITY and PBCH_FOLD_CYCLES and prints
+                them as FIGURE lines, checked against 16 ceil(12 / lanes) and 240
+pss             Two half-frames at the fastest sample rate. A single root 0 burst peaks   R8, one peak
+                across the 4799-to-0 wrap and clamps at 1023, with equal mantissas in     in several
+                one word, and a root 1 cell repeats. Config beats in mid-search must not  places
+                change the result
+sss             One frame of SSS then PSS pairs with a pi/8 turn, with other symbol       R5, R8
+                types around them, a refused SSS_FRAMES of 129, and config beats during
+                the detection
+pbch_ports      One, two and four ports fixed, and the automatic choice on cells of one,  R4
+                two and four ports, one stream each
+pbch_boundary   Seven frames from each of the four offsets to a 40 ms boundary, with      R2, R3,
+                frame numbers across 1023 to 0, copies in subframe 9 at slot and ring     frame
+                boundaries, frames of 2, 3 and 5 copies ended by the last flag, and the   completion
+                last flag on core symbol 0 once
+ready           PBCH streams and bursts of READs under single-cycle drops, random ready   R1
+                and long stalls on both output links, with gaps on the RE link
+rf_reset        An rf reset in mid-half-frame gives SAMPLE_GAP and no PSS_RESULT. A       R6
+                START_PSS while the sample side is held in reset gives SAMPLE_GAP again,
+                a sample is offered on the first rf_clk edge after the release, and the
+                next search is correct
+core_reset      A core reset while beat 100 of a stream and a REG_VALUE header wait on    R7, port
+                the ports, with a READ offered in the first cycle after the reset. Then   flops in
+                a whole stream after a new start, and a core reset in mid-traffic on the  reset
+                RE link with the beat after it offered during the reset
+abort           ABORT while beat 100 waits on the port: beats 101 to 239 are zero, no     R7
+                CUT, then whole streams after a new start
+overrun         A stream held at beat 30 while frames go on. Four streams wait, the       delayed
+                fifth finds the queue full (OVERRUN), a claim cuts the held stream        streams
+                (CUT, zeros after beat 30), and the next claim overruns the oldest
+                waiting one
+registers       Reset values, writes with bits above each field, refused values,          R8, config
+                read-only registers, unknown kinds and opcodes, error merging while the   during a
+                status link is stalled, RE_COUNT in its forms, BUSY for each unit, ABORT  search
+                of all three and of none, and the order of waiting packets
+=============== ========================================================================= ================
+
+Same-word updates of an accumulator at close spacing happen inside every SSS
+detection by construction (the metric updates of one group walk), so the
+sss and workload runs cover the forwarding path of the read-modify-write
+engine without a case of their own.
+
+The PSS runs other than the workload send a sample every 8 rf_clk cycles,
+the fastest rate that the interface allows, to halve their length. This needs
+four or more correlator lanes (see PSS correlator, Work schedule).
+
+Regenerating the cases
+----------------------
+
+From the repository root::
+
+    python3 tests/gen_cases.py            # every run
+    python3 tests/gen_cases.py pss sss    # some runs
+    python3 tests/gen_cases.py --lanes 3  # for another CORR_LANES
+
+The cases must be regenerated and committed whenever a unit model changes.
+The runs and their plusargs are listed in the bench object of
+``design.json``.
+
+Running
+-------
+
+Sign-off builds the bench with Verilator and runs each plusargs entry from the
+repository root, with ``+period_ns`` of core_clk added. A run passes when its
+last line is ``BENCH PASS``. ``+test=NAME`` picks the case folder and
+``+seed=N`` the ready patterns.
+
+Weaknesses
+----------
+
+The unit models are written by the unit designers, so a misreading of the
+specification that a designer carries into both the RTL and the model passes
+this bench. The protocol part of the top-level model is written independently
+from the interface and covers the RE link, registers, commands and status
+packets. The PSS, SSS and PBCH arithmetic is checked only against the unit
+models.
+
+The model has no clock, so the cases avoid timing races instead of modelling
+them: errors of one code are separated by a SYNC unless they are meant to
+merge, and streams are held at a known beat before an ABORT, a cut or a reset.
