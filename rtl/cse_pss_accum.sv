@@ -79,6 +79,7 @@ module cse_pss_accum (
   logic [29:0]       odd_mantissas;
   logic              odd_final;
   logic              last_insert;
+  logic              peak_clear;
   logic [ROOTS-1:0]  peak_busy;
 
   // Search control, on the free clock
@@ -101,7 +102,7 @@ module cse_pss_accum (
   // Idle clock gate
   // Between energy pulses nothing changes unless an update or an offer is
   // still on its way, so the clock runs only for those cycles.
-  assign busy = request_valid | ~&engine_idle | |track_delay | offer_valid | odd_pending | last_insert | |peak_busy;
+  assign busy = request_valid | ~&engine_idle | |track_delay | offer_valid | odd_pending | last_insert | peak_clear | |peak_busy;
   assign clock_enable = start | abort | energy_valid | busy;
 
   cse_clock_gate u_clock_gate (
@@ -172,7 +173,7 @@ module cse_pss_accum (
   // Update request
   // A bank sees one update in ten energy pulses, so its engine is always
   // ready and a request is taken in the cycle after it is formed.
-  assign request_taken = request_valid & upd_ready[request_bank];
+  assign request_taken = |(upd_valid & upd_ready);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -345,11 +346,21 @@ module cse_pss_accum (
   end
 
   // Peak trackers, one per root
+  // The trackers clear one cycle after start, from a flop, to keep start
+  // off their large fan-out. Offers come a half-frame later at the earliest.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_clear <= 1'b0;
+    end else begin
+      peak_clear <= start & ~running;
+    end
+  end
+
   for (genvar root = 0; root < ROOTS; root++) begin : g_root
     cse_pss_peak u_peak (
       .clk            (unit_clk),
       .rst_n          (rst_n),
-      .clear          (start & ~running),
+      .clear          (peak_clear),
       .offer_valid    (offer_valid),
       .offer_position (offer_position),
       .offer_exponent (offer_exponent),
