@@ -106,8 +106,8 @@ mantissa  10:1  mantissa of the position's lane
 valid     0     1 for a kept entry
 ========= ===== ==============================
 
-Ranks without an entry are all zero. The trackers are cleared at ``start``
-and hold their entries after ``done`` until the next start. During a search
+Ranks without an entry are all zero. The trackers are cleared in the cycle
+after ``start`` and hold their entries after ``done`` until then. During a search
 ``candidates`` changes and means nothing until ``done``.
 
 Control and schedule
