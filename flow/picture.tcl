@@ -8,10 +8,12 @@ foreach lef $cell_lefs {
 }
 read_def $::env(DEF_IN)
 
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal5" visible true
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-save_image -resolution 3.0 $::env(PICTURE_OUT)
+save_image -width 1200 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Layers/TopMetal1 false} \
+    -display_option {Layers/TopVia1 false} \
+    -display_option {Layers/Metal5 false} \
+    -display_option {Layers/Via4 false} \
+    -display_option {Misc/Instances/Blockages true} \
+    $::env(PICTURE_OUT)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a flat structural netlist with some ports of its top module turned into inner wires."""
+"""Copy a flat structural netlist with some ports of its top module turned into inner wires, inputs held at 0."""
 
 import re
 import sys
@@ -17,9 +17,15 @@ def strip(text, names):
     text = text[:header.start(2)] + ",\n    ".join(kept) + text[header.end(2):]
     for name in names:
         declaration = re.compile(rf"^(\s*)(input|output)(\s+(?:\[[^\]]*\]\s*)?){re.escape(name)}\s*;", re.M)
-        text, count = declaration.subn(rf"\1wire\3{name};", text, count=1)
-        if count != 1:
+        match = declaration.search(text)
+        if not match:
             raise SystemExit(f"no declaration of port {name}")
+        wire = f"{match.group(1)}wire{match.group(3)}{name};"
+        if match.group(2) == "input":
+            bounds = re.search(r"\[\s*(\d+)\s*:\s*(\d+)\s*\]", match.group(3))
+            width = abs(int(bounds.group(1)) - int(bounds.group(2))) + 1 if bounds else 1
+            wire += f"\n{match.group(1)}assign {name} = {width}'b0;"
+        text = text[:match.start()] + wire + text[match.end():]
     return text
 
 
