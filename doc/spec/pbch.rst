@@ -72,7 +72,8 @@ Symbols and CRS
 
 A PBCH symbol is a header and 72 REs, index k = 0 to 71 in the order of the
 link. The header gives the target frame t (``[13:4]``), the core symbol c
-(``[3:2]``) and the last flag (``[35]``). A copy of the PBCH is the four core
+(``[3:2]``) and the last flag (``[35]``). The unit counts the REs itself and
+does not use ``beat_index``, which carries the same number. A copy of the PBCH is the four core
 symbols 0 to 3 of one target, and a repetition uses the layout and CRS of the
 core symbol that it repeats. The modem must send the symbols of a copy in
 core order. Frame, subframe and symbol of the header are not used.
@@ -129,12 +130,11 @@ Port count
 
 ``ports_mode`` 1, 2 and 3 fix one, two and four ports. In automatic mode the
 count is decided at the end of the first core symbol 1 after ``start`` and
-holds until the next ``start``. With h_p = (a, b) and g = (a >>> 2, b >>> 2),
-the energy is
+holds until the next ``start``. With h_p = a + jb the energy is
 
   E_p = a (a >>> 2) + b (b >>> 2)
 
-which is about |h_p|^2 / 4. The count is four if 8 (E_2 + E_3) > E_0 + E_1,
+which is about ``|h_p|^2 / 4``. The count is four if 8 (E_2 + E_3) > E_0 + E_1,
 otherwise two if 8 E_1 > E_0, otherwise one. Symbols equalized before the
 decision use one port. Every PBCH_STREAM announcement reports the count as
 1, 2 or 3 (four).
@@ -157,7 +157,7 @@ with (ha, hb) = (h0, h1) for two ports. For four ports, pair i uses
 (h0, h2) when i is even and (h1, h3) when i is odd. This is the receiver of
 TS 36.211, 6.3.4.3: for two ports the transmitter sends d(2i) and
 -conj(d(2i+1)) on REs 2i of ports 0 and 1, and d(2i+1) and conj(d(2i)) on RE
-2i+1, and conj(ha) y0 + hb conj(y1) gives (|ha|^2 + |hb|^2) d(2i). For four
+2i+1, and conj(ha) y0 + hb conj(y1) gives ``(|ha|^2 + |hb|^2) d(2i)``. For four
 ports the first pair of each group of four REs is sent on ports 0 and 2 and
 the second on ports 1 and 3. Since 48 and 72 are multiples of four, the
 groups line up with the symbols.
@@ -168,8 +168,8 @@ RE i of the copy gives LLR 2i from Re(x) and LLR 2i + 1 from Im(x), each
   L = clamp(-127, 127, v >>> (4 + llr_shift))
 
 as an 8-bit two's complement value, positive for bit 0. With one port and
-channel gain H the value is about 3 |H|^2 per unit QPSK component, and with
-two ports 3 (|H0|^2 + |H1|^2). For REs of a few hundred (|H| about 200 on
+channel gain H the value is about ``3 |H|^2`` per unit QPSK component, and with
+two ports ``3 (|H0|^2 + |H1|^2)``. For REs of a few hundred (gain about 200 on
 each of two ports), ``llr_shift`` = 8 gives LLRs around 60.
 
 Data REs of core symbols 0 and 1 need all four estimates, so they wait in the
@@ -208,17 +208,23 @@ At the end of core symbol 1, the unit stops taking beats, equalizes the REs
 of core symbol 0 in place, then those of core symbol 1, and folds the 48
 words in one burst. Core symbols 2 and 3 are folded in a burst of 36 words
 at the end of each symbol. An update takes two port cycles, so a full copy
-folds in 96 + 72 + 72 = 240 cycles. While a burst runs, a stream on either
-ring waits. ``beat_ready`` is low from the end of a symbol until its burst
-is done, for about 300 cycles after core symbol 1 and 90 after core symbols 2
-and 3. While REs arrive, the unit takes one every two cycles with two or four
-ports, and up to one a cycle otherwise.
+folds in 96 + 72 + 72 = 240 cycles. While the unit equalizes from the rings
+or folds, a stream on either ring waits between beats.
+
+``beat_ready`` is low from the end of a symbol until its burst is done. In
+the unit test this took 404 cycles after core symbol 1 with two or four
+ports (354 with one port) and about 100 cycles after core symbols 2 and 3.
+While REs arrive, the equalizer takes a pair of data REs every four cycles
+with two or four ports and every two with one port, so the unit takes about
+one RE every two cycles in core symbols 2 and 3. REs of core symbols 0 and 1
+only go to the rings and can come every cycle.
 
 ``fold_cycles`` gives the cycles of the last complete copy, counted per
 burst from the cycle in which the first update is accepted to the cycle in
 which the last one is, plus two, and summed over the bursts from the one
 with core symbol 1 to the one with core symbol 3. It is updated at the end of
 every burst of core symbol 3 and is 240 when every burst runs back to back.
+A copy whose core symbol 0 was discarded folds 24 words fewer and gives 192.
 
 Frames and streams
 ~~~~~~~~~~~~~~~~~~
