@@ -134,8 +134,8 @@ module cse_pbch (
   logic            end_core0;
   logic            end_core1;
   logic            estimate_busy;
-  logic [4*14-1:0] h_i;
-  logic [4*14-1:0] h_q;
+  logic [4*12-1:0] h_i;
+  logic [4*12-1:0] h_q;
   logic            pair_valid;
   logic            pair_ready;
   logic            pair_take;
@@ -203,7 +203,6 @@ module cse_pbch (
   logic        claim_busy;
   logic        burst_started;
   logic [15:0] burst_cycles;
-  logic [15:0] burst_span;
   logic [15:0] copy_cycles;
   logic [16:0] copy_total;
   logic [15:0] copy_saturated;
@@ -857,7 +856,7 @@ module cse_pbch (
     end else if (state == S_CLAIM) begin
       fold_word     <= 6'd0;
       burst_started <= 1'b0;
-      burst_cycles  <= 16'd0;
+      burst_cycles  <= 16'd1;
     end else if (state == S_FOLD) begin
       if (fold_take) begin
         fold_word     <= fold_word + 6'd1;
@@ -870,8 +869,9 @@ module cse_pbch (
   end
 
   // Copy length, from the burst of core symbol 1 to that of core symbol 3
-  assign burst_span     = (burst_cycles == 16'hFFFF) ? burst_cycles : burst_cycles + 16'd1;
-  assign copy_total     = 17'(copy_cycles) + 17'(burst_span);
+  // The burst count starts at 1, which is the second port cycle of the last
+  // update.
+  assign copy_total     = 17'(copy_cycles) + 17'(burst_cycles);
   assign copy_saturated = copy_total[16] ? 16'hFFFF : copy_total[15:0];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -882,7 +882,7 @@ module cse_pbch (
       copy_cycles <= 16'd0;
     end else if (state == S_CLOSE) begin
       if (fold_core == 2'd1) begin
-        copy_cycles <= burst_span;
+        copy_cycles <= burst_cycles;
       end else if (fold_core == 2'd3) begin
         copy_cycles <= 16'd0;
         fold_cycles <= copy_saturated;

@@ -1,18 +1,19 @@
 // Transmit-diversity equalizer and QPSK LLRs
 //
-// One complex multiply conj(h) y is issued per cycle, so a pair of data REs
-// takes four cycles with two or four ports and two cycles with one port.
-// Products are registered, then summed into P, then combined into x0 and
-// x1, then shifted and clamped into LLRs, and the four LLRs of a pair leave
-// as one word. The same multiplier works out the four port energies of the
-// automatic port count.
+// Two 12x12 multipliers give one product pair a cycle, and every output
+// component (Re x0, Im x0, Re x1, Im x1) is the sum of two products with one
+// port or four with two or four ports. A pair of data REs therefore takes
+// four or eight cycles. Products are registered, summed, combined over the
+// two halves of a component, then shifted and clamped into an LLR, and the
+// four LLRs of a pair leave as one word. The same datapath works out the
+// four port energies of the automatic port count.
 module cse_pbch_equalizer (
   input  logic            clk,
   input  logic            rst_n,
   input  logic [1:0]      ports,
   input  logic [3:0]      llr_shift,
-  input  logic [4*14-1:0] h_i,
-  input  logic [4*14-1:0] h_q,
+  input  logic [4*12-1:0] h_i,
+  input  logic [4*12-1:0] h_q,
   input  logic            pair_valid,
   output logic            pair_ready,
   input  logic [47:0]     pair,
@@ -25,17 +26,10 @@ module cse_pbch_equalizer (
   output logic            busy
 );
 
-  // Op codes of the combine stage
-  localparam logic [2:0] OP_FIRST  = 3'd0;
-  localparam logic [2:0] OP_X0     = 3'd1;
-  localparam logic [2:0] OP_X1     = 3'd2;
-  localparam logic [2:0] OP_SINGLE = 3'd3;
-  localparam logic [2:0] OP_ENERGY = 3'd4;
-
   logic        issue_busy;
   logic        issue_energy;
-  logic [1:0]  issue_index;
-  logic [1:0]  issue_last;
+  logic [2:0]  issue_step;
+  logic [2:0]  issue_last;
   logic        issue_final;
   logic        pair_take;
   logic [23:0] y0;
@@ -45,55 +39,59 @@ module cse_pbch_equalizer (
   logic        multi_port;
   logic [1:0]  port_a;
   logic [1:0]  port_b;
+  logic [1:0]  component;
+  logic        second_half;
   logic [1:0]  op_port;
   logic [23:0] op_y;
-  logic [2:0]  op_code;
-  logic        op_x1;
+  logic        negate;
+  logic signed [11:0] op_h_i;
+  logic signed [11:0] op_h_q;
 
   logic               operand_valid;
-  logic [2:0]         operand_code;
-  logic               operand_x1;
-  logic [1:0]         operand_index;
-  logic signed [13:0] operand_h_i;
-  logic signed [13:0] operand_h_q;
-  logic signed [11:0] operand_y_i;
-  logic signed [11:0] operand_y_q;
+  logic               operand_first;
+  logic               operand_done;
+  logic               operand_energy;
+  logic [1:0]         operand_component;
+  logic signed [11:0] operand_a_h;
+  logic signed [11:0] operand_a_y;
+  logic signed [11:0] operand_b_h;
+  logic signed [11:0] operand_b_y;
 
   logic               product_valid;
-  logic [2:0]         product_code;
-  logic               product_x1;
-  logic [1:0]         product_index;
-  logic signed [25:0] product_ii;
-  logic signed [25:0] product_qq;
-  logic signed [25:0] product_iq;
-  logic signed [25:0] product_qi;
+  logic               product_first;
+  logic               product_done;
+  logic               product_energy;
+  logic [1:0]         product_component;
+  logic signed [23:0] product_a;
+  logic signed [23:0] product_b;
 
   logic               sum_valid;
-  logic [2:0]         sum_code;
-  logic               sum_x1;
-  logic [1:0]         sum_index;
-  logic signed [26:0] sum_re;
-  logic signed [26:0] sum_im;
+  logic               sum_first;
+  logic               sum_done;
+  logic               sum_energy;
+  logic [1:0]         sum_component;
+  logic signed [24:0] sum;
 
-  logic signed [26:0] hold_re;
-  logic signed [26:0] hold_im;
+  logic signed [25:0] hold;
+  logic signed [25:0] energy_b;
   logic               two_ports;
-  logic signed [29:0] energy_total;
+  logic [1:0]         energy_index;
+  logic               energy_compare;
 
   logic               x_valid;
-  logic               x_is_x1;
-  logic signed [27:0] x_re;
-  logic signed [27:0] x_im;
+  logic [1:0]         x_component;
+  logic signed [25:0] x;
 
+  logic signed [25:0] scaled;
   logic               llr_valid;
-  logic               llr_is_x1;
-  logic [15:0]        llr_pair;
-  logic [15:0]        low_half;
+  logic [1:0]         llr_component;
+  logic [7:0]         llr;
+  logic [23:0]        word_low;
 
   // Issue
   assign multi_port  = (ports == 2'd2) || (ports == 2'd3);
-  assign issue_last  = (issue_energy || multi_port) ? 2'd3 : 2'd1;
-  assign issue_final = issue_busy && (issue_index == issue_last);
+  assign issue_last  = (multi_port && !issue_energy) ? 3'd7 : 3'd3;
+  assign issue_final = issue_busy && (issue_step == issue_last);
   assign pair_ready  = !issue_busy || (issue_final && !issue_energy);
   assign pair_take   = pair_valid && pair_ready;
 
@@ -101,20 +99,20 @@ module cse_pbch_equalizer (
     if (!rst_n) begin
       issue_busy   <= 1'b0;
       issue_energy <= 1'b0;
-      issue_index  <= 2'd0;
+      issue_step   <= 3'd0;
     end else if (pair_take) begin
       issue_busy   <= 1'b1;
       issue_energy <= 1'b0;
-      issue_index  <= 2'd0;
+      issue_step   <= 3'd0;
     end else if (energy_start && !issue_busy) begin
       issue_busy   <= 1'b1;
       issue_energy <= 1'b1;
-      issue_index  <= 2'd0;
+      issue_step   <= 3'd0;
     end else if (issue_final) begin
       issue_busy   <= 1'b0;
-      issue_index  <= 2'd0;
+      issue_step   <= 3'd0;
     end else if (issue_busy) begin
-      issue_index  <= issue_index + 2'd1;
+      issue_step   <= issue_step + 3'd1;
     end
   end
 
@@ -136,46 +134,29 @@ module cse_pbch_equalizer (
     end
   end
 
+  // Operand choice
+  // The first half of a component is conj(ha) times y0 (x0) or y1 (x1). The
+  // second half is the hb term, taken with the sign that the conjugates of
+  // the Alamouti combiner give: + for Re x0 and Im x1, - for Im x0 and Re x1.
+  assign component   = issue_energy ? 2'd0 : multi_port ? issue_step[2:1] : issue_step[1:0];
+  assign second_half = multi_port && !issue_energy && issue_step[0];
+
   always_comb begin
-    op_port = port_a;
-    op_y    = y0;
-    op_code = OP_SINGLE;
-    op_x1   = 1'b0;
+    op_port = second_half ? port_b : port_a;
+    op_y    = (second_half ^ component[1]) ? y1 : y0;
+    negate  = second_half && (component == 2'd1 || component == 2'd2);
     if (issue_energy) begin
-      op_port = issue_index;
-      op_y    = {h_i[14*issue_index + 2 +: 12], h_q[14*issue_index + 2 +: 12]};
-      op_code = OP_ENERGY;
-    end else if (multi_port) begin
-      case (issue_index)
-        2'd0: begin
-          op_port = port_a;
-          op_y    = y0;
-          op_code = OP_FIRST;
-        end
-        2'd1: begin
-          op_port = port_b;
-          op_y    = y1;
-          op_code = OP_X0;
-        end
-        2'd2: begin
-          op_port = port_a;
-          op_y    = y1;
-          op_code = OP_FIRST;
-        end
-        default: begin
-          op_port = port_b;
-          op_y    = y0;
-          op_code = OP_X1;
-          op_x1   = 1'b1;
-        end
-      endcase
-    end else begin
-      op_y  = issue_index[0] ? y1 : y0;
-      op_x1 = issue_index[0];
+      op_port = issue_step[1:0];
+      op_y    = {{2{h_i[12*issue_step[1:0] + 11]}}, h_i[12*issue_step[1:0] + 2 +: 10],
+                 {2{h_q[12*issue_step[1:0] + 11]}}, h_q[12*issue_step[1:0] + 2 +: 10]};
+      negate  = 1'b0;
     end
   end
 
-  // Operands
+  assign op_h_i = h_i[12*op_port +: 12];
+  assign op_h_q = h_q[12*op_port +: 12];
+
+  // Operands: Re takes (hI, yI) and (hQ, yQ), Im takes (hI, yQ) and (-hQ, yI).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
@@ -186,13 +167,14 @@ module cse_pbch_equalizer (
 
   always_ff @(posedge clk) begin
     if (issue_busy) begin
-      operand_code  <= op_code;
-      operand_x1    <= op_x1;
-      operand_index <= issue_index;
-      operand_h_i   <= h_i[14*op_port +: 14];
-      operand_h_q   <= h_q[14*op_port +: 14];
-      operand_y_i   <= op_y[23:12];
-      operand_y_q   <= op_y[11:0];
+      operand_first     <= !second_half;
+      operand_done      <= !multi_port || issue_energy || second_half;
+      operand_energy    <= issue_energy;
+      operand_component <= component;
+      operand_a_h       <= negate ? -op_h_i : op_h_i;
+      operand_a_y       <= component[0] ? op_y[11:0] : op_y[23:12];
+      operand_b_h       <= (negate ^ component[0]) ? -op_h_q : op_h_q;
+      operand_b_y       <= component[0] ? op_y[23:12] : op_y[11:0];
     end
   end
 
@@ -207,17 +189,16 @@ module cse_pbch_equalizer (
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      product_code  <= operand_code;
-      product_x1    <= operand_x1;
-      product_index <= operand_index;
-      product_ii    <= operand_h_i * operand_y_i;
-      product_qq    <= operand_h_q * operand_y_q;
-      product_iq    <= operand_h_i * operand_y_q;
-      product_qi    <= operand_h_q * operand_y_i;
+      product_first     <= operand_first;
+      product_done      <= operand_done;
+      product_energy    <= operand_energy;
+      product_component <= operand_component;
+      product_a         <= operand_a_h * operand_a_y;
+      product_b         <= operand_b_h * operand_b_y;
     end
   end
 
-  // P = conj(h) y
+  // Sums
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
@@ -228,73 +209,66 @@ module cse_pbch_equalizer (
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      sum_code  <= product_code;
-      sum_x1    <= product_x1;
-      sum_index <= product_index;
-      sum_re    <= 27'(product_ii) + 27'(product_qq);
-      sum_im    <= 27'(product_iq) - 27'(product_qi);
+      sum_first     <= product_first;
+      sum_done      <= product_done;
+      sum_energy    <= product_energy;
+      sum_component <= product_component;
+      sum           <= 25'(product_a) + 25'(product_b);
     end
   end
 
-  // Combine into x0 and x1
+  // Components: one half alone, or the held half plus this one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
     end else begin
-      x_valid <= sum_valid && (sum_code != OP_FIRST) && (sum_code != OP_ENERGY);
+      x_valid <= sum_valid && sum_done && !sum_energy;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      x_is_x1 <= sum_x1;
-      case (sum_code)
-        OP_X0: begin
-          x_re <= 28'(hold_re) + 28'(sum_re);
-          x_im <= 28'(hold_im) - 28'(sum_im);
-        end
-        OP_X1: begin
-          x_re <= 28'(hold_re) - 28'(sum_re);
-          x_im <= 28'(hold_im) + 28'(sum_im);
-        end
-        default: begin
-          x_re <= 28'(sum_re);
-          x_im <= 28'(sum_im);
-        end
-      endcase
+    if (sum_valid && !sum_energy) begin
+      x_component <= sum_component;
+      x           <= (sum_first ? 26'sd0 : hold) + 26'(sum);
     end
   end
 
-  // The hold register keeps the first product of a pair, or the running
-  // energy sums E0 + E1 (real part) and E2 (imaginary part).
-  assign energy_total = 30'(hold_im) + 30'(sum_re);
-
+  // hold keeps the first half of a component, or E0 and then E0 + E1 of
+  // the energies, and energy_b keeps E2 and then E2 + E3.
   always_ff @(posedge clk) begin
-    if (sum_valid && sum_code == OP_FIRST) begin
-      hold_re <= sum_re;
-      hold_im <= sum_im;
-    end else if (sum_valid && sum_code == OP_ENERGY) begin
-      case (sum_index)
-        2'd0: hold_re <= sum_re;
-        2'd1: hold_re <= hold_re + sum_re;
-        2'd2: hold_im <= sum_re;
-        default: ;
+    if (sum_valid && !sum_energy && sum_first) begin
+      hold <= 26'(sum);
+    end else if (sum_valid && sum_energy) begin
+      case (energy_index)
+        2'd0: hold <= 26'(sum);
+        2'd1: hold <= hold + 26'(sum);
+        2'd2: energy_b <= 26'(sum);
+        default: energy_b <= energy_b + 26'(sum);
       endcase
     end
   end
 
+  // Port count from the energies, compared one cycle after the last one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      two_ports    <= 1'b0;
-      energy_done  <= 1'b0;
-      energy_ports <= 2'd1;
+      energy_index   <= 2'd0;
+      energy_compare <= 1'b0;
+      two_ports      <= 1'b0;
+      energy_done    <= 1'b0;
+      energy_ports   <= 2'd1;
     end else begin
-      energy_done <= sum_valid && (sum_code == OP_ENERGY) && (sum_index == 2'd3);
-      if (sum_valid && sum_code == OP_ENERGY && sum_index == 2'd1) begin
-        two_ports <= {sum_re, 3'b000} > 30'(hold_re);
+      energy_compare <= sum_valid && sum_energy && energy_index == 2'd3;
+      energy_done    <= energy_compare;
+      if (energy_start && !issue_busy) begin
+        energy_index <= 2'd0;
+      end else if (sum_valid && sum_energy) begin
+        energy_index <= energy_index + 2'd1;
       end
-      if (sum_valid && sum_code == OP_ENERGY && sum_index == 2'd3) begin
-        if ({energy_total, 3'b000} > 33'(hold_re)) begin
+      if (sum_valid && sum_energy && energy_index == 2'd1) begin
+        two_ports <= {sum, 3'b000} > 28'(hold);
+      end
+      if (energy_compare) begin
+        if ({energy_b, 3'b000} > 29'(hold)) begin
           energy_ports <= 2'd3;
         end else if (two_ports) begin
           energy_ports <= 2'd2;
@@ -306,17 +280,6 @@ module cse_pbch_equalizer (
   end
 
   // LLRs
-  function automatic logic [7:0] to_llr(input logic signed [27:0] value, input logic [3:0] shift);
-    logic signed [27:0] scaled;
-    scaled = (value >>> 4) >>> shift;
-    if (scaled > 28'sd127) begin
-      return 8'd127;
-    end else if (scaled < -28'sd127) begin
-      return 8'h81;
-    end
-    return scaled[7:0];
-  endfunction
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_valid <= 1'b0;
@@ -325,31 +288,40 @@ module cse_pbch_equalizer (
     end
   end
 
+  assign scaled = (x >>> 2) >>> llr_shift;
+
   always_ff @(posedge clk) begin
     if (x_valid) begin
-      llr_is_x1 <= x_is_x1;
-      llr_pair  <= {to_llr(x_im, llr_shift), to_llr(x_re, llr_shift)};
+      llr_component <= x_component;
+      if (scaled > 26'sd127) begin
+        llr <= 8'd127;
+      end else if (scaled < -26'sd127) begin
+        llr <= 8'h81;
+      end else begin
+        llr <= scaled[7:0];
+      end
     end
   end
 
-  // Words of four LLRs, x0 in the low half
+  // Words of four LLRs, Re x0 in the low byte
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
     end else begin
-      word_valid <= llr_valid && llr_is_x1;
+      word_valid <= llr_valid && llr_component == 2'd3;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (llr_valid && !llr_is_x1) begin
-      low_half <= llr_pair;
+    if (llr_valid && llr_component != 2'd3) begin
+      word_low[8*llr_component +: 8] <= llr;
     end
-    if (llr_valid && llr_is_x1) begin
-      word <= {llr_pair, low_half};
+    if (llr_valid && llr_component == 2'd3) begin
+      word <= {llr, word_low};
     end
   end
 
-  assign busy = issue_busy | operand_valid | product_valid | sum_valid | x_valid | llr_valid | word_valid | energy_done;
+  assign busy = issue_busy | operand_valid | product_valid | sum_valid | x_valid | llr_valid | word_valid
+                | energy_compare | energy_done;
 
 endmodule

@@ -17,8 +17,8 @@ module cse_pbch_estimate (
   input  logic          end_core0,
   input  logic          end_core1,
   output logic          busy,
-  output logic [4*14-1:0] h_i,
-  output logic [4*14-1:0] h_q
+  output logic [4*12-1:0] h_i,
+  output logic [4*12-1:0] h_q
 );
 
   logic               term_valid;
@@ -34,10 +34,10 @@ module cse_pbch_estimate (
   logic signed [16:0] sum_a_q;
   logic signed [16:0] sum_b_i;
   logic signed [16:0] sum_b_q;
-  logic signed [13:0] port0_i;
-  logic signed [13:0] port0_q;
-  logic signed [13:0] port1_i;
-  logic signed [13:0] port1_q;
+  logic signed [11:0] port0_i;
+  logic signed [11:0] port0_q;
+  logic signed [11:0] port1_i;
+  logic signed [11:0] port1_q;
 
   logic signed [12:0] y_i;
   logic signed [12:0] y_q;
@@ -94,7 +94,7 @@ module cse_pbch_estimate (
     end
   end
 
-  // Estimates, each sum shifted right by 3
+  // Estimates, each sum shifted right by 5
   always_ff @(posedge clk) begin
     if (reset) begin
       port0_i <= '0;
@@ -102,10 +102,10 @@ module cse_pbch_estimate (
       port1_i <= '0;
       port1_q <= '0;
     end else if (end0_delay2) begin
-      port0_i <= sum_a_i[16:3];
-      port0_q <= sum_a_q[16:3];
-      port1_i <= sum_b_i[16:3];
-      port1_q <= sum_b_q[16:3];
+      port0_i <= sum_a_i[16:5];
+      port0_q <= sum_a_q[16:5];
+      port1_i <= sum_b_i[16:5];
+      port1_q <= sum_b_q[16:5];
     end
   end
 
@@ -114,8 +114,8 @@ module cse_pbch_estimate (
       h_i <= '0;
       h_q <= '0;
     end else if (end1_delay2) begin
-      h_i <= {sum_a_i[16:3], sum_b_i[16:3], port1_i, port0_i};
-      h_q <= {sum_a_q[16:3], sum_b_q[16:3], port1_q, port0_q};
+      h_i <= {sum_a_i[16:5], sum_b_i[16:5], port1_i, port0_i};
+      h_q <= {sum_a_q[16:5], sum_b_q[16:5], port1_q, port0_q};
     end
   end
 

@@ -116,9 +116,10 @@ Channel estimates
 
 For each role the unit adds the 12 products y(k) conj(r(104 + m)) exactly.
 Each component of a sum lies within 12 x 2 x 2048 = 49,152 and fits 17 bits.
-The estimate is the sum shifted right by 3 (arithmetic, per component), a
-14-bit value within -6,144 to 6,144. A channel of gain H gives an estimate
-of about 24 H / 8 = 3 H.
+The estimate is the sum shifted right by 5 (arithmetic, per component), a
+12-bit value within -1,536 to 1,536. A channel of gain H gives an estimate
+of about 24 H / 32 = 0.75 H, which keeps 8 bits of it for REs of a few
+hundred and lets the equalizer use 12 x 12 multipliers.
 
 The estimates of ports 0 and 1 are taken at the end of every core symbol 0.
 At the end of every core symbol 1 all four are set, ports 0 and 1 from the
@@ -162,14 +163,15 @@ ports the first pair of each group of four REs is sent on ports 0 and 2 and
 the second on ports 1 and 3. Since 48 and 72 are multiples of four, the
 groups line up with the symbols.
 
-Each component of P fits 26 bits and each component of x fits 27 bits. Data
-RE i of the copy gives LLR 2i from Re(x) and LLR 2i + 1 from Im(x), each
+Each product fits 23 bits and each component of x, a sum of four products,
+fits 25 bits. Data RE i of the copy gives LLR 2i from Re(x) and LLR 2i + 1
+from Im(x), each
 
-  L = clamp(-127, 127, v >>> (4 + llr_shift))
+  L = clamp(-127, 127, v >>> (2 + llr_shift))
 
 as an 8-bit two's complement value, positive for bit 0. With one port and
-channel gain H the value is about ``3 |H|^2`` per unit QPSK component, and with
-two ports ``3 (|H0|^2 + |H1|^2)``. For REs of a few hundred (gain about 200 on
+channel gain H the value is about ``0.75 |H|^2`` per unit QPSK component, and
+with two ports ``0.75 (|H0|^2 + |H1|^2)``. For REs of a few hundred (gain about 200 on
 each of two ports), ``llr_shift`` = 8 gives LLRs around 60.
 
 Data REs of core symbols 0 and 1 need all four estimates, so they wait in the
@@ -212,11 +214,11 @@ folds in 96 + 72 + 72 = 240 cycles. While the unit equalizes from the rings
 or folds, a stream on either ring waits between beats.
 
 ``beat_ready`` is low from the end of a symbol until its burst is done. In
-the unit test this took 404 cycles after core symbol 1 with two or four
-ports (354 with one port) and about 100 cycles after core symbols 2 and 3.
-While REs arrive, the equalizer takes a pair of data REs every four cycles
-with two or four ports and every two with one port, so the unit takes about
-one RE every two cycles in core symbols 2 and 3. REs of core symbols 0 and 1
+the unit test this took 504 cycles after core symbol 1 with two or four
+ports (404 with one port) and about 110 cycles after core symbols 2 and 3.
+The equalizer has two multipliers and takes a pair of data REs every eight
+cycles with two or four ports and every four with one port, so the unit
+takes one RE every four (or two) cycles in core symbols 2 and 3. REs of core symbols 0 and 1
 only go to the rings and can come every cycle.
 
 ``fold_cycles`` gives the cycles of the last complete copy, counted per

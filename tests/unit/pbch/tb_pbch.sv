@@ -291,7 +291,7 @@ module tb_pbch;
           end
         end
         OP_WAIT_CYCLES: begin
-          repeat (word[15:0]) @(negedge clk);
+          repeat (int'(word[15:0])) @(negedge clk);
         end
         default: begin
           $fatal(1, "unknown operation %h at %0d", word, position - 1);
