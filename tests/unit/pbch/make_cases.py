@@ -108,9 +108,9 @@ class Bench:
         for core in cores:
             self.symbol(frame, subframe, target, core, last and core == 3, grid, sync)
 
-    def frames(self, ports, codewords, first, count, check_fold=False):
+    def frames(self, ports, codewords, first, count, check_fold=False, sync=True):
         for target in range(first, first + count):
-            self.copy(ports, codewords[target // 4], target, 0, target & 0x3FF, True)
+            self.copy(ports, codewords[target // 4], target, 0, target & 0x3FF, True, sync)
             if check_fold:
                 self.ops.append(op(OP_CHECK_FOLD, 240))
 
@@ -237,6 +237,28 @@ def build(rng):
     cut_stream["zero_from"] = 101
     bench.ops.append(op(OP_WAIT_OUTPUTS, (len(bench.streams) - 1) | (len(bench.errors) << 16)))
     bench.ops.append(op(OP_RELEASE))
+    bench.events(bench.model.stream_done())
+    bench.finish()
+
+    # A stream held for five frames: four more wait, the claim of its oldest
+    # frame cuts it, and the next one due finds the queue full
+    bench.ready(90, 90)
+    bench.start(9, 1, 8, 1, hold_streams=True)
+    bench.channel = random_channel(rng, 1, 220)
+    bench.noise = 25.0
+    words = codewords(rng, range(150, 153))
+    bench.ops.append(op(OP_HOLD_AT, 100))
+    bench.frames(1, words, 600, 4)
+    cut_stream = bench.streams[-1]
+    bench.ops.append(op(OP_WAIT_HELD))
+    bench.frames(1, words, 604, 5, sync=False)
+    assert bench.errors[-2:] == [(pbch.CUT, 600), (pbch.OVERRUN, 605)]
+    cut_stream["zero_from"] = 101
+    bench.ops.append(op(OP_WAIT_OUTPUTS, (len(bench.streams) - 1) | (len(bench.errors) << 16)))
+    bench.ops.append(op(OP_RELEASE))
+    for _ in range(4):
+        bench.events(bench.model.stream_done())
+    assert [stream["announce"] & 0x3FF for stream in bench.streams[-4:]] == [601, 602, 603, 604]
     bench.events(bench.model.stream_done())
     bench.finish()
 

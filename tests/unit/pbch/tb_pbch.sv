@@ -199,6 +199,10 @@ module tb_pbch;
     port_rst_n = 1'b1;
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
+    if ($isunknown({beat_ready, running, announce_valid, error_valid, fold_cycles, sb_valid})) begin
+      $error("control outputs unknown after reset");
+      failures++;
+    end
 
     position = 0;
     forever begin
