@@ -126,6 +126,7 @@ module cse_tb;
   // Run state
   int unsigned random_state = 32'h2545F491;
   int failures = 0;
+  int max_failures = 1;
   int cycle = 0;
   int op_index = 0;
   bit checking = 1'b0;
@@ -194,7 +195,8 @@ module cse_tb;
   task automatic fail(string message);
     failures++;
     $display("BENCH FAIL %s: %s (op %0d, cycle %0d, time %0t)", test_name, message, op_index, cycle, $realtime);
-    $finish;
+    if (failures >= max_failures)
+      $finish;
   endtask
 
   function automatic int key_of(logic [31:0] header);
@@ -244,6 +246,8 @@ module cse_tb;
     int stream;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("max_failures=%d", max_failures))
+      max_failures = 1;
     begin
       int unsigned seed;
       if ($value$plusargs("seed=%d", seed))
@@ -594,13 +598,16 @@ module cse_tb;
 
   task automatic run_ops();
     int gaps = 0;
+    int skipped = 0;
     for (int index = 1; index <= op_count; index++) begin
       logic [63:0] op = ops[index];
       logic [55:0] argument = op[55:0];
       op_index = index;
 
-      if (abandon_block && op[63:56] != OP_BLOCK)
+      if (abandon_block && op[63:56] != OP_BLOCK) begin
+        skipped++;
         continue;
+      end
 
       case (op[63:56])
         OP_RE: send_beat(op[39:0], gaps);
@@ -703,6 +710,7 @@ module cse_tb;
         OP_BLOCK: begin
           in_block = argument[0];
           if (!argument[0] && abandon_block) begin
+            $display("core reset in mid-traffic: %0d RE link ops left unsent", skipped);
             abandon_block = 1'b0;
             @(negedge core_clk);
             re_valid = 1'b0;
@@ -778,11 +786,12 @@ module cse_tb;
         fail($sformatf("%0d expected packets or streams of phase %0d never came", pending[p], p));
     if (packet_now >= 0 || beat_now != 0)
       fail("a packet or stream was left incomplete");
-    if (failures == 0) begin
-      $display("%0d status packets and %0d soft-bit beats checked in %0d cycles",
-               packets_received, beats_taken, cycle);
+    $display("%0d status packets and %0d soft-bit beats checked in %0d cycles",
+             packets_received, beats_taken, cycle);
+    if (failures == 0)
       $display("BENCH PASS");
-    end
+    else
+      $display("BENCH FAIL %s: %0d failures", test_name, failures);
     $finish;
   end
 

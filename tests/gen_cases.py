@@ -77,6 +77,7 @@ class Case:
         self.held_errors = None
         self.captures = 0
         self.stream_hook = None
+        self.symbol_gap = 0
         self.expected_packets = {}
         self.collect()
 
@@ -165,6 +166,8 @@ class Case:
         self.beat(header)
         for i, q in res:
             self.beat(re_beat(i, q))
+        if self.symbol_gap:
+            self.wait(self.symbol_gap)
 
     # Samples
 
@@ -195,7 +198,8 @@ class Case:
 
     def sync(self, label=None, watchdog=200000):
         if label:
-            text = label.encode()[:7].ljust(7, b"\0")
+            assert len(label) <= 7, label
+            text = label.encode().ljust(7, b"\0")
             self.op(OP_LABEL, int.from_bytes(text, "big"))
         self.op(OP_SYNC, (self.phase << 32) | watchdog)
         self.phase += 1
@@ -460,7 +464,7 @@ def run_registers(case):
     # Reset values
     for address in list(CONFIG_REGISTERS) + list(READ_ONLY) + [0x0A, 0x0F, 0x14, 0x80, 0xFF]:
         case.read(address)
-    case.sync("defaults")
+    case.sync("default")
 
     # Writes, with bits above each field ignored
     writes = {
@@ -534,7 +538,7 @@ def run_registers(case):
     for n in range(72):
         case.beat(re_beat(0, n))
     case.read("SSS_NID2")
-    case.sync("re count")
+    case.sync("recount")
 
     # BUSY for each running unit, ABORT of all three, and ABORT of none
     case.command(ABORT)
@@ -691,7 +695,7 @@ def run_pbch_ports(case):
         case.command(START_PBCH)
         for target in range(40, 44):
             pbch_frame(case, cell, target, 2)
-        case.sync("ports %d/%d" % (mode, ports))
+        case.sync("mode%d-%d" % (mode, ports))
         case.read(PBCH_FOLD_CYCLES)
         stop_pbch(case)
 
@@ -719,7 +723,7 @@ def run_pbch_boundary(case):
                 pbch_copy(case, cell, target, target, 0, 8, cores=[1, 2, 3])
             else:
                 pbch_frame(case, cell, target, copies)
-        case.sync("offset %d" % offset)
+        case.sync("offset%d" % offset)
         stop_pbch(case)
     case.stream_hook = None
     assert right.count(True) == 4 and len(right) == 16, right
@@ -797,6 +801,7 @@ def run_core_reset(case):
     case.command(START_PBCH)
     for target in range(10, 14):
         pbch_frame(case, cell, target, 2)
+    case.op(OP_WAIT_BEAT, 80)
     case.st_ready(READY_OFF)
     case.op(OP_RE, command_beat(READ, ADDRESS["CELL_ID"]))
     case.op(OP_WAIT_BEAT, 100)
@@ -805,13 +810,13 @@ def run_core_reset(case):
     case.read(STATE)
     case.read("CELL_ID")
     case.read(PBCH_FOLD_CYCLES)
-    case.sync("port reset")
+    case.sync("beat100")
 
     configure_pbch(case, 140, 3, 7, 2)
     case.command(START_PBCH)
     for target in range(14, 18):
         pbch_frame(case, cell, target, 2)
-    case.sync("stream after")
+    case.sync("again")
 
     # A core reset in mid-traffic on the RE link, with the SSS and PBCH units
     # taking symbols that give no result. The beat after the block is offered
@@ -830,7 +835,7 @@ def run_core_reset(case):
     case.collect()
     case.read(STATE)
     case.read("SSS_FRAMES")
-    case.sync("link reset")
+    case.sync("midlink")
 
 
 def run_ready(case):
@@ -889,8 +894,10 @@ def run_workload(case):
     start_pss(case, 1, 7, nco)
 
     # Samples at the modem's rate for the whole half-frame, with every other
-    # search fed at the same time. Sixteen frames of REs are spread over it.
+    # search fed at the same time. Sixteen frames of REs are spread over it,
+    # one symbol about every 1,300 cycles.
     case.samples_ignored(samples, period=16)
+    case.symbol_gap = 1000
     frame = 900
     for n in range(16):
         pbch_copy(case, cell, frame, frame, 0, 3, cores=[0, 1])
@@ -905,12 +912,12 @@ def run_workload(case):
             sss_pair(case, frame, 5, nid2, group, rng, label=0, phase_step=-math.pi / 8)
         other_symbol(case, frame, 5, 2, rng)
         pbch_copy(case, cell, frame + 1, frame, 9, 3)
-        case.wait(27000)
         frame += 1
+    case.symbol_gap = 0
 
     case.feed_samples(samples)
     case.wait_samples()
-    case.sync("workload", watchdog=100000)
+    case.sync("search", watchdog=100000)
 
     case.read(STATE)
     case.sync()
