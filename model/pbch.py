@@ -354,7 +354,7 @@ def pbch_reference_copy(cell_id, ports, frame, bits):
 
     grids = [[[(0, 0)] * RES_PER_SYMBOL for _ in range(4)] for _ in range(ports)]
     crs = (crs_bits(cell_id, 0), crs_bits(cell_id, 1))
-    # CRS roles: core 0 'a' port 0, 'b' port 1; core 1 'a' port 3, 'b' port 2
+    # Ports of the CRS roles in core symbols 0 and 1
     role_port = ({"a": 0, "b": 1}, {"a": 3, "b": 2})
     data_index = 0
     for core in range(4):

@@ -729,7 +729,7 @@ module cse_pbch (
     end
   end
 
-  // Plain writes: RE rows and LLR rows
+  // Plain writes of RE rows and LLR rows
   assign write_take = write_valid && ring_wr_ready[write_ring];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -762,7 +762,7 @@ module cse_pbch (
     end
   end
 
-  // Plain reads: RE rows while equalizing, LLR rows while folding
+  // Plain reads of RE rows and LLR rows
   always_comb begin
     read_base     = SPARE_ROW;
     read_limit    = 5'd24;

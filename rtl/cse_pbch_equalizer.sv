@@ -137,7 +137,8 @@ module cse_pbch_equalizer (
   // Operand choice
   // The first half of a component is conj(ha) times y0 (x0) or y1 (x1). The
   // second half is the hb term, taken with the sign that the conjugates of
-  // the Alamouti combiner give: + for Re x0 and Im x1, - for Im x0 and Re x1.
+  // the Alamouti combiner give, plus for Re x0 and Im x1 and minus for Im x0
+  // and Re x1.
   assign component   = issue_energy ? 2'd0 : multi_port ? issue_step[2:1] : issue_step[1:0];
   assign second_half = multi_port && !issue_energy && issue_step[0];
 
@@ -156,7 +157,7 @@ module cse_pbch_equalizer (
   assign op_h_i = h_i[12*op_port +: 12];
   assign op_h_q = h_q[12*op_port +: 12];
 
-  // Operands: Re takes (hI, yI) and (hQ, yQ), Im takes (hI, yQ) and (-hQ, yI).
+  // Re takes (hI, yI) and (hQ, yQ), and Im takes (hI, yQ) and (-hQ, yI).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
@@ -217,7 +218,7 @@ module cse_pbch_equalizer (
     end
   end
 
-  // Components: one half alone, or the held half plus this one
+  // Components from one or two halves
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_valid <= 1'b0;

@@ -4,8 +4,8 @@
 // asks for its announcement while the Gold generator winds 1600 steps on,
 // then reads two ring words per beat, scales, clamps and descrambles their
 // LLRs into the beat buffer, and the port registers take the buffer under
-// sb_ready. A claim of a slot stops the streams that read it: waiting ones
-// are dropped and the running one goes on with zero LLRs.
+// sb_ready. A claim of a slot drops the waiting streams that read it, and
+// the running one goes on with zero LLRs.
 module cse_pbch_stream (
   input  logic        clk,
   input  logic        rst_n,

@@ -162,9 +162,9 @@ def build(rng):
     bench.finish()
     assert bench.streams[-1]["announce"] >> 10 == 3
 
-    # Irregular symbols: a core symbol 0 whose next symbol is cut short, a
+    # Irregular symbols, with a core symbol 0 whose next symbol is cut short, a
     # core symbol 0 of another target before a core symbol 1, a frame
-    # completed without its core symbol 0, and a copy of a complete frame
+    # completed with core symbols missing, and a copy of a complete frame
     bench.ready(80, 75)
     bench.start(145, 1, 8, 1)
     bench.channel = random_channel(rng, 1, 220)
@@ -201,7 +201,7 @@ def build(rng):
         bench.copy(2, words[2], frame, subframe, 8, copy == 4)
     bench.finish()
 
-    # 40 ms boundary at each of the four frame offsets: frames 32 to 38
+    # 40 ms boundary at each of the four frame offsets. Frames 32 to 38
     # give streams that start at 32, 33, 34 and 35, and only the first
     # holds one period.
     bench.ready(80, 90)
@@ -219,7 +219,7 @@ def build(rng):
     wrong = llrs_of(hypotheses[1]["beats"])
     assert sum((value < 0) != bool(bit) for value, bit in zip(wrong, words[8])) > 600
 
-    # A late stream overtaken by a claim: the started one is cut at beat 100
+    # A late stream overtaken by a claim. The started one is cut at beat 100
     # and the waiting one is dropped
     bench.ready(75, 80)
     bench.start(60, 1, 8, 1, hold_streams=True)
@@ -240,7 +240,7 @@ def build(rng):
     bench.events(bench.model.stream_done())
     bench.finish()
 
-    # A stream held for five frames: four more wait, the claim of its oldest
+    # A stream held for five frames. Four more wait, the claim of its oldest
     # frame cuts it, and the next one due finds the queue full
     bench.ready(90, 90)
     bench.start(9, 1, 8, 1, hold_streams=True)

@@ -1,4 +1,4 @@
-// PBCH combiner against the model: symbols in, announcements, errors and soft bits out
+// PBCH combiner against the model, beat by beat
 module tb_pbch;
 
   localparam int MAX_OPS     = 32768;
@@ -112,7 +112,7 @@ module tb_pbch;
     end
   end
 
-  // Soft-bit ready: random, or held low once beat hold_at of a stream is offered
+  // Soft-bit ready, random or held low once beat hold_at of a stream is offered
   initial begin
     forever begin
       @(negedge clk);
