@@ -218,8 +218,8 @@ the unit test this took 504 cycles after core symbol 1 with two or four
 ports (404 with one port) and about 110 cycles after core symbols 2 and 3.
 The equalizer has two multipliers and takes a pair of data REs every eight
 cycles with two or four ports and every four with one port, so the unit
-takes one RE every four (or two) cycles in core symbols 2 and 3. REs of core symbols 0 and 1
-only go to the rings and can come every cycle.
+takes one RE every four (or two) cycles in core symbols 2 and 3. REs of core
+symbols 0 and 1 only go to the rings and can come every cycle.
 
 ``fold_cycles`` gives the cycles of the last complete copy, counted per
 burst from the cycle in which the first update is accepted to the cycle in
@@ -282,8 +282,7 @@ Special cases
 Case                                       Outcome
 ========================================== =========================================================
 symbol whose target is complete and held   dropped at its header, so a late copy never changes a streamed frame
-core symbol 0 not followed by core 1       its data are discarded at the end of the next symbol,
-of the same target                         unless that is core symbol 1 of the same target
+core symbol 0 without a matching core 1    its data are discarded at the end of the next symbol, unless that is core symbol 1 of the same target
 symbol cut short on the link               dropped, and waiting core symbol 0 data are discarded
 core symbol 2 or 3 before any core 1       equalized with zero estimates, so its LLRs are zero
 last flag on core symbol 0                 the frame completes with the burst of the following core symbol 1
@@ -302,7 +301,10 @@ beats)`` with the 240 beats as 64-bit integers. The model takes every stream
 as sent before the next symbol. ``abort()`` and ``symbol_cut()`` return no
 events. With ``hold_streams=True`` a started stream stays running until
 ``stream_done()``, which returns the events of the next stream, so a test
-can let a fold overtake a stream and see OVERRUN and CUT.
+can let a fold overtake a stream and see OVERRUN and CUT. The unit takes the
+next stream from its queue once the last beat of the running one has moved
+to the port registers, so the two views agree when ``stream_done()`` is called after
+the last beat has been taken and no claim comes in between.
 
 ``pbch_reference_copy(cell_id, ports, frame, bits)`` builds one transmitted
 copy for tests. ``bits`` is the 1,920-bit coded block of a 40 ms period, and
