@@ -47,6 +47,7 @@ PACKET_PRIORITY = [RESET_DONE, ERROR, REG_VALUE, PSS_RESULT, SSS_RESULT, PBCH_ST
 
 RES_PER_SYMBOL = 72
 FOLD_CYCLES = 240
+SHORT_FOLD_CYCLES = 192
 SOFT_BEATS = 240
 SAMPLES_PER_HALF_FRAME = 9600
 POSITIONS = 4800
@@ -209,7 +210,8 @@ class CseModel:
         self.sss_symbols = []
         self.pbch = None
         self.sample_cycles_seen = False
-        self.fold_cycles_seen = False
+        self.fold_cycles = 0
+        self.pbch_full_copy = False
         self.emit(reset_done_packet())
 
     def rf_reset(self):
@@ -299,7 +301,7 @@ class CseModel:
             from model.pss_corr import sample_cycles
             return reg_value_packet(address, sample_cycles(self.lanes) if self.sample_cycles_seen else 0)
         if address == PBCH_FOLD_CYCLES:
-            return reg_value_packet(address, FOLD_CYCLES if self.fold_cycles_seen else 0)
+            return reg_value_packet(address, self.fold_cycles)
         return reg_value_packet(address, 0)
 
     # Commands
@@ -383,10 +385,13 @@ class CseModel:
         ring, slot = slot_of(header["target"])
         held = self.pbch.slots[ring][slot]
         dropped = held is not None and held["frame"] == header["target"] and held["complete"]
+        if header["core"] == 1:
+            waiting = self.pbch.waiting
+            self.pbch_full_copy = waiting is not None and waiting["target"] == header["target"]
         for event in self.pbch.symbol(header, res):
             self.pbch_event(event)
         if header["core"] == 3 and not dropped:
-            self.fold_cycles_seen = True
+            self.fold_cycles = FOLD_CYCLES if self.pbch_full_copy else SHORT_FOLD_CYCLES
 
     def pbch_stream_done(self):
         """With held streams: the running stream has gone, and the next may start."""

@@ -656,7 +656,7 @@ def run_sss(case):
     case.sync("reset")
     rng = random.Random(5)
 
-    case.config("SSS_NID2", 1)
+    case.config("SSS_NID2", 2)
     case.config("SSS_SHIFT", 9)
     case.config("SSS_FRAMES", 129)
     case.read("SSS_FRAMES")
@@ -667,12 +667,12 @@ def run_sss(case):
     # them that the detector must not take.
     case.command(START_SSS)
     other_symbol(case, 500, 0, 4, rng)
-    sss_pair(case, 500, 0, 1, 131, rng, phase_step=math.pi / 8)
+    sss_pair(case, 500, 0, 2, 131, rng, phase_step=math.pi / 8)
     other_symbol(case, 500, 0, 8, rng, SYMBOL_PBCH)
-    case.config("SSS_NID2", 2)
+    case.config("SSS_NID2", 0)
     case.config("SSS_SHIFT", 0)
     other_symbol(case, 500, 4, 5, rng, SYMBOL_SSS)
-    sss_pair(case, 500, 5, 1, 131, rng, phase_step=math.pi / 8)
+    sss_pair(case, 500, 5, 2, 131, rng, phase_step=math.pi / 8)
     other_symbol(case, 501, 0, 5, rng, SYMBOL_SSS)
     case.sync("sss", watchdog=150000)
 
@@ -695,9 +695,31 @@ def run_pbch_ports(case):
         case.command(START_PBCH)
         for target in range(40, 44):
             pbch_frame(case, cell, target, 2)
+            if target == 40:
+                configure_pbch(case, 500, (mode + 1) % 4, 0, 0)
         case.sync("mode%d-%d" % (mode, ports))
         case.read(PBCH_FOLD_CYCLES)
         stop_pbch(case)
+
+    # A core symbol 0 cut short on the link leaves the copy 24 words short.
+    cell = PbchCell(9, 2, seed=9)
+    configure_pbch(case, 9, 2, 8, 2)
+    case.command(START_PBCH)
+    pbch_frame(case, cell, 50, 1)
+    case.wait(1000)
+    case.read(PBCH_FOLD_CYCLES)
+    symbols = cell.copy(51)
+    case.beat(header_beat(SYMBOL_PBCH, 51, 0, 7, 51, 0))
+    for i, q in symbols[0][:30]:
+        case.beat(re_beat(i, q))
+    for core in (1, 2, 3):
+        case.symbol(header_beat(SYMBOL_PBCH, 51, 0, 7 + core, 51, core), symbols[core])
+    # The register changes at the end of the core symbol 3 burst, which a
+    # READ on the link does not wait for.
+    case.wait(1000)
+    case.read(PBCH_FOLD_CYCLES)
+    case.sync("short")
+    stop_pbch(case)
 
 
 def run_pbch_boundary(case):
