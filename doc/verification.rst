@@ -108,13 +108,18 @@ workload        All three searches at once for one half-frame at the modem's sam
                 them as FIGURE lines, checked against 16 ceil(12 / lanes) and 240
 pss             Two half-frames at the fastest sample rate. A single root 0 burst peaks   R8, one peak
                 across the 4799-to-0 wrap and clamps at 1023, with equal mantissas in     in several
-                one word, and a root 1 cell repeats. Config beats in mid-search must not  places
-                change the result
-sss             One frame of SSS then PSS pairs with a pi/8 turn, with other symbol       R5, R8
-                types around them, a refused SSS_FRAMES of 129, and config beats during
-                the detection
-pbch_ports      One, two and four ports fixed, and the automatic choice on cells of one,  R4
-                two and four ports, one stream each
+                one word, and a root 1 cell repeats. Config beats in mid-search must not  places,
+                change the result                                                         config
+                                                                                          during a
+                                                                                          search
+sss             One frame of SSS then PSS pairs of root 2 with a pi/8 turn, with other    R5, R8,
+                symbol types around them, a refused SSS_FRAMES of 129, and config beats   config
+                during the detection                                                      during a
+                                                                                          search
+pbch_ports      One, two and four ports fixed, and the automatic choice on cells of one,  R4, config
+                two and four ports, one stream each, with config beats after the first    during a
+                frame of each search. Then a copy whose core symbol 0 is cut short on     search
+                the link, which must leave PBCH_FOLD_CYCLES at 192
 pbch_boundary   Seven frames from each of the four offsets to a 40 ms boundary, with      R2, R3,
                 frame numbers across 1023 to 0, copies in subframe 9 at slot and ring     frame
                 boundaries, frames of 2, 3 and 5 copies ended by the last flag, and the   completion
@@ -135,9 +140,9 @@ overrun         A stream held at beat 30 while frames go on. Four streams wait, 
                 fifth finds the queue full (OVERRUN), a claim cuts the held stream        streams
                 (CUT, zeros after beat 30), and the next claim overruns the oldest
                 waiting one
-registers       Reset values, writes with bits above each field, refused values,          R8, config
-                read-only registers, unknown kinds and opcodes, error merging while the   during a
-                status link is stalled, RE_COUNT in its forms, BUSY for each unit, ABORT  search
+registers       Reset values, writes with bits above each field, refused values,          R8
+                read-only registers, unknown kinds and opcodes, error merging while the
+                status link is stalled, RE_COUNT in its forms, BUSY for each unit, ABORT
                 of all three and of none, and the order of waiting packets
 =============== ========================================================================= ================
 
@@ -145,6 +150,11 @@ Same-word updates of an accumulator at close spacing happen inside every SSS
 detection by construction (the metric updates of one group walk), so the
 sss and workload runs cover the forwarding path of the read-modify-write
 engine without a case of their own.
+
+R8 names saturated positions at exponent 15 as a source of ties. The
+exponent cannot get there, because each addend is at most 1023 and a search
+has at most 255 half-frames (see PSS accumulator, Accumulation), so the pss run
+covers the clamp of an energy at 1023 instead, which gives the same ties.
 
 The PSS runs other than the workload send a sample every 8 rf_clk cycles,
 the fastest rate that the interface allows, to halve their length. This needs
