@@ -540,6 +540,19 @@ def run_registers(case):
     case.read("SSS_NID2")
     case.sync("recount")
 
+    # An idle beat inside a symbol neither counts nor closes it, and config
+    # beats to unknown addresses are ignored.
+    case.beat(header_beat(SYMBOL_SSS, 4, 0, 5))
+    for n in range(72):
+        case.beat(re_beat(n, 3))
+        if n in (0, 35, 70):
+            case.beat(idle_beat())
+    for address in (0x0A, 0x0F, 0x14, 0x80, 0xFF):
+        case.beat(config_beat(address, 0xFFFFFF))
+    case.read(0x0A)
+    case.read("NCO_FREQ")
+    case.sync("quiet")
+
     # BUSY for each running unit, ABORT of all three, and ABORT of none
     case.command(ABORT)
     case.read(STATE)
