@@ -460,6 +460,7 @@ module cse_pbch (
   assign target_index = {header_target[0], header_target[2:1]};
   assign header_drop  = slot_valid[target_index] && slot_frame[target_index] == header_target
                         && slot_complete[target_index];
+
   // A symbol cut short on the link can leave half an LLR row, which the next
   // header drops, so quiet does not wait for the row to fill.
   assign quiet = !r0_valid && !estimate_busy && buffer_count == 2'd0 && !equalizer_busy
