@@ -371,7 +371,7 @@ module cse_pss_accum (
   end
 
   // Schedule checks
-  request_in_time : assert property (@(posedge clk) disable iff (!rst_n) request_valid |-> request_taken);
-  result_in_time : assert property (@(posedge clk) disable iff (!rst_n) track_delay[3] |-> result_valid);
+  request_in_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) request_valid |-> request_taken);
+  result_in_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) track_delay[3] |-> result_valid);
 
 endmodule

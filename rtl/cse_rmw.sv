@@ -233,7 +233,7 @@ module cse_rmw #(
   // Schedule checks
   // An update read must never share a cycle with the previous update read
   // or with a result write, or the forward from the result register misses.
-  read_spacing : assert property (@(posedge clk) disable iff (!rst_n) !(issue_valid && wait_valid));
-  read_beside_write : assert property (@(posedge clk) disable iff (!rst_n) !(issue_valid && res_valid));
+  read_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue_valid && wait_valid));
+  read_beside_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue_valid && res_valid));
 
 endmodule
