@@ -26,7 +26,7 @@ PLACED     := $(FLOW_DIR)/6_place.odb
 PLACED_DEF := $(PLACE_DIR)/cse_top.def
 PLACED_V   := $(PLACE_DIR)/cse_top.v
 CHAINS     := $(PLACE_DIR)/scan_chains.txt
-TIMING     := $(PLACE_DIR)/timing_8.421.rpt $(PLACE_DIR)/timing_8.138.rpt
+TIMING     := $(PLACE_DIR)/timing_8.421.rpt $(PLACE_DIR)/timing_8.138.rpt $(PLACE_DIR)/route_estimate.log
 
 .PHONY: all synth floorplan place timing eqcheck early check-floorplan picture ci-flow clean-flow FORCE
 
@@ -39,9 +39,12 @@ timing: $(TIMING)
 
 # Content stamps. A stamp is rewritten only when the content of its inputs
 # changes, so a stage reruns on a real change and never on a new date alone.
+# Of flow/config.tcl only the settings that the stage's scripts read count.
 define stamp
 	@mkdir -p $(@D)
-	@sum=$$( { cat $(filter-out FORCE,$^); echo "$(1)"; } | sha256sum); \
+	@sum=$$( { cat $(filter-out FORCE flow/config.tcl,$^); \
+	    python3 scripts/stage_settings.py flow/config.tcl $(filter %.tcl,$(filter-out flow/config.tcl,$^)); \
+	    echo "$(1)"; } | sha256sum); \
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
 endef
 
@@ -101,6 +104,9 @@ $(PLACED_DEF) $(PLACED_V): $(PLACED)
 # Placed timing at the slow corner, ideal clocks, at both periods
 $(PLACE_DIR)/timing_%.rpt: $(PLACED) flow/report_timing.tcl constraints/cse_func.sdc
 	STAGE_IN=$(PLACED) CORE_PERIOD=$* $(PNR_RUN) flow/report_timing.tcl > $@ 2>&1
+
+$(PLACE_DIR)/route_estimate.log: $(PLACED) flow/route_estimate.tcl flow/config.tcl
+	STAGE_IN=$(PLACED) CONGESTION_OUT=$(PLACE_DIR)/congestion.rpt $(PNR_RUN) flow/route_estimate.tcl > $@ 2>&1
 
 # Equivalence of the placed netlist, scan ports taken off, with the RTL
 $(STAMPS)/eqcheck: $(PLACED_V) $(SOURCES) scripts/strip_ports.py tools/tools.mk FORCE

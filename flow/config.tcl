@@ -68,3 +68,6 @@ set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp
 }
+
+# Global route estimate at placement
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
