@@ -7,7 +7,7 @@ read_sdc constraints/cse_func.sdc
 set_dont_use $dont_use_cells
 
 # The buffers of synthesis were chosen before cells had places. Repair
-# builds the trees anew on the placement, which gave 0.57 ns more slack.
+# builds them anew on the placement, with shorter wires.
 remove_buffers
 
 global_placement -density $place_density -random_seed $place_seed
