@@ -122,9 +122,9 @@ j D_im:
 where clip limits to -4,095 to 4,095. H(n) = P(n) conj(D(n)) / 256 is the
 channel estimate at half the RE scale and always fits 12 bits (at most 2,032).
 z(n) = S(n) conj(H(n)) / 512 is the combined value in 13 bits. As an example,
-a signal of magnitude 1,500 in both symbols gives |H| of about 744 and |z| of
-about 2,180, one of 300 gives |z| of about 87, and only inputs near full scale
-in both symbols reach the clip.
+a signal of magnitude 1,500 in both symbols gives H of magnitude 744 and z of
+magnitude 2,180, one of 300 gives z of magnitude 87, and only inputs near full
+scale in both symbols reach the clip.
 
 Frequency hypotheses
 ~~~~~~~~~~~~~~~~~~~~
