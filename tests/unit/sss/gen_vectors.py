@@ -68,11 +68,12 @@ class Script:
         return [(self.rng.randint(-2048, 2047), self.rng.randint(-2048, 2047))
                 for _ in range(sss.RES_PER_SYMBOL)]
 
-    def expect(self, observations, frames):
-        group, h, f_index, metric = sss.sss_detect(observations, NID2, frames, self.shift)
-        result = (group << 24) | (h << 23) | (f_index << 20) | metric
-        self.op(OP_EXPECT_DONE, (self.runs << 40) | result)
+    def expect(self, observations, frames, done=True):
         sums = sss.sss_metric_sums(observations, NID2, frames, self.shift)
+        group, h, f_index, metric = sss.best_metric(sums)
+        assert (group, h, f_index, metric) == sss.sss_detect(observations, NID2, frames, self.shift)
+        result = (group << 24) | (h << 23) | (f_index << 20) | metric
+        self.op(OP_EXPECT_DONE, ((0 if done else 1) << 48) | (self.runs << 40) | result)
         for row in range(sss.METRICS // 4):
             word = 0
             for lane in range(4):
@@ -88,11 +89,12 @@ def main():
     script = Script(seed=37)
     report = []
 
-    # Labels right, and a third pair that comes too late to count
-    script.start(1)
-    observations = [script.observation(0, 0), script.observation(5, 5)]
+    # Two frames with the labels right, and a fifth pair that comes too late
+    script.start(2)
+    observations = [script.observation(0, 0), script.observation(5, 5),
+                    script.observation(0, 0), script.observation(5, 5)]
     script.observation(0, 0)
-    report.append(script.expect(observations, 1))
+    report.append(script.expect(observations, 2))
 
     # Labels wrong, among symbols that must be ignored or replaced
     script.start(1)
@@ -114,13 +116,8 @@ def main():
     observations = [script.observation(5, 5), script.observation(0, 0)]
     report.append(script.expect(observations, 1))
 
-    # Two frames
-    script.start(2)
-    observations = [script.observation(0, 0), script.observation(5, 5),
-                    script.observation(0, 0), script.observation(5, 5)]
-    report.append(script.expect(observations, 2))
-
-    # All sums zero, so every metric ties and index 0 wins
+    # All sums zero, so every metric ties and index 0 wins, and an abort in
+    # the last cycle of the search, which must suppress done
     script.start(1)
     silent = [(0, 0)] * sss.RES_PER_SYMBOL
     observations = []
@@ -128,7 +125,8 @@ def main():
         script.symbol(2, label, silent)
         script.symbol(1, label, silent)
         observations.append((label, silent, silent))
-    report.append(script.expect(observations, 1))
+    script.op(OP_ABORT, 1 << 10)
+    report.append(script.expect(observations, 1, done=False))
 
     # Near full scale, so that z clips and the best metrics clamp at 255
     script.start(1, shift=9)

@@ -113,6 +113,20 @@ module tb_sss;
     end
   endtask
 
+  // Sums only, after an abort in the last cycle of the search
+  task automatic expect_quiet(input logic [63:0] op);
+    int done_before;
+    done_before = done_count;
+    repeat (4) @(negedge clk);
+    if (done_count != done_before || running) begin
+      $error("run %0d: done or running after the abort", op[47:40]);
+      errors++;
+    end else begin
+      $display("run %0d: no done after the abort", op[47:40]);
+    end
+    check_sums(int'(op[47:40]));
+  endtask
+
   task automatic expect_done(input logic [63:0] op);
     int waited;
     int done_before;
@@ -197,6 +211,11 @@ module tb_sss;
             end
             @(negedge clk);
           end
+          if (op[10]) begin
+            while (!u_dut.finish) begin
+              @(negedge clk);
+            end
+          end
           if (!running) begin
             $error("abort planned while not running");
             errors++;
@@ -210,7 +229,11 @@ module tb_sss;
           end
         end
         4'd5: begin
-          expect_done(op);
+          if (op[48]) begin
+            expect_quiet(op);
+          end else begin
+            expect_done(op);
+          end
         end
         default: begin
           break;
