@@ -346,7 +346,7 @@ def sss_pair(case, frame, subframe, nid2, group, rng, label=None, phase_step=0.0
     one when the modem's frame timing is off by half a frame.
     """
     label = subframe if label is None else label
-    channel = sss.flat_channel(rng.uniform(-math.pi, math.pi), rng.uniform(-0.02, 0.02))
+    channel = sss.ramp_channel(rng.uniform(-math.pi, math.pi), rng.uniform(-0.02, 0.02))
     sss_res, pss_res = sss.received_pair(nid2, group, subframe, amplitude, channel,
                                          phase_step, noise, rng)
     case.symbol(header_beat(SYMBOL_SSS, frame, label, 5), sss_res)
