@@ -97,8 +97,8 @@ core cycles.
 
 A reset of the core side alone clears the read pointer and ``core_live``. The
 rf side sees ``core_live`` fall, clears its write pointer and drops ``rf_ack``,
-and the core then sets ``core_live`` again. Samples that arrive during this
-exchange, which takes about six rf_clk cycles, are dropped.
+and the core then sets ``core_live`` again. Samples that arrive from the core
+reset until about six rf_clk cycles after it ends are dropped.
 
 The hold chain is as long as the rf reset synchronizer: ``rf_rst_n`` of this
 unit is released three rf_clk edges after the block port ``rf_rst_n`` rises.
