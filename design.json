@@ -2,6 +2,7 @@
   "top": "cse_top",
   "files": [
     "rtl/cse_pss_tables_pkg.sv",
+    "rtl/cse_sss_tables_pkg.sv",
     "rtl/cse_sram_512x64.sv",
     "rtl/cse_clock_gate.sv",
     "rtl/cse_clock_mux.sv",
@@ -12,25 +13,61 @@
     "rtl/cse_front_end.sv",
     "rtl/cse_pss_lane.sv",
     "rtl/cse_pss_corr.sv",
+    "rtl/cse_pss_peak.sv",
     "rtl/cse_pss_accum.sv",
+    "rtl/cse_sss_mac.sv",
+    "rtl/cse_sss_fht_stage.sv",
+    "rtl/cse_sss_fht.sv",
     "rtl/cse_sss.sv",
+    "rtl/cse_pbch_gold.sv",
+    "rtl/cse_pbch_estimate.sv",
+    "rtl/cse_pbch_equalizer.sv",
+    "rtl/cse_pbch_stream.sv",
     "rtl/cse_pbch.sv",
+    "rtl/cse_pkt_re_skid.sv",
+    "rtl/cse_pkt_status.sv",
     "rtl/cse_pkt_ctrl.sv",
     "rtl/cse_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.421, "target_ns": 8.138},
-    {"port": "rf_clk", "period_ns": 32.552, "target_ns": 32.552},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.421,
+      "target_ns": 8.138
+    },
+    {
+      "port": "rf_clk",
+      "period_ns": 32.552,
+      "target_ns": 32.552
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "rf_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rf_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cse_tb",
-    "files": ["tb/cse_tb.sv"],
+    "files": [
+      "tb/cse_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -49,9 +86,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/cse_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/cse_func.sdc"]},
-  "goal": {"figure": "pss_lane_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/cse_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "pss_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

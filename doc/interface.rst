@@ -48,9 +48,10 @@ Samples
 -------
 
 A sample is taken on each rising edge of ``rf_clk`` with ``smp_valid`` at 1.
-The modem sends one sample every 16 cycles of ``rf_clk`` (1.92 Msps). The
-block accepts samples at up to one every 8 cycles; closer samples are not
-supported. Samples are ignored while either reset is active, and while no PSS
+The modem sends one sample every 16 cycles of ``rf_clk`` (1.92 Msps) on
+average. Two samples may come as close as 8 cycles apart, as long as the
+average holds. A sample in the first rf_clk cycle after ``rf_rst_n`` rises
+is accepted. Samples are ignored while either reset is active, and while no PSS
 search is running.
 
 RE link
@@ -147,7 +148,7 @@ Read-only registers (a config beat to them gives BAD_CONFIG):
 Address Name              Value
 ======= ================= ========================================================================
 0x10    CAPABILITY        bits 3 to 0: correlator lanes (CORR_LANES)
-0x11    PSS_SAMPLE_CYCLES cycles the correlator spent on the last 0.96 Msps sample, 0 before the first
+0x11    PSS_SAMPLE_CYCLES tap cycles of the last 0.96 Msps sample in the correlator, 0 after reset
 0x12    PBCH_FOLD_CYCLES  ring-port cycles of the last folded copy (four symbols), 0 before the first
 0x13    STATE             bit 0 PSS running, bit 1 SSS running, bit 2 PBCH running
 ======= ================= ========================================================================
