@@ -51,8 +51,8 @@ endef
 # Sources, as design.json lists them
 $(SOURCES): FORCE
 	@mkdir -p $(@D)
-	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # Synthesis
 $(STAMPS)/synth: $(SOURCES) tools/synth.tcl constraints/cse_func.sdc FORCE

@@ -50,7 +50,7 @@ if {[llength $unclocked] > 0} {
 
 # Segments. A flop whose Q feeds only the D pin of one flop of its own tree
 # keeps that flop as its chain successor, so synchronizer stages stay in
-# order and no first stage drives anything but its second stage.
+# order and a first stage drives nothing but its second stage.
 foreach inst $flops {
     set net [net_of $inst Q]
     if {$net eq "NULL"} {
@@ -111,21 +111,45 @@ foreach domain {rf core} {
     }
 }
 
-# Chains of balanced length, cut only between segments
-set total [llength $flops]
-set chains {}
-set chain {}
-set done 0
-foreach segment $ordered {
-    set quota [expr {double($total) * ([llength $chains] + 1) / $scan_chains}]
-    if {[llength $chain] > 0 && $done + [llength $segment] / 2.0 > $quota && [llength $chains] < $scan_chains - 1} {
-        lappend chains $chain
-        set chain {}
+# First stages of synchronizers: flops whose D comes from an input port, a
+# tie cell or a register of the other tree. A chain never ends on one.
+proc driver_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[$net getBTermCount] > 0} {
+            return port
+        }
+        set source [$net getFirstOutput]
+        if {$source eq "NULL"} {
+            return ""
+        }
+        set inst [$source getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
     }
-    lappend chain {*}$segment
-    incr done [llength $segment]
+    return ""
 }
-lappend chains $chain
+foreach inst $flops {
+    set source [driver_of [$inst findITerm D]]
+    set first_stage($inst) [expr {$source eq "port" ||
+        ($source ne "" && [string match sg13g2_tie* [[$source getMaster] getName]]) ||
+        ([info exists domain_of($source)] && $domain_of($source) ne $domain_of($inst))}]
+}
+
+# Chains of equal length, cut between any two flops but after a first stage
+set sequence [concat {*}$ordered]
+set chains {}
+set start 0
+for {set index 1} {$index <= $scan_chains} {incr index} {
+    set end [expr {$index == $scan_chains ? [llength $sequence] : round(double([llength $sequence]) * $index / $scan_chains)}]
+    while {$end < [llength $sequence] && $first_stage([lindex $sequence [expr {$end - 1}]])} {
+        incr end
+    }
+    lappend chains [lrange $sequence $start [expr {$end - 1}]]
+    set start $end
+}
 
 # Stitch. A negative-level latch on the launching clock sits wherever a
 # chain passes from one tree to the other, so the receiving flop sees the
