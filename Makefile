@@ -4,7 +4,9 @@ include tools/tools.mk
 
 BUILD      ?= build/cse
 DESIGN     ?= design.json
-CORR_LANES ?= 4
+# Two correlator lanes come nearest the planned 32,000 cells (runs/r02).
+# The RTL's default must match, since sign-off elaborates the RTL with it.
+CORR_LANES ?= 2
 PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM       := RM_IHPSG13_1P_512x64_c2_bm_bist
 SLOW_LIBS  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

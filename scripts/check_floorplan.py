@@ -187,7 +187,7 @@ def netlist_area(path, masters):
         if re.match(r"\s*endmodule", line):
             current = None
             continue
-        instance = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", line)
+        instance = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", line)
         if current is not None and instance and instance.group(1) not in ("module", "input", "output", "wire", "assign"):
             current.append(instance.group(1))
 
