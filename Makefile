@@ -4,7 +4,7 @@ include tools/tools.mk
 
 BUILD      ?= build/cse
 DESIGN     ?= design.json
-# Two correlator lanes come nearest the planned 32,000 cells (runs/r02).
+# Two correlator lanes come nearest the planned 32,000 cells.
 # The RTL's default must match, since sign-off elaborates the RTL with it.
 CORR_LANES ?= 2
 PLATFORM   := $(FLOW_HOME)/platforms/ihp-sg13g2
