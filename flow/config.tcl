@@ -63,6 +63,7 @@ set tie_high_master sg13g2_tiehi
 
 # Placement
 set place_density 0.60
+set read_net_weight 8
 set place_seed 1
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
