@@ -314,8 +314,15 @@ module cse_pbch_equalizer (
   end
 
   always_ff @(posedge clk) begin
-    if (llr_valid && llr_component != 2'd3) begin
-      word_low[8*llr_component +: 8] <= llr;
+    // A case on the lane keeps the write free of a variable part-select,
+    // which a netlist reader turned into a shift that one simulator got wrong.
+    if (llr_valid) begin
+      case (llr_component)
+        2'd0: word_low[7:0] <= llr;
+        2'd1: word_low[15:8] <= llr;
+        2'd2: word_low[23:16] <= llr;
+        default: ;
+      endcase
     end
     if (llr_valid && llr_component == 2'd3) begin
       word <= {llr, word_low};
