@@ -8,7 +8,7 @@ foreach lef $cell_lefs {
 }
 read_def $::env(DEF_IN)
 
-save_image -width 1200 \
+save_image -width 800 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Layers/TopMetal1 false} \
