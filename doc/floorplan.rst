@@ -1,0 +1,220 @@
+Floorplan and clocking
+----------------------
+
+The block is a 1.5:1 rectangle with the eight SRAMs in two columns, one
+against the west edge and one against the east edge below the keep-out for
+the baseband PLL in the north-east corner. Each column holds two facing
+pairs of macros, and each pair shares a band of logic that opens onto the
+central region between the columns. The sample and test pins are on the
+west edge below the west column, and the three core_clk links are on the
+south edge. ``flow/floorplan.tcl`` derives every size below from the
+synthesized netlist and finds the macros by their master and wrapper names,
+so the same script serves any lane count.
+
+Outline
+~~~~~~~
+
+Utilization here counts standard cells and macros over the core less the
+keep-out, which holds none of our cells. With the core height H, the width
+1.5H and the keep-out (H/3)², the usable area is
+
+    A_usable = 1.5 H² − H²/9 = 1.389 H²
+
+and the starting utilization of 52% gives
+
+    H = √(A_synth / (0.52 × 1.389))
+
+where A_synth is the area of the synthesized cells and macros. H is rounded
+up to whole rows (3.78 um), W to whole sites (0.48 um), and the keep-out
+side up to whole rows, so that it covers a full third of H. The die adds
+10.08 um to the core in x and 11.34 um in y for the pins.
+
+For the first synthesis of the complete RTL, with two correlator lanes:
+
+================================ ========================
+Quantity                         Value
+================================ ========================
+synthesized cells                838,425 um²
+macros, 8 x 784.48 x 191.34 um   1,200,819 um²
+core H x W                       1,682.10 x 2,523.36 um
+keep-out side                    563.22 um (H/3 = 560.70)
+starting utilization (plan)      51.9%
+utilisation_pct (whole core)     48.0%
+================================ ========================
+
+Sign-off's ``utilisation_pct`` divides by the whole core, keep-out
+included, so it reads 48.0% for the same start. Both figures are given
+with their definitions wherever a utilization is quoted. The rounding of H
+to whole rows leaves the start a little under 52%.
+
+Macro columns and bands
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro is 784.48 x 191.34 um with all its signal pins on Metal2 along
+one long edge, which is the south edge in R0. A macro in R0 therefore faces
+a band below it, and one in MX faces a band above it.
+
+======== =================================== ============ =====================
+Column   Macro, from the top                 Orientation  Pins face
+======== =================================== ============ =====================
+west     u_pss_bank0                         R0           band 1, south
+west     u_pss_bank1                         MX           band 1, north
+west     u_pss_bank2                         R0           band 2, south
+west     u_pss_bank3                         MX           band 2, north
+east     u_pss_bank4                         R0           band 3, south
+east     u_sss_bank                          MX           band 3, north
+east     u_pbch_ring0                        R0           band 4, south
+east     u_pbch_ring1                        MX           band 4, north
+======== =================================== ============ =====================
+
+The west column is flush with the west core edge and starts 10 um below the
+north edge. The east column is flush with the east core edge and starts
+10 um below the keep-out. Between the two pairs of a column there is a
+10 um gap, which no pins face. Both columns must fit in the 2H/3 below the
+keep-out, so the band width b follows from
+
+    4 × 191.34 + 2b + 10 + 10 ≤ 2H/3
+
+and is rounded down to whole rows. The script stops if b comes out below
+90 um, which leaves 50 um of rows between the halos for the read and
+write registers of two macros (about 280 flops). For the first synthesis
+b is 166.32 um, and each column is 1,118.00 um tall with its gaps, out of
+the 1,118.88 um below the keep-out.
+
+Placement rows are cut 10 um from the macros' short edges and 20 um from
+their long edges, so no cell sits on the macros' pin access. The columns
+leave the central region (954.08 um wide) free over the full height
+below the keep-out. Placement puts the accumulator at the mouths of
+the west bands, the SSS detector and the PBCH combiner at the mouths of the
+east bands, the correlator in the middle and the front end near the sample
+pins, by connectivity alone.
+
+Keep-out
+~~~~~~~~
+
+The keep-out is the square of side H/3 (rounded up to rows) in the
+north-east corner of the core. It is a hard placement blockage, and a
+routing blockage on Metal1 to Metal5 and TopMetal1 out to the die edge.
+The rows inside it are removed, so no rail is drawn there, and the power
+grid script stops if any supply shape reaches into it.
+
+Pins
+~~~~
+
+Signal pins use Metal2 on the south edge and Metal3 on the west edge.
+
+================================================= ===== ================================================== ===================
+Ports                                             Edge  Stretch                                            First synthesis
+================================================= ===== ================================================== ===================
+rf_clk, rf_rst_n, smp_valid, smp_i, smp_q         west  below the west column, upper half                  y 293 to 555 um
+scan_clk, test_mode, scan_en                      west  below the west column, lower half                  y 91 to 283 um
+scan_in, scan_out (added by scan insertion)       west  the lowest 60 um, 2.52 um apart                    y 31 to 69 um
+st_valid, st_data, st_ready                       south 25% to 38% of the core width                       x 641 to 969 um
+core_clk, core_rst_n, re_valid, re_data, re_ready south 44% to 56% of the core width                       x 1,120 to 1,423 um
+sb_valid, sb_data, sb_ready                       south 60% of the width to 20 um short of the east column x 1,524 to 1,729 um
+================================================= ===== ================================================== ===================
+
+The RE link and core_clk sit at the centre of the south edge, the status
+link west of them and the soft-bit link east of them, so the three links
+leave in the order of their units.
+
+Power grid
+~~~~~~~~~~
+
+============= ============ ======= ======== ============================================
+Layer         Direction    Width   Pitch    Role
+============= ============ ======= ======== ============================================
+Metal1        east-west    0.44    3.78     rails on the rows
+Metal5        east-west    1.0     52.92    straps over the cells, between two rails
+Metal5        east-west    2.0     20.16    straps over each SRAM, on its Metal4 supply pins
+TopMetal1     north-south  5.0     75.6     straps over the whole core, the block's supply pins
+============= ============ ======= ======== ============================================
+
+Metal1 and Metal5 run in the same direction, so the rails join the grid
+only through the via stacks under the TopMetal1 straps. Each Metal5 strap
+lies midway between two rails and the strap pitch is a whole number of
+rows, so no strap covers a stack. The SRAMs' supply pins VDD!, VDDARRAY!
+and VSS! are upright Metal4 bars, which the SRAM grid crosses with Metal5
+and joins to TopMetal1. Both nets pass check_power_grid after the grid is
+built.
+
+The drop is small because the chip's TopMetal2 feeds every TopMetal1
+strap. We take 40 mW, twice what a first estimate of the placed design
+gave at the slow corner before the clock tree. Over the 3.9 mm² of usable
+core that is about 9 mA/mm².
+A rail between two straps of its net, 75.6 um apart, carries
+9 nA/um² × 3.78 um per micron and drops r·i·L²/8 = 0.31 Ω/um × 34 nA/um ×
+75.6² / 8, about 7 uV. A TopMetal1 strap (0.0042 Ω/um) that carried a
+75.6 um column over the full height of 1.7 mm from one end would drop
+about 4 mV, a third of a percent of 1.2 V. The integration notes state the
+TopMetal2 pitch at which the chip feeds the block.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+Clocks are created on the ports, and the two root muxes (``cse_clock_mux``)
+pick their input by case analysis on ``test_mode``. Each mode has its own
+constraints file in ``constraints/``.
+
+======= ========= ======= ====================================== ==========================================
+Mode    test_mode scan_en Clocks                                 Timed here
+======= ========= ======= ====================================== ==========================================
+func    0         0       core_clk 8.421 ns, rf_clk 32.552 ns    functional paths, port budgets, crossings bounded
+shift   1         1       scan_clk 20 ns on both trees           scan shift, resets held released
+capture 1         0       scan_clk 20 ns on both trees           capture, including hold between the rf and core trees
+======= ========= ======= ====================================== ==========================================
+
+Every mode has 5% derates early and late on cells and nets, setup
+uncertainty of 3% of the period and hold uncertainty of 0.05 ns. Every
+input is driven by ``sg13g2_buf_4`` and every output loaded with 20 fF.
+Port budgets count from the mean clock arrival at the registers
+(``at_mean_arrival``), as the specification's budget table gives them.
+In the test modes the tester takes a fifth of the 20 ns period on every
+port.
+
+Synthesis and timing repair set ``cse_core_period`` to 8.138 ns before they
+read ``cse_func.sdc``, so the base layout keeps the margin that the
+122.88 MHz ECO needs. Sign-off reads the file as it stands, at 8.421 ns.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+==================================== ===================================================== ===================================================================
+Paths                                Constraint                                            Reason
+==================================== ===================================================== ===================================================================
+core_rst_n to its synchronizer       max delay of one core period, no hold                 sampled by the first synchronizer flop, not timed to our clock
+rf_rst_n to the rf reset flops       max delay of one core period, no hold                 asserts asynchronously, only its release is synchronized
+rf_clk to core_clk and back          max delay of one core period, no hold                 Gray pointers, FIFO words, reset flags and lockup latches crossing
+scan_in, scan_out in func            max delay of one core period                          only the tester uses them, in the test modes, which time them
+test_mode, scan_en                   case analysis, per mode                               the mode itself
+core_rst_n, rf_rst_n in shift        case analysis 1                                       the tester holds the resets released while it shifts
+==================================== ===================================================== ===================================================================
+
+The crossings are bounded rather than cut, so that a pointer never arrives
+a cycle after the data it qualifies. The scan ports exist only after scan
+insertion, so their constraints apply only where the ports are found.
+
+Scan
+~~~~
+
+After the floorplan every flop is replaced by its mux-D twin
+(``sg13g2_dfrbpq_1`` by ``sg13g2_sdfrbpq_1`` and so on) under its own name,
+and every scan enable joins ``scan_en``. The scan ports are created on the
+west edge at the same time. After a first global placement eight chains
+are stitched by location:
+
+* Flops are sorted into east-west sweeps over 16 bands of the core, in
+  alternate directions, the rf tree's flops first.
+* A flop whose output feeds only the data input of one flop of its own tree
+  keeps that flop as its chain successor, so synchronizer stages stay in
+  order and no first stage drives anything but its second stage. Chains are
+  cut only between such runs, so no chain ends on a first stage.
+* The chains are balanced to within three flops.
+* Where a chain passes from the rf tree to the core tree, a negative-level
+  latch (``sg13g2_dllrq_1``) clocked by the launching flop's clock holds the
+  data for half a cycle, whatever the skew between the trees.
+
+Repair builds the buffer tree of ``scan_en``. ``build/cse/place/scan_chains.txt``
+lists every chain in shift order, for the shift simulation.
+``scripts/check_floorplan.py`` traces each link pin to pin in the placed
+DEF.

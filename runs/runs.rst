@@ -1,0 +1,21 @@
+Runs
+====
+
+Timing is at the slow corner with 5% derates. WNS and TNS are for core_clk
+at 8.421 ns, with 8.138 ns in brackets. Before the clock tree, clocks are
+ideal and hold is only indicative. Overflow is the global route estimate at
+placement. Area is the design area of cells and macros in um².
+
+=== ====================================== =============== ======== ========= ========================== ======= ==========
+Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Overflow                   DRC     Area (um²)
+=== ====================================== =============== ======== ========= ========================== ======= ==========
+01  placement, trial of unfinished RTL     +0.861 (+0.586) 0 (0)    −0.681    not run                    not run 2,319,156
+02  synthesis, 2, 4 and 6 lanes            met by estimate                                               not run 2,038,976
+03  placement, complete RTL, 2 lanes       +0.500 (+0.225) 0 (0)    −0.662    21 edges, free tracks left not run 2,223,390
+04  placement and check, two faults caught                                                               not run
+=== ====================================== =============== ======== ========= ========================== ======= ==========
+
+Each run that decided something has its own record: bring-up of the flow
+(01), the first synthesis and the lane count (02), the placement of the
+complete design (03) and the faults of the floorplan check (04). No run
+has reached the clock tree or routing, so no DRC count exists yet.
