@@ -137,9 +137,9 @@ doc/layout_placed.png: $(PLACED_DEF) flow/picture.tcl
 ci-flow:
 	$(MAKE) place
 	$(MAKE) timing
+	$(MAKE) check-floorplan
 	$(MAKE) eqcheck
 	$(MAKE) early
-	$(MAKE) check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD)
