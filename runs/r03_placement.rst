@@ -31,6 +31,22 @@ of PSS bank 4:
     ... exponent compare, align and add, about thirty cells
     u_pss_accum/g_engine[4].u_rmw.res_word[42]/D 7.328   slack +0.500 at 8.421 ns
 
+The worst endpoint of each unit at 8.138 ns:
+
+============== ========= ===========================================
+Unit           Slack     Endpoint
+============== ========= ===========================================
+cse_pss_accum  +0.225    g_engine[4].u_rmw.res_word[42]
+cse_pbch       +0.793    u_pbch_ring0.rdata[0], SRAM read
+cse_sss        +0.795    u_sss_bank.rdata[9], SRAM read
+cse_front_end  +1.000    inner[20]
+cse_pss_corr   +1.051    magnitude[18]
+cse_pkt_ctrl   +1.078    u_status.aborted_detail[1]
+status link    +1.896    st_data[18], against its 4.0 ns budget
+soft-bit link  +3.333    sb_data[58]
+cse_sample_cdc +4.533    sample_i[9]
+============== ========= ===========================================
+
 Bank 4 sits in the east column, and its engine sits with the other four
 in the north-west, so its read data crosses the central region from a
 single small flop. Upsizing that flop or buffering its net, which timing
