@@ -34,7 +34,7 @@
     {
       "port": "core_clk",
       "period_ns": 8.421,
-      "target_ns": 8.138
+      "target_ns": 8.421
     },
     {
       "port": "rf_clk",
