@@ -162,10 +162,12 @@ class Case:
         self.sync()
         self.op(OP_FIGURE, (figure << 8) | slot)
 
-    def symbol(self, header, res):
+    def symbol(self, header, res, re_gap=0):
         self.beat(header)
         for i, q in res:
             self.beat(re_beat(i, q))
+            if re_gap:
+                self.wait(re_gap)
         if self.symbol_gap:
             self.wait(self.symbol_gap)
 
@@ -339,7 +341,7 @@ def peak_rules_used(samples, halfframes, shift, nco=0):
 
 
 def sss_pair(case, frame, subframe, nid2, group, rng, label=None, phase_step=0.0,
-             amplitude=700.0, noise=250.0):
+             amplitude=700.0, noise=250.0, re_gap=0):
     """An SSS symbol and the PSS symbol after it, in the order the modem sends them.
 
     `label` is the subframe that the headers give, which differs from the true
@@ -349,7 +351,7 @@ def sss_pair(case, frame, subframe, nid2, group, rng, label=None, phase_step=0.0
     channel = sss.ramp_channel(rng.uniform(-math.pi, math.pi), rng.uniform(-0.02, 0.02))
     sss_res, pss_res = sss.received_pair(nid2, group, subframe, amplitude, channel,
                                          phase_step, noise, rng)
-    case.symbol(header_beat(SYMBOL_SSS, frame, label, 5), sss_res)
+    case.symbol(header_beat(SYMBOL_SSS, frame, label, 5), sss_res, re_gap)
     case.symbol(header_beat(SYMBOL_PSS, frame, label, 6), pss_res)
 
 
@@ -571,6 +573,20 @@ def run_registers(case):
     case.read(STATE)
     case.sync("busy")
 
+    # Errors of other codes while an ERROR header waits on the port are not
+    # merged into it.
+    case.hold_status()
+    case.beat(9 << 36)
+    case.wait(50)
+    case.config("SSS_FRAMES", 128)
+    case.command(START_SSS)
+    case.command(START_SSS)
+    case.beat(re_beat(1, 2))
+    case.command(ABORT)
+    case.wait(100)
+    case.release_status()
+    case.sync("codes")
+
     # The highest-priority packet waits on the port, then lower ones queue
     # behind it in reverse order of priority.
     case.hold_status()
@@ -593,9 +609,12 @@ def run_pss(case):
     # A single root 0 burst peaks at position 0 of the second half-frame, with
     # its neighbour at 4799 of the first, so the peak crosses the wrap. It
     # clamps at 1023, and positions 0 and 1 share a word with equal mantissas.
-    # A weaker root 1 cell repeats in both half-frames.
+    # Three weaker root 1 cells repeat in both half-frames. They are placed so
+    # that root 1 keeps even positions in banks that the other PSS cases miss.
     samples = pss_samples(2 * SAMPLES_PER_HALF_FRAME,
-                          [(0, 9470, 450, False), (1, 3001, 250, True)], 120, 0, 3)
+                          [(0, 9470, 450, False), (1, 3001, 250, True), (1, 7005, 220, True),
+                           (1, 1018, 260, True)],
+                          120, 0, 3)
     used = peak_rules_used(samples, 2, 6)
     assert all(used.values()), used
 
@@ -632,8 +651,12 @@ def run_rf_reset(case):
     case.samples(samples[:4000], period=8)
     case.wait_samples()
     case.samples_ignored(samples[4000:6000], period=8)
+    case.hold_status()
+    case.beat(11 << 36)
     case.wait(3000)
     case.rf_reset(40)
+    case.wait(200)
+    case.release_status()
     case.wait_samples()
     case.sync("gap", watchdog=20000)
     case.quiet(2000)
@@ -685,7 +708,9 @@ def run_sss(case):
     case.config("SSS_NID2", 0)
     case.config("SSS_SHIFT", 0)
     other_symbol(case, 500, 4, 5, rng, SYMBOL_SSS)
-    sss_pair(case, 500, 5, 2, 131, rng, phase_step=math.pi / 8)
+    # The second SSS symbol trickles in while the first observation is worked,
+    # so that its RE writes meet the metric updates on the bank port.
+    sss_pair(case, 500, 5, 2, 131, rng, phase_step=math.pi / 8, re_gap=300)
     other_symbol(case, 501, 0, 5, rng, SYMBOL_SSS)
     case.sync("sss", watchdog=150000)
 
@@ -812,9 +837,17 @@ def run_overrun(case):
     for target in range(600, 604):
         pbch_frame(case, cell, target, 2)
     case.op(OP_WAIT_OFFER)
+
+    # The status link is held with an error on the port meanwhile, so the
+    # OVERRUN and CUT events are not merged into it, and the later OVERRUNs
+    # merge into the first and keep its frame.
+    case.hold_status()
+    case.beat(13 << 36)
     for target in range(604, 611):
         pbch_frame(case, cell, target, 2)
     held_stream_zeros(case, 30)
+    case.wait(200)
+    case.release_status()
     case.wait(200)
     case.sb_ready(READY_ON)
     for _ in range(4):
@@ -913,7 +946,7 @@ def run_workload(case):
     nid2 = 1
     group = 77
     cell_id = 3 * group + nid2
-    pss_start_sample = 4400
+    pss_start_sample = 4426
     offset_hz = 7532.0
     nco = round(offset_hz / NCO_STEP_HZ)
     samples = pss_samples(SAMPLES_PER_HALF_FRAME, [(nid2, pss_start_sample, 400, True)],
