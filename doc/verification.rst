@@ -133,7 +133,9 @@ rf_reset        An rf reset in mid-half-frame gives SAMPLE_GAP and no PSS_RESULT
 core_reset      A core reset while beat 100 of a stream and a REG_VALUE header wait on    R7, port
                 the ports, with a READ offered in the first cycle after the reset. Then   flops in
                 a whole stream after a new start, and a core reset in mid-traffic on the  reset
-                RE link with the beat after it offered during the reset
+                RE link with the beat after it offered during the reset. Six more resets
+                at staggered points of SSS and PBCH traffic, then a whole stream and a
+                correct SSS result
 abort           ABORT while beat 100 waits on the port: beats 101 to 239 are zero, no     R7
                 CUT, then whole streams after a new start
 overrun         A stream held at beat 30 while frames go on. Four streams wait, the       delayed
@@ -159,6 +161,32 @@ covers the clamp of an energy at 1023 instead, which gives the same ties.
 The PSS runs other than the workload send a sample every 8 rf_clk cycles,
 the fastest rate that the interface allows, to halve their length. This needs
 four or more correlator lanes (see PSS correlator, Work schedule).
+
+Run lengths
+-----------
+
+The PSS runs set the length, because a half-frame is about 594,000 core
+cycles at the modem's sample rate. Measured with Verilator on the RTL at
+8.421 ns, one run after another on one core:
+
+================= ============ ============== ================ ==========
+Run               Cycles       Status packets Soft-bit beats   Seconds
+================= ============ ============== ================ ==========
+workload          595,849      21             3,120            3.5
+pss               595,856      6              0                3.1
+sss               71,677       6              0                0.4
+pbch_ports        85,806       30             1,440            0.6
+pbch_boundary     121,547      25             3,840            0.8
+ready, seed 1     47,519       79             1,440            0.3
+rf_reset          519,908      10             0                2.7
+core_reset        106,971      24             580              0.7
+abort             32,352       6              720              0.2
+overrun           36,847       9              1,200            0.2
+registers         3,496        120            0                0.03
+ready, seed 2     47,501       79             1,440            0.3
+================= ============ ============== ================ ==========
+
+All twelve take about 13 s together, within the 40 s that sign-off allows.
 
 Regenerating the cases
 ----------------------

@@ -711,6 +711,7 @@ module cse_tb;
           in_block = argument[0];
           if (!argument[0] && abandon_block) begin
             $display("core reset in mid-traffic: %0d RE link ops left unsent", skipped);
+            skipped = 0;
             abandon_block = 1'b0;
             @(negedge core_clk);
             re_valid = 1'b0;

@@ -905,6 +905,38 @@ def run_core_reset(case):
     case.read("SSS_FRAMES")
     case.sync("midlink")
 
+    # More core resets at staggered points of mixed traffic, so that one of
+    # them finds each accumulator engine with work in flight. Whole results
+    # must follow.
+    for delay in (350, 620, 1130, 1501, 1877, 2333):
+        configure_pbch(case, 140, 3, 7, 2)
+        case.config("SSS_FRAMES", 128)
+        case.command(START_PBCH)
+        case.command(START_SSS)
+        case.op(OP_CORE_RESET_LATER, (5 << 32) | delay)
+        case.op(OP_BLOCK, 1)
+        pbch_copy(case, cell, 31, 31, 0, 3)
+        sss_pair(case, 31, 0, 0, 40, rng)
+        pbch_copy(case, cell, 32, 31, 9, 3)
+        pbch_copy(case, cell, 33, 32, 9, 3)
+        case.op(OP_BLOCK, 0)
+        case.model.core_reset()
+        case.collect()
+        case.read(STATE)
+        case.sync()
+    case.sync("storm")
+
+    configure_pbch(case, 140, 3, 7, 2)
+    case.config("SSS_NID2", 1)
+    case.config("SSS_SHIFT", 9)
+    case.command(START_PBCH)
+    case.command(START_SSS)
+    sss_pair(case, 40, 0, 1, 99, rng)
+    for target in range(40, 44):
+        pbch_frame(case, cell, target, 2)
+    sss_pair(case, 40, 5, 1, 99, rng)
+    case.sync("results", watchdog=150000)
+
 
 def run_ready(case):
     case.limit(400000)
