@@ -1,6 +1,6 @@
 // Figurine-CSE, the LTE-M cell search engine
 module cse_top #(
-  parameter int CORR_LANES = 4
+  parameter int CORR_LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
