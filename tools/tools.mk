@@ -13,7 +13,9 @@ SYNTH_RUN := $(SYNTH) tools/synth.tcl
 PNR_RUN   := $(PNR) -no_init -no_splash -exit
 
 # Equivalence of a layout netlist with the RTL, in the real folder behind
-# build/, since the checker refuses a path through a link.
+# build/, since the checker refuses a path through a link. The reference
+# holds x where the RTL reads past the end of a table (the findings name
+# them), so an x of the golden may take any value.
 #   $(1) work folder, $(2) netlist, $(3) source list, $(4) CORR_LANES,
 #   $(5) synthesis stages, $(6) Liberty files
 define EQUIV_RUN
@@ -29,7 +31,7 @@ define EQUIV_RUN
 	  echo "verilog_design2_top: 'cse_top'"; \
 	  echo "liberty_files: [$(subst ' ','$(comma) ',$(foreach lib,$(6),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [core_clk, rf_clk, scan_clk]"; \
 	  echo "control_rule: off"; \
