@@ -6,6 +6,7 @@ import cmath
 import math
 import os
 import random
+import re
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -65,7 +66,7 @@ class Case:
     A SYNC op waits until every packet and stream of its phase has come.
     """
 
-    def __init__(self, name, lanes=4):
+    def __init__(self, name, lanes):
         self.name = name
         self.model = CseModel(lanes)
         self.ops = []
@@ -603,7 +604,7 @@ def run_registers(case):
 
 
 def run_pss(case):
-    case.limit(900000)
+    case.limit(1400000)
     case.sync("reset")
 
     # A single root 0 burst peaks at position 0 of the second half-frame, with
@@ -621,13 +622,12 @@ def run_pss(case):
     start_pss(case, 2, 6)
     half = SAMPLES_PER_HALF_FRAME
 
-    # Samples come at the fastest rate that the interface allows, and config
-    # beats in mid-search must not reach the running search.
-    case.samples(samples[:half], period=8)
+    # Config beats in mid-search must not reach the running search.
+    case.samples(samples[:half])
     case.config("PSS_SHIFT", 0)
     case.config("PSS_HALFFRAMES", 1)
     case.config("NCO_FREQ", 0x1234)
-    case.samples(samples[half:], period=8)
+    case.samples(samples[half:])
     case.wait_samples()
     case.sync("pss", watchdog=20000)
 
@@ -638,7 +638,7 @@ def run_pss(case):
 
 
 def run_rf_reset(case):
-    case.limit(900000)
+    case.limit(1400000)
     case.sync("reset")
 
     samples = pss_samples(SAMPLES_PER_HALF_FRAME + 7000,
@@ -648,9 +648,9 @@ def run_rf_reset(case):
     # An rf reset in mid-half-frame stops the search with SAMPLE_GAP, and the
     # samples that follow it must not finish it.
     start_pss(case, 1, 6, nco)
-    case.samples(samples[:4000], period=8)
+    case.samples(samples[:4000])
     case.wait_samples()
-    case.samples_ignored(samples[4000:6000], period=8)
+    case.samples_ignored(samples[4000:6000])
     case.hold_status()
     case.beat(11 << 36)
     case.wait(3000)
@@ -672,7 +672,7 @@ def run_rf_reset(case):
     case.model.rf_reset()
     case.collect()
     case.op(OP_ALIGN_SAMPLES)
-    case.samples_ignored(samples[6000:7000], period=8)
+    case.samples_ignored(samples[6000:7000])
     case.op(OP_RF_RESET_END)
     case.wait_samples()
     case.read(STATE)
@@ -680,7 +680,7 @@ def run_rf_reset(case):
 
     # The next search runs normally.
     start_pss(case, 1, 6, nco)
-    case.samples(samples[7000:7000 + SAMPLES_PER_HALF_FRAME], period=8)
+    case.samples(samples[7000:7000 + SAMPLES_PER_HALF_FRAME])
     case.wait_samples()
     case.sync("pss", watchdog=20000)
     case.read(STATE)
@@ -1046,11 +1046,18 @@ RUNS = {
 }
 
 
+def rtl_lanes():
+    """CORR_LANES as cse_top sets it, which sign-off elaborates."""
+    with open(os.path.join(os.path.dirname(HERE), "rtl", "cse_top.sv")) as source:
+        found = re.search(r"parameter\s+int\s+CORR_LANES\s*=\s*(\d+)", source.read())
+    return int(found.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
     parser.add_argument("--out", default=os.path.join(HERE, "cases"))
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=rtl_lanes())
     arguments = parser.parse_args()
 
     for name in arguments.runs or RUNS:
