@@ -13,9 +13,11 @@ Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Ov
 02  synthesis, 2, 4 and 6 lanes            met by estimate                                               not run 2,038,976
 03  placement, complete RTL, 2 lanes       +0.500 (+0.225) 0 (0)    −0.662    21 edges, free tracks left not run 2,223,390
 04  placement and check, two faults caught                                                               not run
+05  equivalence of run 03 with the RTL                                                                   not run
 === ====================================== =============== ======== ========= ========================== ======= ==========
 
 Each run that decided something has its own record: bring-up of the flow
 (01), the first synthesis and the lane count (02), the placement of the
-complete design (03) and the faults of the floorplan check (04). No run
-has reached the clock tree or routing, so no DRC count exists yet.
+complete design (03), the faults of the floorplan check (04) and the
+equivalence of the placed netlist (05). No run has reached the clock tree
+or routing, so no DRC count exists yet.
