@@ -14,10 +14,15 @@ Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Ov
 03  placement, complete RTL, 2 lanes       +0.500 (+0.225) 0 (0)    −0.662    21 edges, free tracks left not run 2,223,390
 04  placement and check, two faults caught                                                               not run
 05  equivalence of run 03 with the RTL                                                                   not run
+06  ci-flow from a clean export of d9498b3 +0.496 (+0.221) 0 (0)    −0.648    9 edges, free tracks left  not run 2,225,694
 === ====================================== =============== ======== ========= ========================== ======= ==========
 
 Each run that decided something has its own record: bring-up of the flow
 (01), the first synthesis and the lane count (02), the placement of the
 complete design (03), the faults of the floorplan check (04) and the
-equivalence of the placed netlist (05). No run has reached the clock tree
-or routing, so no DRC count exists yet.
+equivalence of the placed netlist (05). Run 06 repeated the whole CI
+flow on the RTL as it stood later (49,411 cells), with the same floorplan:
+the floorplan check passed all 51 rules, eqcheck proved the placed netlist
+equivalent, and sign-off's early check failed only on the ports and modes
+that the locked limits do not cover yet. No run has reached the clock
+tree or routing, so no DRC count exists yet.
