@@ -102,6 +102,7 @@ $(PLACED): $(STAMPS)/place
 	STAGE_IN=$(STITCH) STAGE_OUT=$@ DEF_OUT=$(PLACED_DEF) NETLIST_OUT=$(PLACED_V) \
 	    $(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/6_place.log 2>&1
 $(PLACED_DEF) $(PLACED_V): $(PLACED)
+$(CHAINS): $(STITCH)
 
 # Placed timing at the slow corner, ideal clocks, at both periods
 $(PLACE_DIR)/timing_%.rpt: $(PLACED) flow/report_timing.tcl constraints/cse_func.sdc
