@@ -207,9 +207,12 @@ are stitched by location:
   alternate directions, the rf tree's flops first.
 * A flop whose output feeds only the data input of one flop of its own tree
   keeps that flop as its chain successor, so synchronizer stages stay in
-  order and no first stage drives anything but its second stage. Chains are
-  cut only between such runs, so no chain ends on a first stage.
-* The chains are balanced to within three flops.
+  order and no first stage drives anything but its second stage.
+* The sequence is cut into eight equal shares. A cut that would fall right
+  after a synchronizer's first stage moves on by a flop, so no chain ends on
+  one. A first stage is a flop whose data input comes from an input port, a
+  tie cell or a register of the other tree. For the first synthesis the
+  chains hold 1,202 and 1,203 flops.
 * Where a chain passes from the rf tree to the core tree, a negative-level
   latch (``sg13g2_dllrq_1``) clocked by the launching flop's clock holds the
   data for half a cycle, whatever the skew between the trees.
