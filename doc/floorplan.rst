@@ -87,7 +87,11 @@ leave the central region (954.08 um wide) free over the full height
 below the keep-out. Placement puts the accumulator at the mouths of
 the west bands, the SSS detector and the PBCH combiner at the mouths of the
 east bands, the correlator in the middle and the front end near the sample
-pins, by connectivity alone.
+pins, by connectivity alone. Read data leaves a macro about 6.8 ns after
+the clock at the slow corner, so the first global placement weights every
+A_DOUT net eight times. Each read flop then sits at its macro's pins, and
+the long wire to the engine comes after the flop, where the whole period is
+left.
 
 Keep-out
 ~~~~~~~~
