@@ -7,9 +7,11 @@ import sys
 
 
 def main():
-    if len(sys.argv) < 3:
-        raise SystemExit("usage: stage_settings.py CONFIG SCRIPT...")
+    if len(sys.argv) < 2:
+        raise SystemExit("usage: stage_settings.py CONFIG [SCRIPT...]")
     config, scripts = sys.argv[1], sys.argv[2:]
+    if not scripts:
+        return
     listing = f"source {{{config}}}\nforeach name [lsort [info globals]] {{ if {{![array exists ::$name]}} {{ puts \"$name\\t[list [set ::$name]]\" }} }}\n"
     text = subprocess.run(["tclsh"], input=listing, capture_output=True, text=True, check=True).stdout
     settings = dict(line.split("\t", 1) for line in text.splitlines() if "\t" in line)
