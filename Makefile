@@ -144,3 +144,15 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Continuous integration: unit tests, the sign-off command's function checks,
+# and the flow through placement with its own checks
+UNIT_TESTS := $(sort $(dir $(wildcard tests/unit/*/Makefile)))
+
+unit:
+	@for dir in $(UNIT_TESTS); do $(MAKE) -C $$dir || exit 1; done
+
+signoff-function:
+	signoff run signoff/cse.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci-signoff
+
+ci: unit signoff-function ci-flow
