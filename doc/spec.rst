@@ -43,7 +43,7 @@ Unit           Function                                                         
 ============== ================================================================ =====
 cse_sample_cdc rf_clk input flops, Gray-pointer FIFO into core_clk
 cse_front_end  NCO derotation and half-band decimation to 0.96 Msps
-cse_pss_corr   64-sample delay line, CORR_LANES complex MAC lanes, root energies
+cse_pss_corr   64-sample delay line, CORR_LANES complex MAC lanes, energies
 cse_pss_accum  block floating-point accumulation, best four per root            5
 cse_sss        SSS store, PSS-referenced combining, FHT correlation, metrics    1
 cse_pbch       CRS channel estimates, transmit-diversity equalizer, LLR rings   2

@@ -50,15 +50,15 @@ PSS and SSS symbols to ``cse_sss`` while ``sss_running`` is 1, PBCH symbols to
 ``cse_pbch`` while ``pbch_running`` is 1. It drops every other symbol. The
 routing is fixed at the header. Both units see the same beat fields.
 
-=============== ==========================================================================
-Signal          Meaning
-=============== ==========================================================================
-*_beat_valid    a beat for this unit
-*_beat_ready    the unit takes it; a beat moves when both are 1
-beat_header     1 for the header, 0 for an RE
-beat_data       the header's ``re_data[35:0]``, or ``{12'b0, I, Q}`` for an RE
-beat_index      the RE's subcarrier index 0 to 71 (0 with a header)
-=============== ==========================================================================
+================ ==========================================================================
+Signal           Meaning
+================ ==========================================================================
+``*_beat_valid`` a beat for this unit
+``*_beat_ready`` the unit takes it; a beat moves when both are 1
+beat_header      1 for the header, 0 for an RE
+beat_data        the header's ``re_data[35:0]``, or ``{12'b0, I, Q}`` for an RE
+beat_index       the RE's subcarrier index 0 to 71 (0 with a header)
+================ ==========================================================================
 
 SSS and PBCH results
 ~~~~~~~~~~~~~~~~~~~~
