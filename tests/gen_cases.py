@@ -307,6 +307,15 @@ def pss_peak_position(start):
     return (start // 2 + 65) % POSITIONS
 
 
+def carrier_samples(count, amplitude, nco):
+    """A carrier at the offset that NCO_FREQ = nco removes, in exact phase steps."""
+    samples = []
+    for n in range(count):
+        angle = 2 * math.pi * ((n * nco) & 0xFFFF) / 65536
+        samples.append((clip12(amplitude * math.cos(angle)), clip12(amplitude * math.sin(angle))))
+    return samples
+
+
 def peak_rules_used(samples, halfframes, shift, nco=0):
     """Which top-four rules the last half-frame of a search exercises.
 
@@ -641,8 +650,7 @@ def run_rf_reset(case):
     case.limit(1400000)
     case.sync("reset")
 
-    samples = pss_samples(SAMPLES_PER_HALF_FRAME + 7000,
-                          [(2, 5200, 500, True)], 120, 1500, 11)
+    samples = pss_samples(7000, [(2, 5200, 500, True)], 120, 1500, 11)
     nco = round(1500 / NCO_STEP_HZ)
 
     # An rf reset in mid-half-frame stops the search with SAMPLE_GAP, and the
@@ -678,17 +686,58 @@ def run_rf_reset(case):
     case.read(STATE)
     case.sync("held", watchdog=20000)
 
-    # The next search runs normally.
-    start_pss(case, 1, 6, nco)
-    case.samples(samples[7000:7000 + SAMPLES_PER_HALF_FRAME])
+    # A START_PSS a few cycles after rf_rst_n rises still finds the sample
+    # side in reset, because the rf logic leaves reset three rf_clk edges
+    # after the port. It stops with SAMPLE_GAP.
+    case.op(OP_RF_RESET, (1 << 40) | 20)
+    case.op(OP_RF_RESET_END)
+    case.wait(7)
+    case.command(START_PSS)
+    case.model.rf_reset()
+    case.collect()
+    case.wait(100)
+    case.read(STATE)
+    case.sync("late", watchdog=20000)
+
+    # The next search runs normally. Its cell is weak against a shift of 15,
+    # so only its peak and the strongest cross terms stay above zero, and
+    # roots 0 and 1 end with empty ranks.
+    quiet_samples = pss_samples(SAMPLES_PER_HALF_FRAME, [(2, 7800, 500, True)], 8, 1500, 12)
+    start_pss(case, 1, 15, nco)
+    case.samples(quiet_samples)
     case.wait_samples()
     case.sync("pss", watchdog=20000)
     case.read(STATE)
     case.sync("after")
+    payload = case.model_packets_of(PSS_RESULT)[-1].payload
+    kept = [sum(beat & 1 for beat in payload[4 * root:4 * root + 4]) for root in range(3)]
+    assert 0 < kept[0] < 4 and 0 < kept[1] < 4 and kept[2] > 0, kept
+
+
+def run_nco(case):
+    case.limit(800000)
+    case.sync("reset")
+
+    # A full-scale carrier at +361.7 kHz, which NCO_FREQ 12345 turns into a
+    # constant. Every position then has nearly the same energy, and the
+    # candidates rest on the rounding of the sine table entries that the
+    # phase walk reads, so one entry off by a few LSB moves them.
+    nco = 12345
+    start_pss(case, 1, 10, nco)
+    case.samples(carrier_samples(SAMPLES_PER_HALF_FRAME, 2000, nco))
+    case.wait_samples()
+    case.sync("carrier", watchdog=20000)
+    case.read(STATE)
+    case.sync("after")
+
+
+# Cut SSS symbols sent during one observation of the flood case, about 8,000
+# beats, which outlast its walks of frequency hypothesis 0
+FLOOD_SYMBOLS = 110
 
 
 def run_sss(case):
-    case.limit(400000)
+    case.limit(600000)
     case.sync("reset")
     rng = random.Random(5)
 
@@ -717,6 +766,31 @@ def run_sss(case):
     case.read(STATE)
     case.read("SSS_NID2")
     case.sync("after")
+
+    # Back-to-back observations of a strong cell. After each of the first
+    # three pairs, SSS symbols cut short after 71 REs come at the full link
+    # rate, so RE writes meet most metric updates of frequency hypothesis 0
+    # on the bank port. A cut symbol is never stored, so its header does not
+    # wait for the observation.
+    case.config("SSS_NID2", 1)
+    case.config("SSS_SHIFT", 9)
+    case.config("SSS_FRAMES", 2)
+    case.command(START_SSS)
+    case.hold_status()
+    for frame, subframe in [(510, 0), (510, 5), (511, 0), (511, 5)]:
+        sss_pair(case, frame, subframe, 1, 150, rng, phase_step=-math.pi / 4,
+                 amplitude=900, noise=150)
+        if (frame, subframe) == (511, 5):
+            break
+        for _ in range(FLOOD_SYMBOLS):
+            case.beat(header_beat(SYMBOL_SSS, frame, subframe, 5))
+            for _ in range(RES_PER_SYMBOL - 1):
+                case.beat(re_beat(rng.randint(-700, 700), rng.randint(-700, 700)))
+    case.wait(200)
+    case.release_status()
+    case.sync("flood", watchdog=200000)
+    result = case.model_packets_of(SSS_RESULT)[-1].payload[0]
+    assert result >> 20 == 150 << 4, hex(result)
 
 
 def run_pbch_ports(case):
@@ -1043,6 +1117,7 @@ RUNS = {
     "pss": run_pss,
     "rf_reset": run_rf_reset,
     "registers": run_registers,
+    "nco": run_nco,
 }
 
 
