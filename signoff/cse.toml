@@ -67,3 +67,9 @@ says = "FAILED"
 patch = "tests/faults/floorplan_outline.patch"
 command = "make check-floorplan"
 says = "FAILED"
+
+# Runs of the top-level bench beyond the twelve that design.json holds
+[[extra_bench]]
+top = "cse_stress_tb"
+files = ["tb/cse_stress_tb.sv", "tb/cse_tb.sv"]
+plusargs = ["+test=nco"]
