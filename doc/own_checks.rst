@@ -1,0 +1,188 @@
+Figurine-CSE checks beside sign-off
+===================================
+
+Sign-off judges the RTL, the netlists and the layout, but three things that
+we need before a release are outside it: that every scan chain shifts with
+the length that stitching reported, that no control output of the block is
+ever unknown after a reset, and that the clock tree gives the SRAMs the early
+clock that the plan is built on. Each has a make target of its own, and
+``make own-checks`` runs all three and fails if any of them fails. A check
+that cannot run (a missing file, a line it cannot read, a crash, or a run
+longer than ``CHECK_TIMEOUT``, 900 s) fails too.
+
+============== =========================================================== ====================================
+Target         Checks                                                      Input (make variable, default)
+============== =========================================================== ====================================
+scan-check     all eight chains shift a pattern in exactly their length    ``SCAN_NETLIST``, ``build/cse/place/cse_top.v``;
+                                                                           ``SCAN_CHAINS``, ``build/cse/place/scan_chains.txt``
+xcheck-rtl     re_ready, st_valid, sb_valid and valid data never x or z    ``design.json``
+xcheck-netlist the same on a netlist                                       ``XCHECK_NETLIST``, ``build/cse/synth/cse_top.v``
+clock-check    insertion delay, skew, SRAM clock advance, utilization      ``CLOCK_DEF``, ``build/cse/cts/cse_top.def``;
+                                                                           ``CLOCK_SPEF``, none
+own-checks     all of the above
+============== =========================================================== ====================================
+
+Logs go to ``build/cse/checks/`` (``CHECK_DIR``). Once the layout is
+routed, the scan check runs on the final netlist
+(``SCAN_NETLIST=build/cse/final/cse_top.v``) and the clock check on the
+final DEF with its extracted parasitics.
+
+Scan shift
+----------
+
+The bench ``tests/scan/cse_scan_tb.sv`` puts the stitched netlist in shift
+mode: ``test_mode`` and ``scan_en`` at 1, both resets held at 1 as the
+tester holds them, and ``scan_clk`` at 50 MHz. All eight chains shift at
+once, each with a pattern of its own:
+
+=========== ======================================================
+Bits        Value in chain c
+=========== ======================================================
+0 to 15     a single one at bit 4 + c
+16 to 47    alternating, starting with 1 in even chains
+48 to 63    zero
+=========== ======================================================
+
+Bit k goes in before rising edge k + 1 and must come out of a chain of L
+flops after rising edge k + L. The bench compares all 64 bits at the
+following falling edge with ``!==``, so an x fails like a wrong value.
+Because the single one sits at a different place in each chain, a chain one
+flop longer or shorter than its list says fails, and so do two chains of
+equal length that are crossed.
+
+``scripts/scan_lengths.py`` counts the flops of each chain in the chain list
+and hands the lengths to the bench. It stops on a line it cannot read, a
+position out of order or an empty chain.
+
+The lockup latch where chain 0 passes from the rf tree to the core tree is a
+negative-level latch on the rf clock. It is open while that clock is low, so
+it takes the rf flop's new value in the second half of the cycle and holds
+it across the next rising edge. It adds no cycle, and the length of a chain
+is its number of flops. Note that the simulator runs with zero delays, so
+the latch's timing role is not tested here. Shift timing belongs to
+sign-off's shift mode.
+
+Result on the placed netlist:
+
+===== ===== ============== ======
+Chain Flops Lockup latches Result
+===== ===== ============== ======
+0     1,203 1              pass
+1     1,202 0              pass
+2     1,203 0              pass
+3     1,202 0              pass
+4     1,203 0              pass
+5     1,202 0              pass
+6     1,203 0              pass
+7     1,202 0              pass
+===== ===== ============== ======
+
+``tests/faults/scan_chain_fault.py`` damages a built netlist in two ways.
+With ``skip`` the flop after position 600 of chain 5 takes the scan input of
+the flop at 600, so the chain is one flop short, and the check reported
+``chain 5 of 1202 flops: 34 bits wrong``. With ``tie`` the scan input of the
+flop at position 300 of chain 2 is tied low, and the check reported
+``chain 2 of 1203 flops: 17 bits wrong``. Both times ``make scan-check``
+ended with an error, as it did for a missing chain list and for a list with
+a line of three words.
+
+Four-state outputs
+------------------
+
+The bench ``tests/xcheck/cse_xcheck_tb.sv`` runs the block in functional
+mode with every register and SRAM word starting as x. ``scan_clk``,
+``test_mode`` and ``scan_en`` are held at 0, and ``scan_in`` too where the
+netlist has it (the target looks for its port declaration). Both resets are
+low from the start for ten core_clk cycles with both clocks running, then
+released together.
+
+From the second rising edge of core_clk on, which is where the interface
+document has the port flops low, the bench looks at the outputs at every
+falling edge. ``re_ready``, ``st_valid`` and ``sb_valid`` must be 0 or 1,
+and ``st_data`` and ``sb_data`` must be free of x and z whenever their valid
+is 1.
+
+The run is 300 idle cycles with ``st_ready`` and ``sb_ready`` at 1, a short
+burst on the RE link, and 200 cycles to drain. The burst writes 0x5A3C to
+NCO_FREQ, reads NCO_FREQ, CAPABILITY and STATE, stalls ``st_ready`` for five
+cycles during the second read, and sends one beat of kind 15. The bench then
+checks that the status link returned the eight beats of RESET_DONE, the
+three REG_VALUE packets (NCO_FREQ read back as 0x5A3C) and a BAD_KIND error,
+so that a run in which nothing moved cannot pass.
+
+=================================== ======= ============ ======
+Design                              Cycles  Status beats Result
+=================================== ======= ============ ======
+RTL                                 539     8            pass
+synthesized netlist                 539     8            pass
+placed netlist, scan ports held     539     8            pass
+=================================== ======= ============ ======
+
+Sign-off's netlist simulation starts from random values, which hides an x
+that a missing reset leaves. That is why this check starts from x.
+
+``tests/faults/xcheck_status_reset.patch`` removes the reset of the status
+link's register-read flag from the RTL. ``make xcheck`` failed on the RTL
+with ``re_ready`` at x and the first write never taken
+(``re_ready stayed low for 1000 cycles``). ``tests/faults/netlist_pin.py``
+ties the same flop's ``RESET_B`` high in a copy of the synthesized netlist
+(``u_status.reg_pending RESET_B high``), and the netlist run failed with
+``st_valid`` at x from 126 ns on.
+
+Clock figures
+-------------
+
+``scripts/clock_figures.tcl`` runs in OpenROAD's timer on the layout with its
+clock tree, once at the slow corner (1.08 V, 125 C) and once at the fast
+corner (1.32 V, −40 C for the cells, −55 C for the SRAM), with the kit's
+SRAM Liberty in both. It reads the functional constraints, propagates the
+clocks and takes the parasitics from ``CLOCK_SPEF``, or else estimates them
+from the placement. All figures are late rising arrivals with the
+constraints' 5% derates.
+
+For core_clk and rf_clk it reports the insertion delay at the clock pins of
+the domain's edge-triggered registers (minimum, mean and maximum), and the
+skew as maximum less minimum. The SRAMs are sinks of core_clk but are left
+out of these figures.
+
+For each macro it then finds the flops that drive its inputs, tracing back
+from every input except A_CLK and A_BIST_CLK through buffers and logic
+until it meets a register. There are 75 per macro (64 data, nine address,
+enable and write). The advance of a flop is its clock arrival less the
+arrival at the macro's A_CLK. At the slow corner every such flop must have
+an advance from 0.75 to 1.0 ns, as the *Figurine-CSE specification* asks
+under Timing budget, because A_DIN and A_ADDR have a hold of about 1.05 ns
+at slow (finding R10 of the *Design review*). The check fails if any
+macro has a flop outside that range, and names its earliest and latest
+flop. The fast corner is reported without a limit.
+
+Last, it reports the utilization by the plan's definition, standard cells
+and macros over the core less the keep-out, next to the figure over the
+whole core. Fill and decap cells (LEF class CORE SPACER) are left out. The
+keep-out is the placement blockage found in the DEF. We do not take this
+figure from ``scripts/check_floorplan.py``, because that script counts every
+cell of class CORE, fill included, which is right for the placed design but
+not for a filled final DEF.
+
+No layout with the project's clock tree existed when the check was written,
+so it fails with ``no layout with a clock tree``. On the placed DEF, which
+has no tree, every macro failed (advances from −3.0 to 58 ns at the slow
+corner). On a trial tree built with the router's stock tree settings in a
+scratch folder, outside the project's flow, five of the eight macros failed:
+
+============= ========== ========================== =======
+Macro         A_CLK (ns) Advance min to max (ns)    Result
+============= ========== ========================== =======
+u_pbch_ring0  1.824      0.723 to 0.795             fail
+u_pbch_ring1  1.824      0.728 to 0.813             fail
+u_pss_bank0   1.843      0.638 to 0.773             fail
+u_pss_bank1   1.828      0.654 to 0.787             fail
+u_pss_bank2   1.725      0.773 to 0.879             pass
+u_pss_bank3   1.713      0.758 to 0.890             pass
+u_pss_bank4   1.746      0.761 to 0.842             pass
+u_sss_bank    1.738      0.723 to 0.824             fail
+============= ========== ========================== =======
+
+That trial gave core_clk an insertion delay of 2.424 to 2.640 ns (skew
+0.216 ns), rf_clk 0.822 to 0.836 ns, and a utilization of 57.4% by the plan
+and 53.1% over the whole core. The figures are from estimated parasitics.

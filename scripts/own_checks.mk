@@ -1,0 +1,80 @@
+# Checks beside sign-off, each a target that fails on a failure
+
+include tools/sim.mk
+
+CHECK_DIR      ?= $(BUILD)/checks
+CHECK_TIMEOUT  ?= 900
+SCAN_NETLIST   ?= $(BUILD)/place/cse_top.v
+SCAN_CHAINS    ?= $(BUILD)/place/scan_chains.txt
+XCHECK_NETLIST ?= $(BUILD)/synth/cse_top.v
+CLOCK_DEF      ?= $(BUILD)/cts/cse_top.def
+CLOCK_SPEF     ?=
+TIMER          ?= openroad -no_init -no_splash -exit
+
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_MODELS  := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: own-checks scan-check xcheck xcheck-rtl xcheck-netlist clock-check
+
+# Every check runs, and any failure fails the whole
+own-checks:
+	@failed=""; \
+	for check in scan-check xcheck-rtl xcheck-netlist clock-check; do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks FAILED:$$failed"; exit 1; fi; \
+	echo "own checks PASSED"
+
+# Scan shift through all eight chains
+scan-check:
+	@test -f $(SCAN_NETLIST) || { echo "scan-check: no netlist at $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/scan
+	@python3 scripts/scan_lengths.py $(SCAN_CHAINS) > $(CHECK_DIR)/scan/lengths.txt
+	@printf '%s\n' tests/scan/cse_scan_tb.sv $(SCAN_NETLIST) $(KIT_MODELS) > $(CHECK_DIR)/scan/files.f
+	@timeout $(CHECK_TIMEOUT) $(call SIM_RUN,cse_scan_tb,$(CHECK_DIR)/scan/files.f,$(SIM_GATES) $$(cat $(CHECK_DIR)/scan/lengths.txt),$(CHECK_DIR)/scan/shift.log); \
+	status=$$?; \
+	grep -E '^(chain|SCAN PASS)|ERROR|FATAL|rror:' $(CHECK_DIR)/scan/shift.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(CHECK_DIR)/scan/shift.log; then \
+	    echo "scan-check FAILED (exit $$status, $(CHECK_DIR)/scan/shift.log)"; exit 1; \
+	fi
+
+# Four-state run on the RTL and on the synthesized netlist
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) > $(CHECK_DIR)/xcheck/rtl.f
+	@printf '%s\n' tests/xcheck/cse_xcheck_tb.sv $(KIT_MODELS) >> $(CHECK_DIR)/xcheck/rtl.f
+	@$(call xcheck_run,rtl,)
+
+xcheck-netlist:
+	@test -f $(XCHECK_NETLIST) || { echo "xcheck: no netlist at $(XCHECK_NETLIST)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@printf '%s\n' tests/xcheck/cse_xcheck_tb.sv $(XCHECK_NETLIST) $(KIT_MODELS) > $(CHECK_DIR)/xcheck/netlist.f
+	@$(call xcheck_run,netlist,$(SIM_GATES) $$(grep -Eq '^ *input +\[7:0\] +scan_in *;' $(XCHECK_NETLIST) && echo -DSCAN_PORTS))
+
+#   $(1) rtl or netlist, $(2) more options
+define xcheck_run
+timeout $(CHECK_TIMEOUT) $(call SIM_RUN,cse_xcheck_tb,$(CHECK_DIR)/xcheck/$(1).f,$(2),$(CHECK_DIR)/xcheck/$(1).log); \
+status=$$?; \
+grep -E ' ns: re_ready|XCHECK PASS|ERROR|FATAL|rror:' $(CHECK_DIR)/xcheck/$(1).log; \
+if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(CHECK_DIR)/xcheck/$(1).log; then \
+    echo "xcheck on the $(1) FAILED (exit $$status, $(CHECK_DIR)/xcheck/$(1).log)"; exit 1; \
+fi
+endef
+
+# Clock insertion, skew and SRAM clock advance at both corners
+clock-check:
+	@test -f $(CLOCK_DEF) || { echo "clock-check: no layout with a clock tree at $(CLOCK_DEF)"; exit 1; }
+	@test -z "$(CLOCK_SPEF)" || test -f $(CLOCK_SPEF) || { echo "clock-check: no parasitics at $(CLOCK_SPEF)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/clock
+	@failed=0; \
+	for corner in slow fast; do \
+	    CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+	        timeout $(CHECK_TIMEOUT) $(TIMER) scripts/clock_figures.tcl > $(CHECK_DIR)/clock/$$corner.log 2>&1 || failed=1; \
+	    grep -E '^(corner|core_clk|rf_clk|u_|utilization|PASS|FAIL|Error)|^ +earliest' $(CHECK_DIR)/clock/$$corner.log; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "clock-check FAILED ($(CHECK_DIR)/clock)"; exit 1; fi
