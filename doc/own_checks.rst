@@ -167,8 +167,9 @@ not for a filled final DEF.
 No layout with the project's clock tree existed when the check was written,
 so it fails with ``no layout with a clock tree``. On the placed DEF, which
 has no tree, every macro failed (advances from −3.0 to 58 ns at the slow
-corner). On a trial tree built with the router's stock tree settings in a
-scratch folder, outside the project's flow, five of the eight macros failed:
+corner). On a trial tree, built outside the project's flow by the router's
+tree builder with only a buffer list and sink clustering, five of the eight
+macros failed:
 
 ============= ========== ========================== =======
 Macro         A_CLK (ns) Advance min to max (ns)    Result
