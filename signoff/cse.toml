@@ -73,3 +73,29 @@ says = "FAILED"
 top = "cse_stress_tb"
 files = ["tb/cse_stress_tb.sv", "tb/cse_tb.sv"]
 plusargs = ["+test=nco"]
+
+[[fault]]
+name = "scan_chain_short"
+build = "python3 tests/faults/scan_chain_fault.py build/cse/place/cse_top.v build/cse/place/scan_chains.txt 5 600 skip"
+command = "make scan-check"
+says = "scan-check FAILED"
+needs = ["build/cse/place/cse_top.v", "build/cse/place/scan_chains.txt"]
+
+[[fault]]
+name = "scan_chain_tied"
+build = "python3 tests/faults/scan_chain_fault.py build/cse/place/cse_top.v build/cse/place/scan_chains.txt 2 300 tie"
+command = "make scan-check"
+says = "scan-check FAILED"
+needs = ["build/cse/place/cse_top.v", "build/cse/place/scan_chains.txt"]
+
+[[fault]]
+patch = "tests/faults/xcheck_status_reset.patch"
+command = "make xcheck-rtl"
+says = "xcheck on the rtl FAILED"
+
+[[fault]]
+name = "xcheck_netlist_reset"
+build = "python3 tests/faults/netlist_pin.py build/cse/synth/cse_top.v u_status.reg_pending RESET_B high"
+command = "make xcheck-netlist"
+says = "xcheck on the netlist FAILED"
+needs = ["build/cse/synth/cse_top.v"]
