@@ -831,6 +831,14 @@ def run_pbch_ports(case):
     case.wait(1000)
     case.read(PBCH_FOLD_CYCLES)
     case.sync("short")
+
+    # A copy that stops after core symbol 2 counts for nothing, so the whole
+    # copy after it reads 240 again.
+    pbch_copy(case, cell, 52, 52, 0, 3, cores=[0, 1, 2])
+    pbch_copy(case, cell, 52, 52, 0, 7, last=True)
+    case.wait(1000)
+    case.read(PBCH_FOLD_CYCLES)
+    case.sync("partial")
     stop_pbch(case)
 
 
