@@ -24,7 +24,7 @@ soft.hex     the 240 beats of every expected stream, in the order of the PBCH_ST
 ============ ==========================================================================
 
 One process runs the ops. It sends RE beats under the valid/ready rule, starts
-sample bursts on rf_clk (one sample every 16 or 8 rf_clk cycles), applies the
+sample bursts on rf_clk (one sample every 16 rf_clk cycles), applies the
 two resets, and sets the ready pattern of each output link. A SYNC op closes
 a phase: it waits until every packet and stream that the model expects in that
 phase has arrived, under a watchdog, and prints one line for the phase when it
@@ -57,6 +57,12 @@ low, a random drop in each cycle, random stalls of up to 200 cycles, and (for
 ``sb_ready``) high until a given beat of the stream is on the port. The random
 patterns come from the bench's own generator, seeded by ``+seed``, so a run
 repeats under every simulator.
+
+Sign-off takes at most twelve runs from one bench, so the runs beyond twelve
+go to ``tb/cse_stress_tb.sv``. It holds nothing but an instance of
+``cse_tb``, so it reads the same case folders and checks them the same way.
+Its plusargs are in the ``[[extra_bench]]`` entry of ``signoff/cse.toml``,
+and it counts for mutants and coverage.
 
 Reference model
 ---------------
@@ -106,7 +112,7 @@ workload        All three searches at once for one half-frame at the modem's sam
                 in automatic mode, with SSS and other symbols between PBCH symbols.
                 Reads PSS_SAMPLE_CYCLES, CAPABILITY and PBCH_FOLD_CYCLES and prints
                 them as FIGURE lines, checked against 16 ceil(12 / lanes) and 240
-pss             Two half-frames at the fastest sample rate. A single root 0 burst peaks   R8, one peak
+pss             Two half-frames at the modem's sample rate. A single root 0 burst peaks   R8, one peak
                 across the 4799-to-0 wrap and clamps at 1023, with equal mantissas in     in several
                 one word, and a root 1 cell repeats. Config beats in mid-search must not  places,
                 change the result                                                         config
@@ -114,22 +120,30 @@ pss             Two half-frames at the fastest sample rate. A single root 0 burs
                                                                                           search
 sss             One frame of SSS then PSS pairs of root 2 with a pi/8 turn, with other    R5, R8,
                 symbol types around them, a refused SSS_FRAMES of 129, and config beats   config
-                during the detection                                                      during a
-                                                                                          search
+                during the detection. Then two frames of back-to-back pairs of a strong   during a
+                root 1 cell (group 150). After each of the first three pairs, about       search, RE
+                7,900 beats of SSS symbols cut short after 71 REs follow at the full      writes
+                link rate, so that RE writes meet the metric updates of the observation   against
+                on the bank port. The result must still be exact                          metric
+                                                                                          updates
 pbch_ports      One, two and four ports fixed, and the automatic choice on cells of one,  R4, config
                 two and four ports, one stream each, with config beats after the first    during a
                 frame of each search. Then a copy whose core symbol 0 is cut short on     search
-                the link, which must leave PBCH_FOLD_CYCLES at 192
+                the link, which must leave PBCH_FOLD_CYCLES at 192, and a copy that
+                stops after core symbol 2, after which a whole copy reads 240 again
 pbch_boundary   Seven frames from each of the four offsets to a 40 ms boundary, with      R2, R3,
                 frame numbers across 1023 to 0, copies in subframe 9 at slot and ring     frame
                 boundaries, frames of 2, 3 and 5 copies ended by the last flag, and the   completion
                 last flag on core symbol 0 once
 ready           PBCH streams and bursts of READs under single-cycle drops, random ready   R1
                 and long stalls on both output links, with gaps on the RE link
-rf_reset        An rf reset in mid-half-frame gives SAMPLE_GAP and no PSS_RESULT. A       R6
-                START_PSS while the sample side is held in reset gives SAMPLE_GAP again,
-                a sample is offered on the first rf_clk edge after the release, and the
-                next search is correct
+rf_reset        An rf reset in mid-half-frame gives SAMPLE_GAP and no PSS_RESULT. A       R6, empty
+                START_PSS while the sample side is held in reset gives SAMPLE_GAP again,  ranks
+                and a sample is offered on the first rf_clk edge after the release. A
+                START_PSS seven core cycles after rf_rst_n rises still finds the sample
+                side in reset and gives SAMPLE_GAP. The next search is correct, and its
+                PSS_SHIFT of 15 leaves roots 0 and 1 with one and two candidates and zero
+                beats in their other ranks
 core_reset      A core reset while beat 100 of a stream and a REG_VALUE header wait on    R7, port
                 the ports, with a READ offered in the first cycle after the reset. Then   flops in
                 a whole stream after a new start, and a core reset in mid-traffic on the  reset
@@ -148,6 +162,18 @@ registers       Reset values, writes with bits above each field, refused values,
                 of all three and of none, and the order of waiting packets
 =============== ========================================================================= ================
 
+The extra bench has one run:
+
+=============== ========================================================================= ================
+Run             What it does and checks                                                   Covers
+=============== ========================================================================= ================
+nco             One half-frame of a full-scale carrier at +361.7 kHz, which NCO_FREQ      derotation
+                12345 turns into a constant, with PSS_SHIFT 10. Every position then has   table
+                nearly the same energy, so the twelve candidates rest on the rounding of
+                the sine table entries that the phase walk reads, and one entry a few
+                LSB off moves them
+=============== ========================================================================= ================
+
 Same-word updates of an accumulator at close spacing happen inside every SSS
 detection by construction (the metric updates of one group walk), so the
 sss and workload runs cover the forwarding path of the read-modify-write
@@ -158,35 +184,112 @@ exponent cannot get there, because each addend is at most 1023 and a search
 has at most 255 half-frames (see PSS accumulator, Accumulation), so the pss run
 covers the clamp of an energy at 1023 instead, which gives the same ties.
 
-The PSS runs other than the workload send a sample every 8 rf_clk cycles,
-the fastest rate that the interface allows, to halve their length. This needs
-four or more correlator lanes (see PSS correlator, Work schedule).
+Every run sends one sample every 16 rf_clk cycles, the modem's nominal rate.
+With two correlator lanes a decimated sample takes 96 tap cycles against the
+123.7 core cycles between decimated samples at that rate, and a steady input
+at 8 cycles would overrun the correlator (see PSS correlator, Work schedule).
+The bench therefore never sends samples closer than 16 rf_clk cycles.
 
 Run lengths
 -----------
 
 The PSS runs set the length, because a half-frame is about 594,000 core
-cycles at the modem's sample rate. Measured with Verilator on the RTL at
-8.421 ns, one run after another on one core:
+cycles at the modem's sample rate. The seconds are those of sign-off's bench
+check on the RTL at 8.421 ns, six runs at a time:
 
 ================= ============ ============== ================ ==========
 Run               Cycles       Status packets Soft-bit beats   Seconds
 ================= ============ ============== ================ ==========
-workload          595,849      21             3,120            3.5
-pss               595,856      6              0                3.1
-sss               71,677       6              0                0.4
-pbch_ports        85,806       30             1,440            0.6
-pbch_boundary     121,547      25             3,840            0.8
+workload          595,895      21             3,120            3.7
+pss               1,189,552    6              0                5.2
+sss               211,134      8              0                1.3
+pbch_ports        89,144       31             1,440            0.8
+pbch_boundary     121,547      25             3,840            1.0
 ready, seed 1     47,519       79             1,440            0.3
-rf_reset          519,908      10             0                2.7
+rf_reset          1,033,403    12             0                4.5
 core_reset        106,971      24             580              0.7
-abort             32,352       6              720              0.2
+abort             32,352       6              720              0.3
 overrun           36,847       9              1,200            0.2
-registers         3,496        120            0                0.03
-ready, seed 2     47,501       79             1,440            0.3
+registers         3,496        120            0                0.02
+ready, seed 2     47,501       79             1,440            0.4
+nco (extra)       595,865      4              0                4.0
 ================= ============ ============== ================ ==========
 
-All twelve take about 13 s together, within the 40 s that sign-off allows.
+The twelve runs of the main bench took 16.1 to 22.9 s together in our
+sign-off runs, depending on the load of the machine, within the 40 s that
+sign-off allows. The extra bench adds about 4 s.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules, of which 26 must be caught, and
+20 in control logic, of which 14 must be caught. With the cases of the four
+lanes only regenerated for two, the benches caught 23 and 16. The sss flood,
+the late START_PSS of rf_reset, the partial copy of pbch_ports and the nco
+run each catch one that survived then:
+
+====================================================== ======= ==========
+Mutant                                                 Draw    Caught by
+====================================================== ======= ==========
+``cse_sss.sv:462``, ``upd_take`` stuck at 1            all     sss
+``cse_reset_sync.sv:24``, rf ``stage2`` stuck at 1     all     rf_reset
+``cse_front_end.sv:135``, bit 3 of S(45) in the fold   all     nco
+``cse_pbch.sv:885``, ``fold_core == 2'd1`` as ``2'd0`` control pbch_ports
+====================================================== ======= ==========
+
+============ ===== ====================== ===================
+Draw         Bar   Before                 After
+============ ===== ====================== ===================
+all          26    23 of 30               26 of 30, or 27
+control      14    16 of 20               17 of 20
+============ ===== ====================== ===================
+
+The "or 27" is the ``res_valid`` mutant below, which sign-off's prover
+settled as equivalent in one of our two runs and left undecided in the
+other. The
+survivors below change no output that the interface defines, so we answer
+them with a reason rather than a test.
+
+* ``cse_sss.sv:864``, the load condition of ``lane_odd`` changed from the
+  walk state to the even-read state that always follows it. ``m0``, the
+  diagonal and the subframe half do not change between the two states, so
+  ``lane_odd`` gets the same value one cycle later, and it is first used when
+  the odd word returns several cycles after that.
+* ``cse_pbch.sv:466``, ``estimate_busy`` ignored in ``quiet``. The combiner
+  then leaves its header state one cycle early in two cases. After a core
+  symbol 0 whose last RE is a pilot, the clear of the pilot sums lands on the
+  same edge as the copy of the port 0 and 1 estimates, which still reads the
+  old sums. After a symbol cut right behind a pilot, that pilot's term is
+  dropped by the clear instead of being added and then cleared. The
+  estimates come out the same, and only the cycle in which the next beat is
+  taken moves, which the interface leaves free.
+* ``cse_sram_512x64.sv:14``, A_CLK of PSS bank 1 inverted. The zero-delay
+  macro model then acts on the falling edge in the middle of each port cycle,
+  with the same port flops. A read's word reaches the read register one edge
+  early and stays there, because the macro keeps A_DOUT while it is not
+  enabled, so the add stage sees the right word unless the port works in the
+  cycle after the read. A PSS bank never does: an update reads, idles two
+  cycles and writes, and the next update of the same bank comes ten energy
+  pulses later (at least 970 cycles with two lanes). A write lands half a
+  cycle early with the same data. On silicon this would be a timing fault,
+  which static timing covers.
+* ``cse_rmw.sv:112``, ``res_valid`` of PBCH ring engine 1 never reset. The
+  combiner leaves that output open, and inside the engine it only feeds
+  ``idle``. Without its reset it holds, for one cycle, the value loaded on
+  the edge where the logic reset falls, and then loads the cleared add stage.
+  The combiner is in reset all that time, since a core reset lasts at least
+  four cycles.
+* ``cse_pss_accum.sv:86``, ``done`` never reset, and
+  ``cse_pbch_equalizer.sv:253``, ``energy_done`` never reset (control). The
+  same argument holds: a pulse that meets the falling edge of the logic
+  reset lasts one cycle into the reset, while its only user is in reset too.
+* ``cse_pbch.sv:363``, ``estimate_busy`` ignored when a stopping combiner
+  drops ``running`` (control). In the stop state no pilot is taken, so the
+  estimate pipeline drains within two cycles, and ``running`` may fall up to
+  two cycles early. A START_PBCH can only reach the combiner after the packet
+  control has seen ``running`` fall, by which time the pipeline is empty, and
+  the start clears the estimates anyway. Only the cycle from which STATE and
+  BUSY see the unit stopped moves, and the interface gives no such cycle.
 
 Regenerating the cases
 ----------------------
@@ -197,9 +300,11 @@ From the repository root::
     python3 tests/gen_cases.py pss sss    # some runs
     python3 tests/gen_cases.py --lanes 3  # for another CORR_LANES
 
-The cases must be regenerated and committed whenever a unit model changes.
-The runs and their plusargs are listed in the bench object of
-``design.json``.
+Without ``--lanes`` the generator takes CORR_LANES from ``rtl/cse_top.sv``,
+because sign-off elaborates the RTL with that default. The cases must be
+regenerated and committed whenever a unit model or the lane count changes.
+The runs of the main bench and their plusargs are listed in the bench object
+of ``design.json``, and those of the extra bench in ``signoff/cse.toml``.
 
 Running
 -------
@@ -208,6 +313,8 @@ Sign-off builds the bench with Verilator and runs each plusargs entry from the
 repository root, with ``+period_ns`` of core_clk added. A run passes when its
 last line is ``BENCH PASS``. ``+test=NAME`` picks the case folder and
 ``+seed=N`` the ready patterns.
+
+Sign-off runs the extra bench only in the mutant and coverage checks.
 
 Weaknesses
 ----------
@@ -222,3 +329,14 @@ models.
 The model has no clock, so the cases avoid timing races instead of modelling
 them: errors of one code are separated by a SYNC unless they are meant to
 merge, and streams are held at a known beat before an ABORT, a cut or a reset.
+
+Three cases do lean on timing that the specification gives only in the unit
+sections. The late START_PSS of rf_reset counts on the rf logic leaving
+reset three rf_clk edges after ``rf_rst_n`` rises. A START sent up to ten
+core cycles after the release still gave SAMPLE_GAP on the RTL and one sent
+after twelve did not, so the run's seven cycles leave three on either side.
+The sss flood counts on the detector taking a cut SSS symbol without waiting
+for the observation, and on the walk of frequency hypothesis 0 ending within
+about 8,000 beats. The nco run checks the table only at the entries that its
+carrier happens to expose in the twelve candidates. In the model, 28 of 40
+random single-bit errors of the table changed the result.
