@@ -48,10 +48,11 @@ Samples
 -------
 
 A sample is taken on each rising edge of ``rf_clk`` with ``smp_valid`` at 1.
-The modem sends one sample every 16 cycles of ``rf_clk`` (1.92 Msps) on
-average. Two samples may come as close as 8 cycles apart, as long as the
-average holds. A sample in the first rf_clk cycle after ``rf_rst_n`` rises
-is accepted. Samples are ignored while either reset is active, and while no PSS
+The modem sends one sample every 16 cycles of ``rf_clk`` (1.92 Msps).
+Closer samples are not supported, because with two correlator lanes a
+decimated sample keeps the correlator busy for 97 of the 123.7 core cycles
+between decimated samples at 118.75 MHz. A sample in the first rf_clk cycle
+after ``rf_rst_n`` rises is accepted. Samples are ignored while either reset is active, and while no PSS
 search is running.
 
 RE link
