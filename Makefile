@@ -30,7 +30,21 @@ PLACED_V   := $(PLACE_DIR)/cse_top.v
 CHAINS     := $(PLACE_DIR)/scan_chains.txt
 TIMING     := $(PLACE_DIR)/timing_8.421.rpt $(PLACE_DIR)/timing_8.138.rpt $(PLACE_DIR)/route_estimate.log
 
+CTS        := $(FLOW_DIR)/7_cts.odb
+REPAIRED   := $(FLOW_DIR)/8_repair.odb
+ROUTED     := $(FLOW_DIR)/9_route.odb
+CTS_DIR    := $(BUILD)/cts
+ROUTE_DIR  := $(BUILD)/route
+FINAL_DIR  := $(BUILD)/final
+CTS_DEF    := $(CTS_DIR)/cse_top.def
+FINAL_DEF  := $(FINAL_DIR)/cse_top.def
+FINAL_GDS  := $(FINAL_DIR)/cse_top.gds
+STAGE_TIMING := $(CTS_DIR)/timing.rpt $(CTS_DIR)/repair_timing.rpt \
+                $(ROUTE_DIR)/timing_8.421.rpt $(ROUTE_DIR)/timing_8.138.rpt
+MODE_SDC   := constraints/cse_func.sdc constraints/cse_shift.sdc constraints/cse_capture.sdc
+
 .PHONY: all synth floorplan place timing eqcheck early check-floorplan picture ci-flow clean-flow FORCE
+.PHONY: cts route final gds stage-timing layout-picture signoff
 
 all: place timing
 
@@ -111,6 +125,52 @@ $(PLACE_DIR)/timing_%.rpt: $(PLACED) flow/report_timing.tcl constraints/cse_func
 $(PLACE_DIR)/route_estimate.log: $(PLACED) flow/route_estimate.tcl flow/config.tcl
 	STAGE_IN=$(PLACED) CONGESTION_OUT=$(PLACE_DIR)/congestion.rpt $(PNR_RUN) flow/route_estimate.tcl > $@ 2>&1
 
+# Clock tree, repair on the tree, routing
+$(STAMPS)/cts: $(PLACED) flow/cts.tcl flow/load_modes.tcl flow/config.tcl $(MODE_SDC) FORCE
+	$(call stamp)
+$(CTS): $(STAMPS)/cts
+	@mkdir -p $(CTS_DIR)
+	STAGE_IN=$(PLACED) STAGE_OUT=$@ $(PNR_RUN) flow/cts.tcl > $(FLOW_DIR)/7_cts.log 2>&1
+
+$(STAMPS)/repair: $(CTS) flow/repair.tcl flow/load_modes.tcl flow/config.tcl $(MODE_SDC) FORCE
+	$(call stamp)
+$(REPAIRED): $(STAMPS)/repair
+	STAGE_IN=$(CTS) STAGE_OUT=$@ DEF_OUT=$(CTS_DEF) $(PNR_RUN) flow/repair.tcl > $(FLOW_DIR)/8_repair.log 2>&1
+$(CTS_DEF): $(REPAIRED)
+
+$(STAMPS)/route: $(REPAIRED) flow/route.tcl flow/load_modes.tcl flow/config.tcl $(MODE_SDC) FORCE
+	$(call stamp)
+$(ROUTED): $(STAMPS)/route
+	@mkdir -p $(ROUTE_DIR)
+	STAGE_IN=$(REPAIRED) STAGE_OUT=$@ CONGESTION_OUT=$(ROUTE_DIR)/congestion.rpt \
+	    DRC_OUT=$(ROUTE_DIR)/drc.rpt ANTENNA_OUT=$(ROUTE_DIR)/antenna.rpt \
+	    $(PNR_RUN) flow/route.tcl > $(FLOW_DIR)/9_route.log 2>&1
+
+cts: $(CTS)
+route: $(ROUTED)
+
+# Timing after the tree, in every mode at both corners
+$(CTS_DIR)/timing.rpt: $(CTS) flow/report_stage.tcl flow/load_modes.tcl $(MODE_SDC)
+	STAGE_IN=$(CTS) CORE_PERIOD=8.421 PARASITICS=placement $(PNR_RUN) flow/report_stage.tcl > $@ 2>&1
+$(CTS_DIR)/repair_timing.rpt: $(REPAIRED) flow/report_stage.tcl flow/load_modes.tcl $(MODE_SDC)
+	STAGE_IN=$(REPAIRED) CORE_PERIOD=8.421 PARASITICS=placement $(PNR_RUN) flow/report_stage.tcl > $@ 2>&1
+$(ROUTE_DIR)/timing_%.rpt: $(ROUTED) flow/report_stage.tcl flow/load_modes.tcl $(MODE_SDC)
+	STAGE_IN=$(ROUTED) CORE_PERIOD=$* PARASITICS=extracted $(PNR_RUN) flow/report_stage.tcl > $@ 2>&1
+stage-timing: $(STAGE_TIMING)
+
+# Final views and the GDS, with the kit's cell and SRAM layouts
+$(FINAL_DEF): $(ROUTED) flow/final.tcl
+	@mkdir -p $(FINAL_DIR)
+	STAGE_IN=$(ROUTED) FINAL_ODB=$(FINAL_DIR)/cse_top.odb FINAL_DEF=$@ FINAL_NETLIST=$(FINAL_DIR)/cse_top.v \
+	    FINAL_SPEF=$(FINAL_DIR)/cse_top.spef $(PNR_RUN) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	klayout -b -r flow/gds.py -rd def_in=$(FINAL_DEF) -rd gds_out=$@ -rd layer_map=$(PLATFORM)/sg13g2.map \
+	    -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(SRAM).lef" \
+	    -rd cells="$(PLATFORM)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds" \
+	    > $(FINAL_DIR)/gds.log 2>&1
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
 # Equivalence of the placed netlist, scan ports taken off, with the RTL
 $(STAMPS)/eqcheck: $(PLACED_V) $(SOURCES) scripts/strip_ports.py tools/tools.mk FORCE
 	$(call stamp,$(CORR_LANES))
@@ -130,10 +190,13 @@ check-floorplan: $(PLACED_DEF) $(CHAINS)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAINS) --config flow/config.tcl --netlist $(NETLIST) \
 	    --lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(SRAM).lef
 
-# Picture of the placed layout
+# Pictures of the placed and the routed layout
 picture: doc/layout_placed.png
 doc/layout_placed.png: $(PLACED_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(PLACED_DEF) PICTURE_OUT=$@ openroad -no_init -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(PLACED_DEF) PICTURE_OUT=$@ PICTURE_WIDTH=800 openroad -no_init -no_splash -exit flow/picture.tcl
+layout-picture: doc/layout.png
+doc/layout.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(FINAL_DEF) PICTURE_OUT=$@ PICTURE_WIDTH=600 openroad -no_init -no_splash -exit flow/picture.tcl
 
 ci-flow:
 	$(MAKE) place
@@ -144,6 +207,19 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# The project's own checks beside sign-off
+include scripts/own_checks.mk
+
+# Whole sign-off: every stage rebuilt from the sources to the GDS, the
+# sign-off command, then the project's own checks. Both always run, and
+# either failing fails the target.
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) gds stage-timing
+	signoff run signoff/cse.toml -j 8 --out build/signoff/cse; status=$$?; \
+	$(MAKE) own-checks CLOCK_SPEF=$(FINAL_DIR)/cse_top.spef CLOCK_DEF=$(FINAL_DEF) || status=1; \
+	exit $$status
 
 # Continuous integration: unit tests, the sign-off command's function checks,
 # and the flow through placement with its own checks

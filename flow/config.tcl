@@ -10,6 +10,9 @@ set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $platform/lef/$sram_master.
 set slow_libs [list \
     $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 set layer_rc $platform/setRC.tcl
 set site CoreSite
 set row_height 3.78
@@ -72,3 +75,23 @@ set dont_use_cells {
 
 # Global route estimate at placement
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set clock_buffer sg13g2_buf_8
+set clock_chain_step 350.0
+set sram_clock_lead {0.75 1.0}
+set test_clock_delay_cell sg13g2_dlygate4sd3_1
+set test_clock_fine_cell sg13g2_buf_2
+set test_clock_tolerance 0.05
+
+# Repair after the tree
+set setup_margin 0.0
+set hold_margin 0.1
+
+# Routing
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -1,4 +1,4 @@
-# Picture of the placed layout for the documents, drawn by the open OpenROAD
+# Picture of a layout for the documents, drawn by the open OpenROAD from its DEF
 
 source flow/config.tcl
 
@@ -8,7 +8,7 @@ foreach lef $cell_lefs {
 }
 read_def $::env(DEF_IN)
 
-save_image -width 800 \
+save_image -width $::env(PICTURE_WIDTH) \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Layers/TopMetal1 false} \

@@ -1,0 +1,40 @@
+# Timing repair on the built tree, in every mode at both corners
+
+source flow/load_modes.tcl
+
+# Port budgets follow the tree, so the constraints are read with the tree
+# built. Repair aims at the 122.88 MHz period, which leaves 0.283 ns of
+# setup margin at 118.75 MHz for the ECO.
+set ::clock_tree_built 1
+set cse_core_period 8.138
+foreach mode {func shift capture} {
+    add_mode $mode
+}
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+puts "before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Every port that switches meets a buffer of its own, and repair then
+# mends slew, capacitance and fanout, with the buffer tree of scan_en.
+buffer_ports
+repair_design -case_ports
+
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "after repair"
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(STAGE_OUT)
+write_def $::env(DEF_OUT)
