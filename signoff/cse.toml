@@ -12,6 +12,27 @@ gds = "build/cse/final/cse_top.gds"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# Feed points for the static drop: where the chip's TopMetal2 straps, one
+# VDD and one VSS every 300 um (VDD at y = 150 + 300k um, VSS at
+# y = 300 + 300k um), cross the block's TopMetal1 straps. flow/feed_points.py
+# writes them from the routed DEF.
+[power]
+sources.VDD = [
+    ["TopMetal1", 66.78, 150.00], ["TopMetal1", 142.38, 150.00], ["TopMetal1", 217.98, 150.00], ["TopMetal1", 293.58, 150.00], ["TopMetal1", 369.18, 150.00], ["TopMetal1", 444.78, 150.00], ["TopMetal1", 520.38, 150.00], ["TopMetal1", 595.98, 150.00], ["TopMetal1", 671.58, 150.00], ["TopMetal1", 747.18, 150.00], ["TopMetal1", 822.78, 150.00], ["TopMetal1", 898.38, 150.00], ["TopMetal1", 973.98, 150.00], ["TopMetal1", 1049.58, 150.00], ["TopMetal1", 1125.18, 150.00], ["TopMetal1", 1200.78, 150.00], ["TopMetal1", 1276.38, 150.00], ["TopMetal1", 1351.98, 150.00], ["TopMetal1", 1427.58, 150.00], ["TopMetal1", 1503.18, 150.00], ["TopMetal1", 1578.78, 150.00], ["TopMetal1", 1654.38, 150.00], ["TopMetal1", 1729.98, 150.00], ["TopMetal1", 1805.58, 150.00], ["TopMetal1", 1881.18, 150.00], ["TopMetal1", 1956.78, 150.00], ["TopMetal1", 2032.38, 150.00], ["TopMetal1", 2107.98, 150.00], ["TopMetal1", 2183.58, 150.00], ["TopMetal1", 2259.18, 150.00], ["TopMetal1", 2334.78, 150.00], ["TopMetal1", 2410.38, 150.00], ["TopMetal1", 2485.98, 150.00],
+    ["TopMetal1", 66.78, 450.00], ["TopMetal1", 142.38, 450.00], ["TopMetal1", 217.98, 450.00], ["TopMetal1", 293.58, 450.00], ["TopMetal1", 369.18, 450.00], ["TopMetal1", 444.78, 450.00], ["TopMetal1", 520.38, 450.00], ["TopMetal1", 595.98, 450.00], ["TopMetal1", 671.58, 450.00], ["TopMetal1", 747.18, 450.00], ["TopMetal1", 822.78, 450.00], ["TopMetal1", 898.38, 450.00], ["TopMetal1", 973.98, 450.00], ["TopMetal1", 1049.58, 450.00], ["TopMetal1", 1125.18, 450.00], ["TopMetal1", 1200.78, 450.00], ["TopMetal1", 1276.38, 450.00], ["TopMetal1", 1351.98, 450.00], ["TopMetal1", 1427.58, 450.00], ["TopMetal1", 1503.18, 450.00], ["TopMetal1", 1578.78, 450.00], ["TopMetal1", 1654.38, 450.00], ["TopMetal1", 1729.98, 450.00], ["TopMetal1", 1805.58, 450.00], ["TopMetal1", 1881.18, 450.00], ["TopMetal1", 1956.78, 450.00], ["TopMetal1", 2032.38, 450.00], ["TopMetal1", 2107.98, 450.00], ["TopMetal1", 2183.58, 450.00], ["TopMetal1", 2259.18, 450.00], ["TopMetal1", 2334.78, 450.00], ["TopMetal1", 2410.38, 450.00], ["TopMetal1", 2485.98, 450.00],
+    ["TopMetal1", 66.78, 750.00], ["TopMetal1", 142.38, 750.00], ["TopMetal1", 217.98, 750.00], ["TopMetal1", 293.58, 750.00], ["TopMetal1", 369.18, 750.00], ["TopMetal1", 444.78, 750.00], ["TopMetal1", 520.38, 750.00], ["TopMetal1", 595.98, 750.00], ["TopMetal1", 671.58, 750.00], ["TopMetal1", 747.18, 750.00], ["TopMetal1", 822.78, 750.00], ["TopMetal1", 898.38, 750.00], ["TopMetal1", 973.98, 750.00], ["TopMetal1", 1049.58, 750.00], ["TopMetal1", 1125.18, 750.00], ["TopMetal1", 1200.78, 750.00], ["TopMetal1", 1276.38, 750.00], ["TopMetal1", 1351.98, 750.00], ["TopMetal1", 1427.58, 750.00], ["TopMetal1", 1503.18, 750.00], ["TopMetal1", 1578.78, 750.00], ["TopMetal1", 1654.38, 750.00], ["TopMetal1", 1729.98, 750.00], ["TopMetal1", 1805.58, 750.00], ["TopMetal1", 1881.18, 750.00], ["TopMetal1", 1956.78, 750.00], ["TopMetal1", 2032.38, 750.00], ["TopMetal1", 2107.98, 750.00], ["TopMetal1", 2183.58, 750.00], ["TopMetal1", 2259.18, 750.00], ["TopMetal1", 2334.78, 750.00], ["TopMetal1", 2410.38, 750.00], ["TopMetal1", 2485.98, 750.00],
+    ["TopMetal1", 66.78, 1050.00], ["TopMetal1", 142.38, 1050.00], ["TopMetal1", 217.98, 1050.00], ["TopMetal1", 293.58, 1050.00], ["TopMetal1", 369.18, 1050.00], ["TopMetal1", 444.78, 1050.00], ["TopMetal1", 520.38, 1050.00], ["TopMetal1", 595.98, 1050.00], ["TopMetal1", 671.58, 1050.00], ["TopMetal1", 747.18, 1050.00], ["TopMetal1", 822.78, 1050.00], ["TopMetal1", 898.38, 1050.00], ["TopMetal1", 973.98, 1050.00], ["TopMetal1", 1049.58, 1050.00], ["TopMetal1", 1125.18, 1050.00], ["TopMetal1", 1200.78, 1050.00], ["TopMetal1", 1276.38, 1050.00], ["TopMetal1", 1351.98, 1050.00], ["TopMetal1", 1427.58, 1050.00], ["TopMetal1", 1503.18, 1050.00], ["TopMetal1", 1578.78, 1050.00], ["TopMetal1", 1654.38, 1050.00], ["TopMetal1", 1729.98, 1050.00], ["TopMetal1", 1805.58, 1050.00], ["TopMetal1", 1881.18, 1050.00], ["TopMetal1", 1956.78, 1050.00], ["TopMetal1", 2032.38, 1050.00], ["TopMetal1", 2107.98, 1050.00], ["TopMetal1", 2183.58, 1050.00], ["TopMetal1", 2259.18, 1050.00], ["TopMetal1", 2334.78, 1050.00], ["TopMetal1", 2410.38, 1050.00], ["TopMetal1", 2485.98, 1050.00],
+    ["TopMetal1", 66.78, 1350.00], ["TopMetal1", 142.38, 1350.00], ["TopMetal1", 217.98, 1350.00], ["TopMetal1", 293.58, 1350.00], ["TopMetal1", 369.18, 1350.00], ["TopMetal1", 444.78, 1350.00], ["TopMetal1", 520.38, 1350.00], ["TopMetal1", 595.98, 1350.00], ["TopMetal1", 671.58, 1350.00], ["TopMetal1", 747.18, 1350.00], ["TopMetal1", 822.78, 1350.00], ["TopMetal1", 898.38, 1350.00], ["TopMetal1", 973.98, 1350.00], ["TopMetal1", 1049.58, 1350.00], ["TopMetal1", 1125.18, 1350.00], ["TopMetal1", 1200.78, 1350.00], ["TopMetal1", 1276.38, 1350.00], ["TopMetal1", 1351.98, 1350.00], ["TopMetal1", 1427.58, 1350.00], ["TopMetal1", 1503.18, 1350.00], ["TopMetal1", 1578.78, 1350.00], ["TopMetal1", 1654.38, 1350.00], ["TopMetal1", 1729.98, 1350.00], ["TopMetal1", 1805.58, 1350.00], ["TopMetal1", 1881.18, 1350.00], ["TopMetal1", 1956.78, 1350.00],
+    ["TopMetal1", 66.78, 1650.00], ["TopMetal1", 142.38, 1650.00], ["TopMetal1", 217.98, 1650.00], ["TopMetal1", 293.58, 1650.00], ["TopMetal1", 369.18, 1650.00], ["TopMetal1", 444.78, 1650.00], ["TopMetal1", 520.38, 1650.00], ["TopMetal1", 595.98, 1650.00], ["TopMetal1", 671.58, 1650.00], ["TopMetal1", 747.18, 1650.00], ["TopMetal1", 822.78, 1650.00], ["TopMetal1", 898.38, 1650.00], ["TopMetal1", 973.98, 1650.00], ["TopMetal1", 1049.58, 1650.00], ["TopMetal1", 1125.18, 1650.00], ["TopMetal1", 1200.78, 1650.00], ["TopMetal1", 1276.38, 1650.00], ["TopMetal1", 1351.98, 1650.00], ["TopMetal1", 1427.58, 1650.00], ["TopMetal1", 1503.18, 1650.00], ["TopMetal1", 1578.78, 1650.00], ["TopMetal1", 1654.38, 1650.00], ["TopMetal1", 1729.98, 1650.00], ["TopMetal1", 1805.58, 1650.00], ["TopMetal1", 1881.18, 1650.00], ["TopMetal1", 1956.78, 1650.00],
+]
+sources.VSS = [
+    ["TopMetal1", 28.98, 300.00], ["TopMetal1", 104.58, 300.00], ["TopMetal1", 180.18, 300.00], ["TopMetal1", 255.78, 300.00], ["TopMetal1", 331.38, 300.00], ["TopMetal1", 406.98, 300.00], ["TopMetal1", 482.58, 300.00], ["TopMetal1", 558.18, 300.00], ["TopMetal1", 633.78, 300.00], ["TopMetal1", 709.38, 300.00], ["TopMetal1", 784.98, 300.00], ["TopMetal1", 860.58, 300.00], ["TopMetal1", 936.18, 300.00], ["TopMetal1", 1011.78, 300.00], ["TopMetal1", 1087.38, 300.00], ["TopMetal1", 1162.98, 300.00], ["TopMetal1", 1238.58, 300.00], ["TopMetal1", 1314.18, 300.00], ["TopMetal1", 1389.78, 300.00], ["TopMetal1", 1465.38, 300.00], ["TopMetal1", 1540.98, 300.00], ["TopMetal1", 1616.58, 300.00], ["TopMetal1", 1692.18, 300.00], ["TopMetal1", 1767.78, 300.00], ["TopMetal1", 1843.38, 300.00], ["TopMetal1", 1918.98, 300.00], ["TopMetal1", 1994.58, 300.00], ["TopMetal1", 2070.18, 300.00], ["TopMetal1", 2145.78, 300.00], ["TopMetal1", 2221.38, 300.00], ["TopMetal1", 2296.98, 300.00], ["TopMetal1", 2372.58, 300.00], ["TopMetal1", 2448.18, 300.00], ["TopMetal1", 2523.78, 300.00],
+    ["TopMetal1", 28.98, 600.00], ["TopMetal1", 104.58, 600.00], ["TopMetal1", 180.18, 600.00], ["TopMetal1", 255.78, 600.00], ["TopMetal1", 331.38, 600.00], ["TopMetal1", 406.98, 600.00], ["TopMetal1", 482.58, 600.00], ["TopMetal1", 558.18, 600.00], ["TopMetal1", 633.78, 600.00], ["TopMetal1", 709.38, 600.00], ["TopMetal1", 784.98, 600.00], ["TopMetal1", 860.58, 600.00], ["TopMetal1", 936.18, 600.00], ["TopMetal1", 1011.78, 600.00], ["TopMetal1", 1087.38, 600.00], ["TopMetal1", 1162.98, 600.00], ["TopMetal1", 1238.58, 600.00], ["TopMetal1", 1314.18, 600.00], ["TopMetal1", 1389.78, 600.00], ["TopMetal1", 1465.38, 600.00], ["TopMetal1", 1540.98, 600.00], ["TopMetal1", 1616.58, 600.00], ["TopMetal1", 1692.18, 600.00], ["TopMetal1", 1767.78, 600.00], ["TopMetal1", 1843.38, 600.00], ["TopMetal1", 1918.98, 600.00], ["TopMetal1", 1994.58, 600.00], ["TopMetal1", 2070.18, 600.00], ["TopMetal1", 2145.78, 600.00], ["TopMetal1", 2221.38, 600.00], ["TopMetal1", 2296.98, 600.00], ["TopMetal1", 2372.58, 600.00], ["TopMetal1", 2448.18, 600.00], ["TopMetal1", 2523.78, 600.00],
+    ["TopMetal1", 28.98, 900.00], ["TopMetal1", 104.58, 900.00], ["TopMetal1", 180.18, 900.00], ["TopMetal1", 255.78, 900.00], ["TopMetal1", 331.38, 900.00], ["TopMetal1", 406.98, 900.00], ["TopMetal1", 482.58, 900.00], ["TopMetal1", 558.18, 900.00], ["TopMetal1", 633.78, 900.00], ["TopMetal1", 709.38, 900.00], ["TopMetal1", 784.98, 900.00], ["TopMetal1", 860.58, 900.00], ["TopMetal1", 936.18, 900.00], ["TopMetal1", 1011.78, 900.00], ["TopMetal1", 1087.38, 900.00], ["TopMetal1", 1162.98, 900.00], ["TopMetal1", 1238.58, 900.00], ["TopMetal1", 1314.18, 900.00], ["TopMetal1", 1389.78, 900.00], ["TopMetal1", 1465.38, 900.00], ["TopMetal1", 1540.98, 900.00], ["TopMetal1", 1616.58, 900.00], ["TopMetal1", 1692.18, 900.00], ["TopMetal1", 1767.78, 900.00], ["TopMetal1", 1843.38, 900.00], ["TopMetal1", 1918.98, 900.00], ["TopMetal1", 1994.58, 900.00], ["TopMetal1", 2070.18, 900.00], ["TopMetal1", 2145.78, 900.00], ["TopMetal1", 2221.38, 900.00], ["TopMetal1", 2296.98, 900.00], ["TopMetal1", 2372.58, 900.00], ["TopMetal1", 2448.18, 900.00], ["TopMetal1", 2523.78, 900.00],
+    ["TopMetal1", 28.98, 1200.00], ["TopMetal1", 104.58, 1200.00], ["TopMetal1", 180.18, 1200.00], ["TopMetal1", 255.78, 1200.00], ["TopMetal1", 331.38, 1200.00], ["TopMetal1", 406.98, 1200.00], ["TopMetal1", 482.58, 1200.00], ["TopMetal1", 558.18, 1200.00], ["TopMetal1", 633.78, 1200.00], ["TopMetal1", 709.38, 1200.00], ["TopMetal1", 784.98, 1200.00], ["TopMetal1", 860.58, 1200.00], ["TopMetal1", 936.18, 1200.00], ["TopMetal1", 1011.78, 1200.00], ["TopMetal1", 1087.38, 1200.00], ["TopMetal1", 1162.98, 1200.00], ["TopMetal1", 1238.58, 1200.00], ["TopMetal1", 1314.18, 1200.00], ["TopMetal1", 1389.78, 1200.00], ["TopMetal1", 1465.38, 1200.00], ["TopMetal1", 1540.98, 1200.00], ["TopMetal1", 1616.58, 1200.00], ["TopMetal1", 1692.18, 1200.00], ["TopMetal1", 1767.78, 1200.00], ["TopMetal1", 1843.38, 1200.00], ["TopMetal1", 1918.98, 1200.00],
+    ["TopMetal1", 28.98, 1500.00], ["TopMetal1", 104.58, 1500.00], ["TopMetal1", 180.18, 1500.00], ["TopMetal1", 255.78, 1500.00], ["TopMetal1", 331.38, 1500.00], ["TopMetal1", 406.98, 1500.00], ["TopMetal1", 482.58, 1500.00], ["TopMetal1", 558.18, 1500.00], ["TopMetal1", 633.78, 1500.00], ["TopMetal1", 709.38, 1500.00], ["TopMetal1", 784.98, 1500.00], ["TopMetal1", 860.58, 1500.00], ["TopMetal1", 936.18, 1500.00], ["TopMetal1", 1011.78, 1500.00], ["TopMetal1", 1087.38, 1500.00], ["TopMetal1", 1162.98, 1500.00], ["TopMetal1", 1238.58, 1500.00], ["TopMetal1", 1314.18, 1500.00], ["TopMetal1", 1389.78, 1500.00], ["TopMetal1", 1465.38, 1500.00], ["TopMetal1", 1540.98, 1500.00], ["TopMetal1", 1616.58, 1500.00], ["TopMetal1", 1692.18, 1500.00], ["TopMetal1", 1767.78, 1500.00], ["TopMetal1", 1843.38, 1500.00], ["TopMetal1", 1918.98, 1500.00],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cse_func.sdc"]
