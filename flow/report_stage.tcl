@@ -21,7 +21,10 @@ switch $::env(PARASITICS) {
         estimate_parasitics -global_routing
     }
     extracted {
-        extract_parasitics -ext_model_file $rcx_rules -for_timing
+        extract_parasitics -ext_model_file $rcx_rules
+        set spef [file rootname $::env(STAGE_IN)].spef
+        write_spef $spef
+        read_spef $spef
     }
 }
 
