@@ -42,9 +42,11 @@ FINAL_GDS  := $(FINAL_DIR)/cse_top.gds
 STAGE_TIMING := $(CTS_DIR)/timing.rpt $(CTS_DIR)/repair_timing.rpt \
                 $(ROUTE_DIR)/timing_8.421.rpt $(ROUTE_DIR)/timing_8.138.rpt
 MODE_SDC   := constraints/cse_func.sdc constraints/cse_shift.sdc constraints/cse_capture.sdc
+VIEWS_DIR  := $(BUILD)/views
+VIEWS      := $(VIEWS_DIR)/cse_top_slow.lib $(VIEWS_DIR)/cse_top_fast.lib
 
 .PHONY: all synth floorplan place timing eqcheck early check-floorplan picture ci-flow clean-flow FORCE
-.PHONY: cts route final gds stage-timing layout-picture signoff
+.PHONY: cts route final gds views stage-timing layout-picture signoff
 
 all: place timing
 
@@ -171,6 +173,14 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
+# Hand-off views beside the GDS, DEF, netlist and SPEF: a timing model a
+# corner, and with the slow one the abstract and the constraints
+$(VIEWS_DIR)/cse_top_%.lib: $(FINAL_DEF) flow/views.tcl constraints/cse_func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	STAGE_IN=$(FINAL_DIR)/cse_top.odb SPEF_IN=$(FINAL_DIR)/cse_top.spef VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* \
+	    $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1
+views: $(VIEWS)
+
 # Equivalence of the placed netlist, scan ports taken off, with the RTL
 $(STAMPS)/eqcheck: $(PLACED_V) $(SOURCES) scripts/strip_ports.py tools/tools.mk FORCE
 	$(call stamp,$(CORR_LANES))
@@ -216,7 +226,7 @@ include scripts/own_checks.mk
 # either failing fails the target.
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) gds stage-timing
+	$(MAKE) gds views stage-timing
 	signoff run signoff/cse.toml -j 8 --out build/signoff/cse; status=$$?; \
 	$(MAKE) own-checks CLOCK_SPEF=$(FINAL_DIR)/cse_top.spef CLOCK_DEF=$(FINAL_DEF) || status=1; \
 	exit $$status
