@@ -28,6 +28,27 @@ switch $::env(PARASITICS) {
     }
 }
 
+# Late rise arrival at a pin in one scene
+proc arrival {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+    if {[regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        return $late
+    }
+    return ""
+}
+
+# How much earlier A_CLK arrives than the mean of the flops that drive the macro
+proc lead {macro inputs scene} {
+    set flops {}
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+        if {[get_name $pin] eq "CLK"} {
+            lappend flops [arrival $pin $scene]
+        }
+    }
+    set flops [lsearch -all -inline -not -exact $flops ""]
+    format %.3f [expr {[tcl::mathop::+ {*}$flops] / [llength $flops] - [arrival [get_pins $macro/A_CLK] $scene]}]
+}
+
 proc worst {ends} {
     if {![llength $ends]} {
         return "-"
@@ -44,8 +65,8 @@ foreach scene [get_scenes] {
         [worst [find_timing_paths -path_delay min -scenes $name -sort_by_slack -group_path_count 1]]]
 }
 
-# SRAM inputs for hold and read data for setup, macro by macro
-puts [format "%-34s %10s %10s %10s %10s" macro "hold slow" "hold fast" "dout slow" "dout fast"]
+# SRAM clock lead, inputs for hold and read data for setup, macro by macro
+puts [format "%-34s %10s %10s %10s %10s %10s %10s" macro "lead slow" "lead fast" "hold slow" "hold fast" "dout slow" "dout fast"]
 foreach inst [get_cells -hierarchical *] {
     if {[get_property $inst ref_name] ne $sram_master} {
         continue
@@ -53,7 +74,8 @@ foreach inst [get_cells -hierarchical *] {
     set name [get_full_name $inst]
     set inputs [get_pins "$name/A_ADDR* $name/A_DIN* $name/A_MEN $name/A_WEN $name/A_REN"]
     set outputs [get_pins $name/A_DOUT*]
-    puts [format "%-34s %10s %10s %10s %10s" $name \
+    puts [format "%-34s %10s %10s %10s %10s %10s %10s" $name \
+        [lead $name $inputs func_slow] [lead $name $inputs func_fast] \
         [worst [find_timing_paths -to $inputs -path_delay min -scenes func_slow -sort_by_slack]] \
         [worst [find_timing_paths -to $inputs -path_delay min -scenes func_fast -sort_by_slack]] \
         [worst [find_timing_paths -through $outputs -path_delay max -scenes func_slow -sort_by_slack]] \
