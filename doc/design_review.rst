@@ -84,7 +84,9 @@ R12 come from the first review and S1 to S6 from the second.
      - With zero skew, 584 macro inputs miss hold by about 0.68 ns.
      - medium
      - A_CLK arrives 0.75 to 1.0 ns early, built into the base tree.
-     - timing after clock tree synthesis at slow and fast (not run yet)
+     - run 07: A_CLK leads its input flops by 0.80 to 0.96 ns at slow, and
+       macro-input hold is met at slow and fast; the project's clock check
+       reports the lead of every macro
    * - R11
      - The plan's utilization and sign-off's utilisation_pct use different
        areas.
@@ -129,8 +131,9 @@ R12 come from the first review and S1 to S6 from the second.
      - medium
      - A capture mode (test_mode 1, scan_en 0, scan_clk on both trees) is
        timed for hold at slow and fast.
-     - capture mode in the constraints; its hold repair on the routed base
-       is not run yet
+     - capture mode in the constraints and in sign-off; run 07 balanced the
+       rf and core trees behind scan_clk and repaired capture hold to
+       +0.078 ns on the routed base
    * - S6
      - Nothing tells the block when a frame with fewer than five copies is
        complete.
