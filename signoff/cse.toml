@@ -68,6 +68,35 @@ modes = ["capture"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.6]
 
+# Under test_mode the reset synchronizers are bypassed, so in capture the
+# tester's resets reach every flop directly, as the specification intends.
+[[crossing]]
+scheme = "other"
+from = ["rf_rst_n", "core_rst_n"]
+modes = ["capture"]
+reason = "test mode: the tester drives both resets straight to the flops, past the bypassed synchronizers"
+
+# Crossings between rf_clk and core_clk, all inside the sample crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_cdc.write_gray", "u_sample_cdc.core_live", "u_sample_cdc.rf_ack", "u_sample_cdc.rf_live"]
+reason = "the FIFO's Gray write pointer and the reset handshake flags, each bit into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_cdc.entry_i", "u_sample_cdc.entry_q"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written and stable"
+
+[[crossing]]
+scheme = "reset"
+from = ["rf_rst_n"]
+reason = "the rf reset asserts at once and is released through its own three-flop chain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "the core reset is sampled by a three-flop chain, so it asserts and releases on core_clk edges"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
