@@ -150,8 +150,23 @@ A rail between two straps of its net, 75.6 um apart, carries
 9 nA/um² × 3.78 um per micron and drops r·i·L²/8 = 0.31 Ω/um × 34 nA/um ×
 75.6² / 8, about 7 uV. A TopMetal1 strap (0.0042 Ω/um) that carried a
 75.6 um column over the full height of 1.7 mm from one end would drop
-about 4 mV, a third of a percent of 1.2 V. The integration notes state the
-TopMetal2 pitch at which the chip feeds the block.
+about 4 mV, a third of a percent of 1.2 V.
+
+Feed points
+~~~~~~~~~~~
+
+The chip feeds the block from its own TopMetal2 straps, which cross our
+TopMetal1 straps at right angles. We assume one VDD and one VSS strap every
+300 um, VDD at y = 150 + 300k um and VSS at y = 300 + 300k um, each joined
+to every TopMetal1 strap of its net that it crosses. The crossings are the
+feed points that sign-off's drop analysis takes as its sources, 184 on VDD
+and 154 on VSS, where straps under the keep-out end early. They stand in
+``[power]`` of ``signoff/cse.toml``, and ``flow/feed_points.py`` writes
+them from the routed DEF, so a new pitch is a matter of one command.
+
+In run 08 the workload drew 44.7 mW, and the worst static drop was
+0.46 mV on VDD and 0.61 mV on VSS, 0.04% and 0.05% of 1.2 V against the
+limit of 3%. The integration notes give the same pitch to the chip.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~
@@ -197,6 +212,94 @@ core_rst_n, rf_rst_n in shift        case analysis 1                            
 The crossings are bounded rather than cut, so that a pointer never arrives
 a cycle after the data it qualifies. The scan ports exist only after scan
 insertion, so their constraints apply only where the ports are found.
+
+Clock tree
+~~~~~~~~~~
+
+``flow/cts.tcl`` builds the core_clk and rf_clk trees on the placed
+design. Placement had pulled the core root mux to the scan_clk pin on the
+west edge, 1,100 um from core_clk, so the script first moves it to the
+core_clk pin. The tree builder then works with at most eight sinks a leaf,
+because IHP's Liberty fanout limit of 8 holds on clock nets too, a skew
+bound of 0.15 ns, buffers only, and no copies of the clock gates. Run 07
+gave these trees (latency and skew as the tree builder estimates them at
+the slow corner):
+
+======== ===== ======= ====== =============== ======
+Tree     Sinks Buffers Levels Latency         Skew
+======== ===== ======= ====== =============== ======
+core_clk 9,338 1,504   10-12  2.00 to 2.09 ns 86 ps
+rf_clk   283   45      4      0.72 to 0.74 ns 17 ps
+======== ===== ======= ====== =============== ======
+
+scan_clk has no tree of its own. It reaches both trees through the A1
+inputs of the root muxes, over a chain of ``sg13g2_buf_8`` to the core mux
+on the south edge.
+
+SRAM clocks
+...........
+
+Liberty gives A_DIN and A_ADDR a hold of about 1.05 ns at slow, so A_CLK
+has to arrive 0.75 to 1.0 ns before the flops that drive them. The ECO
+freezes the tree, so this lead is built into the base. The eight A_CLK
+pins are taken off their nets before the tree is built, so the tree
+builder never balances them against the flops. Afterwards each pin hangs
+on a chain of ``sg13g2_buf_8`` of its own, laid along y from its source
+and then along x into its band. The script measures the mean arrival of
+the flops that drive each macro, and adds or removes one stage a round
+until every lead is in the window.
+
+The six macros on the ungated core clock share one trunk buffer at the
+root mux, so that their chains do not load the mux. The PBCH rings sit
+behind the PBCH clock gate, whose output comes only about 0.5 ns before
+the PBCH flops. They therefore get a copy of that gate
+(``u_pbch_u_clock_gate_u_cell_sram``, with the same enable and test
+enable), clocked from the same tree net as the original. Every branch
+cell is dont_touch, and the ECO must keep it.
+
+Leads after routing and extraction (run 07, ``build/cse/route/timing_8.421.rpt``):
+
+================ ====== ========== ==========
+Macro            Stages Lead, slow Lead, fast
+================ ====== ========== ==========
+u_pss_bank0      3      0.963 ns   0.423 ns
+u_pss_bank1      4      0.880 ns   0.388 ns
+u_pss_bank2      4      0.924 ns   0.408 ns
+u_pss_bank3      4      0.934 ns   0.413 ns
+u_pss_bank4      4      0.882 ns   0.387 ns
+u_sss_bank       4      0.884 ns   0.384 ns
+u_pbch_ring0     1      0.819 ns   0.347 ns
+u_pbch_ring1     1      0.803 ns   0.339 ns
+================ ====== ========== ==========
+
+The lead shrinks with the delays at the fast corner, and so does the
+SRAM's hold (0.41 ns), so the inputs keep their hold at both corners.
+
+Test clock balance
+..................
+
+In shift and capture, scan_clk drives both trees. The rf tree is about
+1.3 ns shallower than the core tree, and the scan_clk chain to the core
+mux adds 0.6 ns more. Before the balance every capture path from the rf
+tree to the core tree missed hold by up to 1.3 ns, and the rf port
+registers stood 1.7 ns from the mean scan_clk arrival. Delay cells
+(``sg13g2_dlygate4sd3_1``) on the rf mux's A1 input close the gap, and a
+buffer replaces the last delay cell once one overshoots. In run 07 three
+delay cells and one buffer put the rf registers at 2.87 ns and the core
+registers at 2.91 ns (capture, slow). The functional rf_clk path does not
+pass through them.
+
+Repair on the tree
+..................
+
+``flow/repair.tcl`` reads all three modes at the slow and fast corners
+with the tree built, so port budgets count from the mean arrival. It
+gives every switching port a buffer of its own, repairs slew,
+capacitance and fanout (the buffer tree of scan_en included), repairs
+setup toward 8.138 ns without rebuilding logic, and pads hold to 0.1 ns,
+the margin that IHP's SRAM inputs need. ``flow/route.tcl`` repairs hold
+once more on the global routes, where the long scan input wires first
+show, before antennas, fill and detailed routing.
 
 Scan
 ~~~~

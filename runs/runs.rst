@@ -15,6 +15,8 @@ Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Ov
 04  placement and check, two faults caught                                                               not run
 05  equivalence of run 03 with the RTL                                                                   not run
 06  ci-flow from a clean export of d9498b3 +0.496 (+0.221) 0 (0)    −0.648    9 edges, free tracks left  not run 2,225,694
+07  routed and extracted, GDS              +1.214 (+0.939) 0 (0)    +0.078    12 edges, free tracks left 0       2,256,261
+08  whole sign-off of run 07's layout      +1.174          0        +0.072    routed                     0       2,256,261
 === ====================================== =============== ======== ========= ========================== ======= ==========
 
 Each run that decided something has its own record: bring-up of the flow
@@ -24,5 +26,13 @@ equivalence of the placed netlist (05). Run 06 repeated the whole CI
 flow on the RTL as it stood later (49,411 cells), with the same floorplan:
 the floorplan check passed all 51 rules, eqcheck proved the placed netlist
 equivalent, and sign-off's early check failed only on the ports and modes
-that the locked limits do not cover yet. No run has reached the clock
-tree or routing, so no DRC count exists yet.
+that the locked limits do not cover yet.
+
+Run 07 took the design through the clock tree, repair on the tree and
+routing to the GDS. From there on, hold is the worst over all three modes
+at the slow and fast corners with the tree built, and the DRC column
+counts the router's violations. Run 08 was the first whole sign-off, on
+run 07's layout, and its figures are sign-off's own, at 8.421 ns only.
+Its hold is at the fast corner and its DRC column is the kit's deck. It
+failed on unlisted crossings and on the missing record, and passed every
+layout and timing check. Runs 07 and 08 have their own records.
