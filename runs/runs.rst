@@ -17,6 +17,7 @@ Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Ov
 06  ci-flow from a clean export of d9498b3 +0.496 (+0.221) 0 (0)    −0.648    9 edges, free tracks left  not run 2,225,694
 07  routed and extracted, GDS              +1.214 (+0.939) 0 (0)    +0.078    12 edges, free tracks left 0       2,256,261
 08  whole sign-off of run 07's layout      +1.174          0        +0.072    routed                     0       2,256,261
+09  whole sign-off, figures recorded       +1.174          0        +0.072    routed                     0       2,256,261
 === ====================================== =============== ======== ========= ========================== ======= ==========
 
 Each run that decided something has its own record: bring-up of the flow
@@ -35,4 +36,6 @@ counts the router's violations. Run 08 was the first whole sign-off, on
 run 07's layout, and its figures are sign-off's own, at 8.421 ns only.
 Its hold is at the fast corner and its DRC column is the kit's deck. It
 failed on unlisted crossings and on the missing record, and passed every
-layout and timing check. Runs 07 and 08 have their own records.
+layout and timing check. Run 09 repeated it with the figures recorded,
+and failed only on the two pending rows, under which nothing failed any
+more. Runs 07, 08 and 09 have their own records.
