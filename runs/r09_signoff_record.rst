@@ -3,9 +3,9 @@ Run 09: whole sign-off with the figures recorded
 
 Run 08 failed the record check only because ``runs/signoff.csv`` had no
 row for the block. Run 09 repeated the whole sign-off on the same layout
-with ``--record``, which wrote the file, and took the crossing entries
-that had landed meanwhile (commit 0d700e1). It ran from the working tree
-of commit eefcf8d, whose pending list still held run 08's two rows.
+with ``--record``, which wrote the file. It started on the working tree
+of commit 1e1b78e, whose pending list held run 08's two rows, with the
+crossing entries of commit 0d700e1 already in the configuration.
 
 .. code-block:: text
 
