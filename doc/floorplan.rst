@@ -280,9 +280,10 @@ Test clock balance
 
 In shift and capture, scan_clk drives both trees. The rf tree is about
 1.3 ns shallower than the core tree, and the scan_clk chain to the core
-mux adds 0.6 ns more. Before the balance every capture path from the rf
-tree to the core tree missed hold by up to 1.3 ns, and the rf port
-registers stood 1.7 ns from the mean scan_clk arrival. Delay cells
+mux adds 0.6 ns more. Before the balance, capture paths from the rf tree
+to the core tree missed hold by up to 1.27 ns, and the rf port registers
+stood far outside the 0.6 ns that sign-off allows between a port register
+and the mean scan_clk arrival. Delay cells
 (``sg13g2_dlygate4sd3_1``) on the rf mux's A1 input close the gap, and a
 buffer replaces the last delay cell once one overshoots. In run 07 three
 delay cells and one buffer put the rf registers at 2.87 ns and the core

@@ -33,9 +33,9 @@ from the rf tree to the core tree, for example
 
     u_sample_cdc/g_write_sync[0].u_sync.stage1$_DFF_PN0_/D    2.62    1.35   -1.27 (VIOLATED)
 
-because the rf registers stood at 0.98 ns and the core registers at
-2.83 ns behind scan_clk. Three delay cells and a buffer on the rf root's
-scan_clk input brought them to 2.87 and 2.91 ns.
+because the rf registers were clocked from 0.98 ns and the core registers
+up to 2.83 ns after scan_clk. Three delay cells and a buffer on the rf
+root's scan_clk input brought their means to 2.87 and 2.91 ns.
 
 Timing by stage
 ---------------
