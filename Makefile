@@ -45,7 +45,7 @@ MODE_SDC   := constraints/cse_func.sdc constraints/cse_shift.sdc constraints/cse
 VIEWS_DIR  := $(BUILD)/views
 VIEWS      := $(VIEWS_DIR)/cse_top_slow.lib $(VIEWS_DIR)/cse_top_fast.lib
 
-.PHONY: all synth floorplan place timing eqcheck early check-floorplan picture ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place timing equiv early check-floorplan picture ci-flow clean-flow FORCE
 .PHONY: cts route final gds views stage-timing layout-picture signoff
 
 all: place timing
@@ -182,14 +182,14 @@ $(VIEWS_DIR)/cse_top_%.lib: $(FINAL_DEF) flow/views.tcl constraints/cse_func.sdc
 views: $(VIEWS)
 
 # Equivalence of the placed netlist, scan ports taken off, with the RTL
-$(STAMPS)/eqcheck: $(PLACED_V) $(SOURCES) scripts/strip_ports.py tools/tools.mk FORCE
+$(STAMPS)/equiv: $(PLACED_V) $(SOURCES) scripts/strip_ports.py tools/tools.mk FORCE
 	$(call stamp,$(CORR_LANES))
-$(BUILD)/eqcheck/pass: $(STAMPS)/eqcheck
-	@mkdir -p $(BUILD)/eqcheck-input
-	python3 scripts/strip_ports.py $(PLACED_V) $(BUILD)/eqcheck-input/cse_top.v 'scan_in' 'scan_out'
-	$(call EQUIV_RUN,$(BUILD)/eqcheck,$(BUILD)/eqcheck-input/cse_top.v,$(SOURCES),$(CORR_LANES),$(SYNTH_DIR)/stages,$(SLOW_LIBS))
+$(BUILD)/equiv/pass: $(STAMPS)/equiv
+	@mkdir -p $(BUILD)/equiv-input
+	python3 scripts/strip_ports.py $(PLACED_V) $(BUILD)/equiv-input/cse_top.v 'scan_in' 'scan_out'
+	$(call EQUIV_RUN,$(BUILD)/equiv,$(BUILD)/equiv-input/cse_top.v,$(SOURCES),$(CORR_LANES),$(SYNTH_DIR)/stages,$(SLOW_LIBS))
 	touch $@
-eqcheck: $(BUILD)/eqcheck/pass
+equiv: $(BUILD)/equiv/pass
 
 # Sign-off's early check of the constraints on the placed layout
 early: $(PLACED_DEF)
@@ -212,7 +212,7 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) timing
 	$(MAKE) check-floorplan
-	$(MAKE) eqcheck
+	$(MAKE) equiv
 	$(MAKE) early
 
 clean-flow:

@@ -1,7 +1,7 @@
 Run 05: equivalence of the placed netlist with the RTL
 ======================================================
 
-``make eqcheck`` takes the placed netlist of run 03, holds ``scan_in`` at
+``make equiv`` takes the placed netlist of run 03, holds ``scan_in`` at
 0, turns ``scan_out`` into an inner wire, and proves it against a
 word-level reference of the RTL with ``scan_en`` held at 0. The placed
 netlist carries everything that layout changed: the scan twins, the
@@ -34,9 +34,9 @@ same netlist then proved equivalent in 25 seconds:
 A job that also held both resets low for four cycles proved equivalent
 as well, but the job without a reset claims more, so it stays. To see
 the job fail, one NOR gate of the correlator in a copy of the netlist was
-made a NAND. eqcheck found the difference at the enable of PSS bank 0 and
+made a NAND. the equivalence checker found the difference at the enable of PSS bank 0 and
 ended with exit code 1 after 107 seconds.
 
-Not covered: the scan modes (eqcheck holds ``scan_en`` at 0), glitches on
+Not covered: the scan modes (the equivalence check holds ``scan_en`` at 0), glitches on
 clocks and resets (``control_rule`` is off because three clocks meet), and
 the SSS reads past the table's end, which the RTL's owners should bound.

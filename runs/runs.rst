@@ -25,7 +25,7 @@ Each run that decided something has its own record: bring-up of the flow
 complete design (03), the faults of the floorplan check (04) and the
 equivalence of the placed netlist (05). Run 06 repeated the whole CI
 flow on the RTL as it stood later (49,411 cells), with the same floorplan:
-the floorplan check passed all 51 rules, eqcheck proved the placed netlist
+the floorplan check passed all 51 rules, the equivalence checker proved the placed netlist
 equivalent, and sign-off's early check failed only on the ports and modes
 that the locked limits do not cover yet.
 
