@@ -18,6 +18,7 @@ Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Ov
 07  routed and extracted, GDS              +1.214 (+0.939) 0 (0)    +0.078    12 edges, free tracks left 0       2,256,261
 08  whole sign-off of run 07's layout      +1.174          0        +0.072    routed                     0       2,256,261
 09  whole sign-off, figures recorded       +1.174          0        +0.072    routed                     0       2,256,261
+10  whole sign-off, SIGNOFF PASS           +1.174          0        +0.072    routed                     0       2,256,261
 === ====================================== =============== ======== ========= ========================== ======= ==========
 
 Each run that decided something has its own record: bring-up of the flow
@@ -39,3 +40,6 @@ failed on unlisted crossings and on the missing record, and passed every
 layout and timing check. Run 09 repeated it with the figures recorded,
 and failed only on the two pending rows, under which nothing failed any
 more. Runs 07, 08 and 09 have their own records.
+
+Run 10 repeated the whole sign-off with the pending list empty and gave
+SIGNOFF PASS. It has its own record.
