@@ -21,4 +21,4 @@ more. Every design check passed, the crossings and the record included,
 and every figure equalled run 08's (setup +1.174 ns, hold +0.072 ns,
 44.7 mW, no DRC marker). The pending list was cleared in commit d84e094
 while the run was going, and ``runs/signoff.csv`` now holds its figures.
-No whole run has been made since, so no run has shown SIGNOFF PASS yet.
+Run 10 then repeated the whole sign-off with the pending list empty.

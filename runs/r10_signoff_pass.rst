@@ -2,7 +2,7 @@ Run 10: whole sign-off, passed
 ==============================
 
 Run 10 repeated the whole sign-off of run 09 on the same layout, started
-from commit 63586d9 with ``signoff run signoff/cse.toml --out
+from commit 850097e with ``signoff run signoff/cse.toml --out
 build/signoff/cse -j 8``. The pending list was empty and
 ``runs/signoff.csv`` held run 09's figures. It took about 62 minutes, most
 of it in DRC with the extra rules, and ended:
