@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 32,000 cells; this is a ceiling of twice that
+# the requirements estimate about 32,000 cells; this is a ceiling of twice that
 cells = 64000
 
 [limits]
@@ -68,3 +68,10 @@ max = 192
 [[goal]]
 figure = "bench_pbch_fold_cycles"
 max = 240
+
+# outline fixed at RTL freeze: die 2,543.52 x 1,704.78 um (core 2,523.36 x
+# 1,682.10 um), 1.5:1, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4336100
+max = 4336200
