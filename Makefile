@@ -45,7 +45,7 @@ MODE_SDC   := constraints/cse_func.sdc constraints/cse_shift.sdc constraints/cse
 VIEWS_DIR  := $(BUILD)/views
 VIEWS      := $(VIEWS_DIR)/cse_top_slow.lib $(VIEWS_DIR)/cse_top_fast.lib
 
-.PHONY: all synth floorplan place timing equiv early check-floorplan picture ci-flow clean-flow FORCE
+.PHONY: all synth floorplan outline place timing equiv early check-floorplan picture ci-flow clean-flow FORCE
 .PHONY: cts route final gds views stage-timing layout-picture signoff
 
 all: place timing
@@ -112,13 +112,24 @@ $(STITCH): $(STAMPS)/stitch
 	@mkdir -p $(PLACE_DIR)
 	STAGE_IN=$(GPLACE) STAGE_OUT=$@ SCAN_REPORT=$(CHAINS) $(PNR_RUN) flow/scan_stitch.tcl > $(FLOW_DIR)/5_stitch.log 2>&1
 
-$(STAMPS)/place: $(STITCH) flow/place.tcl flow/load.tcl flow/config.tcl constraints/cse_func.sdc FORCE
+$(STAMPS)/place: $(STITCH) flow/place.tcl flow/spares.tcl flow/load.tcl flow/config.tcl constraints/cse_func.sdc FORCE
 	$(call stamp)
 $(PLACED): $(STAMPS)/place
 	STAGE_IN=$(STITCH) STAGE_OUT=$@ DEF_OUT=$(PLACED_DEF) NETLIST_OUT=$(PLACED_V) \
 	    $(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/6_place.log 2>&1
 $(PLACED_DEF) $(PLACED_V): $(PLACED)
 $(CHAINS): $(STITCH)
+
+# The floorplan alone on the synthesized netlist, into a scratch database.
+# It stops when the netlist no longer fits the fixed outline.
+outline:
+	@test -f $(NETLIST) || { echo "outline: no netlist at $(NETLIST)"; exit 1; }
+	@mkdir -p $(BUILD)/outline
+	@NETLIST=$(NETLIST) STAGE_OUT=$(BUILD)/outline/1_floorplan.odb $(PNR_RUN) flow/floorplan.tcl \
+	    > $(BUILD)/outline/floorplan.log 2>&1; status=$$?; \
+	grep -E 'floorplan:|utilization|rror' $(BUILD)/outline/floorplan.log; \
+	if [ $$status -ne 0 ]; then echo "outline FAILED ($(BUILD)/outline/floorplan.log)"; fi; \
+	exit $$status
 
 # Placed timing at the slow corner, ideal clocks, at both periods
 $(PLACE_DIR)/timing_%.rpt: $(PLACED) flow/report_timing.tcl constraints/cse_func.sdc

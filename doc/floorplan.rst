@@ -7,9 +7,11 @@ the baseband PLL in the north-east corner. Each column holds two facing
 pairs of macros, and each pair shares a band of logic that opens onto the
 central region between the columns. The sample and test pins are on the
 west edge below the west column, and the three core_clk links are on the
-south edge. ``flow/floorplan.tcl`` derives every size below from the
-synthesized netlist and finds the macros by their master and wrapper names,
-so the same script serves any lane count.
+south edge. The outline was derived from the synthesized netlist at RTL
+freeze and is now fixed in ``flow/config.tcl``, so that spare cells or an
+ECO can't move it. ``flow/floorplan.tcl`` derives the bands and the macro
+places from that outline and finds the macros by their master and wrapper
+names.
 
 Outline
 ~~~~~~~
@@ -46,6 +48,15 @@ Sign-off's ``utilisation_pct`` divides by the whole core, keep-out
 included, so it reads 48.0% for the same start. Both figures are given
 with their definitions wherever a utilization is quoted. The rounding of H
 to whole rows leaves the start a little under 52%.
+
+These figures are the outline of RTL freeze: core 2,523.36 x 1,682.10 um,
+die 2,543.52 x 1,704.78 um (4,336,157 um²) and keep-out 563.22 um. The
+floorplan script no longer computes them. It reports the starting
+utilization of the netlist it is given by the definition above, and stops
+when that leaves 50% to 54%, because a netlist that far from the plan
+needs a new floorplan rather than the old one. The fault
+``tests/faults/floorplan_utilization.patch`` widens the core to 2,880 um,
+and ``make outline`` then stops at a starting utilization of 45.12%.
 
 Macro columns and bands
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -19,10 +19,12 @@ set row_height 3.78
 set site_width 0.48
 set flow_threads 4
 
-# Floorplan
-set utilization 0.52
-set aspect_ratio 1.5
-set keepout_share [expr {1.0 / 3.0}]
+# Floorplan. The outline is the one of 52% starting utilization at RTL
+# freeze, 1.5:1, with a keep-out of a third of the core height.
+set core_width 2523.36
+set core_height 1682.10
+set keepout 563.22
+set utilization_band {0.50 0.54}
 set core_margin_x 10.08
 set core_margin_y 11.34
 set macro_width 784.48
@@ -71,6 +73,18 @@ set place_seed 1
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp
+}
+
+# Spare cells, by kind and tie group, for changes in metal only. No tie
+# drives more than eight inputs, the library's fanout limit.
+set spare_prefix spare_
+set spare_area_share 0.01
+set spare_tie_master sg13g2_tielo
+set spare_cluster {
+    inv_1 0 inv_4 0 buf_1 0 buf_4 0 nand2_1 0
+    nor2_1 1 a21oi_1 1 o21ai_1 1
+    mux2_1 2
+    dfrbp_1 3
 }
 
 # Global route estimate at placement

@@ -38,19 +38,23 @@ if {[llength $macros] != 8} {
     error "expected 8 instances of $sram_master, found [llength $macros]"
 }
 
-# Outline. Utilization counts cells and macros over the core less the
-# keep-out, so the usable area is W*H - (H/3)^2 = (1.5 - 1/9) H^2.
-set usable [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($usable / ($aspect_ratio - $keepout_share * $keepout_share))}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
-set keepout [expr {ceil($keepout_share * $core_height / $row_height - 1e-9) * $row_height}]
+# Outline, fixed at RTL freeze. Utilization counts cells and macros over the
+# core less the keep-out, and must stay in its band, since a netlist that
+# has grown or shrunk needs a new plan rather than a new outline.
 set core_lx $core_margin_x
 set core_ly $core_margin_y
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
 set die_ux [expr {$core_ux + $core_margin_x}]
 set die_uy [expr {$core_uy + $core_margin_y}]
+set usable [expr {$core_width * $core_height - $keepout * $keepout}]
+set start_utilization [expr {($cell_area + $macro_area) / $usable}]
+puts [format "floorplan: starting utilization %.2f%% of %.0f um2" [expr {100.0 * $start_utilization}] $usable]
+lassign $utilization_band utilization_min utilization_max
+if {$start_utilization < $utilization_min || $start_utilization > $utilization_max} {
+    error [format "starting utilization %.2f%% is outside %.0f%% to %.0f%%" \
+        [expr {100.0 * $start_utilization}] [expr {100.0 * $utilization_min}] [expr {100.0 * $utilization_max}]]
+}
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_ux $die_uy] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]

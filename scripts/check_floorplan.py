@@ -7,7 +7,9 @@ import subprocess
 import sys
 
 ASPECT = 1.5
-UTILIZATION = 0.52
+OUTLINE = (2523.36, 1682.10)
+KEEPOUT = 563.22
+UTILIZATION_BAND = (0.50, 0.54)
 KEEPOUT_SHARE = 1.0 / 3.0
 CHAINS = 8
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -227,9 +229,9 @@ def main():
 
     # Settings of the flow
     low, high = settings["signal_layers"].split("-")
-    result.check(float(settings["utilization"]) == UTILIZATION and float(settings["aspect_ratio"]) == ASPECT,
-                 f"flow settings: utilization {settings['utilization']}, aspect ratio {settings['aspect_ratio']}")
-    result.check(abs(float(settings["keepout_share"]) - KEEPOUT_SHARE) < 1e-6, "flow settings: keep-out a third of the core height")
+    outline = (float(settings["core_width"]), float(settings["core_height"]))
+    result.check(outline == OUTLINE and float(settings["keepout"]) == KEEPOUT,
+                 f"flow settings: core {outline[0]:.2f} x {outline[1]:.2f} um and keep-out {float(settings['keepout']):.2f} um as at RTL freeze")
     result.check(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS and int(settings["scan_chains"]) == CHAINS,
                  f"flow settings: signal layers {settings['signal_layers']}, {settings['scan_chains']} scan chains")
     result.check(settings["pin_layer_south"] in SIGNAL_LAYERS and settings["pin_layer_west"] in SIGNAL_LAYERS,
@@ -253,7 +255,7 @@ def main():
     usable = width * height - keepout_area
     start_cells, start_macros = netlist_area(options.netlist, masters)
     start = (start_cells + start_macros) / usable
-    result.check(abs(start - UTILIZATION) < 0.01,
+    result.check(UTILIZATION_BAND[0] <= start <= UTILIZATION_BAND[1],
                  f"starting utilization {100 * start:.1f}% (synthesized cells {start_cells:.0f} um2 and macros {start_macros:.0f} um2 over the core less the keep-out)")
     placed_cells = sum(masters[comp["master"]]["size"][0] * masters[comp["master"]]["size"][1] for comp in cells)
     macro_area = sum(masters[SRAM]["size"][0] * masters[SRAM]["size"][1] for _ in sram_comps)
@@ -354,8 +356,13 @@ def main():
     result.check(len(chains) == CHAINS, f"scan: {len(chains)} chains")
     result.check(set(listed) == flops and len(listed) == len(flops), f"scan: {len(flops)} scan flops, each in exactly one chain")
     result.check(lengths and max(lengths) - min(lengths) <= 3, f"scan: chain lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
+    spare_prefix = settings["spare_prefix"]
     plain = [name for name, comp in components.items() if re.match(r"sg13g2_df", comp["master"])]
-    result.check(not plain, f"scan: no flop without its scan twin ({len(plain)} found)")
+    spares = [name for name in plain if name.startswith(spare_prefix)]
+    logic = [name for name in plain if not name.startswith(spare_prefix)]
+    result.check(not logic, f"scan: no flop without its scan twin ({len(logic)} found, {len(spares)} spare flops left out of the chains)")
+    tied = all(components[name]["master"] == "sg13g2_dfrbp_1" for name in spares)
+    result.check(tied and not set(spares) & set(listed), f"scan: spare flops are plain flops outside every chain")
 
     drivers = {}
     for net, connections in design["nets"].items():

@@ -118,6 +118,12 @@ patch = "tests/faults/floorplan_outline.patch"
 command = "make check-floorplan"
 says = "FAILED"
 
+[[fault]]
+patch = "tests/faults/floorplan_utilization.patch"
+command = "make outline"
+says = "is outside 50% to 54%"
+needs = ["build/cse/synth/cse_top.v"]
+
 # Runs of the top-level bench beyond the twelve that design.json holds
 [[extra_bench]]
 top = "cse_stress_tb"
