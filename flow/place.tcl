@@ -13,6 +13,8 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 estimate_parasitics -placement
 repair_design -case_ports
 
+source flow/spares.tcl
+
 detailed_placement
 check_placement -verbose
 

@@ -20,6 +20,33 @@ report_worst_slack -min -digits 3
 # Every port that switches meets a buffer of its own, and repair then
 # mends slew, capacitance and fanout, with the buffer tree of scan_en.
 buffer_ports
+
+# The chip reaches our inputs with long wires on any of Metal1 to Metal5,
+# so each input's first cell gets a diode beside it on the port's net.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+        error "input [$bterm getName] drives no cell"
+    }
+    set first [[lindex $loads 0] getInst]
+    set name port_diode_[regsub -all {\[([0-9]+)\]} [$bterm getName] {_\1}]
+    set diode [odb::dbInst_create $block $diode_master $name]
+    [$diode findITerm A] connect $net
+    lassign [$first getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    $diode setDoNotTouch 1
+    incr diodes
+}
+puts "port diodes: $diodes"
+
 repair_design -case_ports
 
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
