@@ -6,7 +6,7 @@ timing and root in the 1.92 Msps sample stream, detects the SSS on the
 resource elements (REs) of the shared OFDM demodulator, combines PBCH
 repetitions over eight frames of history, and streams soft bits to the shared
 convolutional decoder. It is one flat level (``cse``, top module ``cse_top``)
-in IHP SG13G2 with about 32,000 cells and eight single-port 512x64 SRAMs
+in IHP SG13G2 with about 49,000 synthesized cells and eight single-port 512x64 SRAMs
 (RM_IHPSG13_1P_512x64_c2_bm_bist). It signs off at 118.75 MHz, and a timing
 ECO on the routed database takes it to 122.88 MHz for the next stepping.
 
@@ -50,6 +50,44 @@ cse_pbch       CRS channel estimates, transmit-diversity equalizer, LLR rings   
 cse_pkt_ctrl   RE link parser, configuration, sequencing, status packets
 cse_rmw        the read-modify-write engine that every accumulator uses
 ============== ================================================================ =====
+
+Size
+----
+
+The requirements estimated about 32,000 cells. The first synthesis of the
+complete RTL counted 48,970 cells with two correlator lanes, 51,721 with four
+and 54,499 with six, so ``CORR_LANES`` is 2, the setting nearest the
+estimate. The planned size is therefore about 49,000 synthesized cells, or
+58,000 placed with scan, clock trees and repair. The specification's ceiling
+of 64,000 synthesized cells holds. No unit was padded or cut to reach a
+figure.
+
+============== ====== ===== ============
+Unit           Cells  Flops First plan
+============== ====== ===== ============
+cse_sample_cdc 1,078  329   0.6k
+cse_front_end  3,509  427   3.5k
+cse_pss_corr   6,234  2,046 9k (4 lanes)
+cse_pss_accum  15,234 2,698 3.5k
+cse_sss        7,157  1,512 5k
+cse_pbch       13,839 2,295 7k
+cse_pkt_ctrl   1,893  307   2.9k
+cse_top        26     6     0.5k
+total          48,970 9,620 32k
+============== ====== ===== ============
+
+Cells are from the first synthesis at two lanes, flops from the synthesis
+of the frozen RTL. The accumulator and the PBCH combiner hold the excess.
+The accumulator has five read-modify-write engines, one per bank, each a
+72-bit word pipeline (three roots) with its own forwarding compare, and
+block floating-point alignment in front of every adder. Its three peak
+trackers keep four entries each, compare every candidate with all of them
+and remove weaker entries within two positions on a circular range of
+4,800. The first estimate counted one shared engine. The PBCH combiner
+carries channel estimates for four ports, the transmit-diversity equalizer
+with two 12x12 multipliers and its LLR scaling, the staging of two symbols
+of data REs, and the fold and stream logic over two ring banks, each with
+its own registers.
 
 Clocks, resets and modes
 ------------------------
