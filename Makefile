@@ -42,11 +42,9 @@ FINAL_GDS  := $(FINAL_DIR)/cse_top.gds
 STAGE_TIMING := $(CTS_DIR)/timing.rpt $(CTS_DIR)/repair_timing.rpt \
                 $(ROUTE_DIR)/timing_8.421.rpt $(ROUTE_DIR)/timing_8.138.rpt
 MODE_SDC   := constraints/cse_func.sdc constraints/cse_shift.sdc constraints/cse_capture.sdc
-VIEWS_DIR  := $(BUILD)/views
-VIEWS      := $(VIEWS_DIR)/cse_top_slow.lib $(VIEWS_DIR)/cse_top_fast.lib
 
 .PHONY: all synth floorplan place timing equiv early check-floorplan picture ci-flow clean-flow FORCE
-.PHONY: cts route final gds views stage-timing layout-picture signoff
+.PHONY: cts route final gds views views-commit views-eco views-eco-commit stage-timing layout-picture signoff
 
 all: place timing
 
@@ -173,13 +171,74 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
-# Hand-off views beside the GDS, DEF, netlist and SPEF: a timing model a
-# corner, and with the slow one the abstract and the constraints
-$(VIEWS_DIR)/cse_top_%.lib: $(FINAL_DEF) flow/views.tcl constraints/cse_func.sdc
-	@mkdir -p $(VIEWS_DIR)
-	STAGE_IN=$(FINAL_DIR)/cse_top.odb SPEF_IN=$(FINAL_DIR)/cse_top.spef VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* \
-	    $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1
-views: $(VIEWS)
+# Hand-off views of a routed block, from the database, DEF and parasitics in
+# VIEW_FROM: a timing model and parasitics for each corner, the abstract with
+# its pins' antenna figures, the netlist with and without supplies, and the
+# constraints as timed
+VIEW_FROM      ?= $(FINAL_DIR)
+VIEW_DIR       ?= $(BUILD)/views
+VIEW_COMMITTED ?= views/base
+ECO_BUILD      ?= build/cse-eco
+VIEW_CORNERS   := slow typ fast
+VIEW_MODELS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cse_top_$(corner).lib)
+VIEW_SPEFS     := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cse_top_$(corner).spef)
+VIEW_SDC       := $(VIEW_DIR)/cse_func_no_drivers.sdc
+VIEW_HANDOFF   := cse_top.lef $(notdir $(VIEW_MODELS)) cse_top.sdc
+
+$(FINAL_DIR)/cse_top.odb $(FINAL_DIR)/cse_top.spef: $(FINAL_DEF)
+
+# The kit's reference extraction rules are nominal only. The slow and fast
+# corners scale every capacitance by the spread of the kit's max and min rule
+# sets about its nominal set, unless the routed folder holds that corner's own
+# extraction (cse_top_slow.spef, for example).
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ  := 1
+SPEF_SCALE_fast := 0.88
+corner_spef = $(or $(wildcard $(VIEW_FROM)/cse_top_$(1).spef),$(VIEW_FROM)/cse_top.spef)
+
+.SECONDEXPANSION:
+$(VIEW_DIR)/cse_top_%.spef: $$(call corner_spef,$$*)
+	@mkdir -p $(@D)
+	@if [ "$<" = "$(VIEW_FROM)/cse_top.spef" ]; then \
+	    sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@.part; \
+	    grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF$$' $@.part || { echo "$<: no *C_UNIT 1 PF to scale"; exit 1; }; \
+	else \
+	    cp $< $@.part; \
+	fi
+	@mv $@.part $@
+
+# The models are written without port drivers, because a model writer can
+# count the driving cell into every arc.
+$(VIEW_SDC): constraints/cse_func.sdc
+	@mkdir -p $(@D)
+	@awk '/^[ \t]*set_driving_cell/ { if (/\\$$/) continued = 1; dropped++; next } { print } END { exit continued || !dropped }' $< > $@.part \
+	    || { echo "$<: no one-line set_driving_cell to leave out"; exit 1; }
+	@mv $@.part $@
+
+$(VIEW_DIR)/cse_top_%.lib: $(VIEW_DIR)/cse_top_%.spef $(VIEW_SDC) $(VIEW_FROM)/cse_top.odb flow/timing_model.tcl flow/config.tcl
+	STAGE_IN=$(VIEW_FROM)/cse_top.odb SPEF_IN=$< SDC_IN=$(VIEW_SDC) VIEW_CORNER=$* MODEL_OUT=$@ \
+	    $(PNR_RUN) flow/timing_model.tcl > $(VIEW_DIR)/model_$*.log 2>&1
+
+$(VIEW_DIR)/cse_top_raw.lef $(VIEW_DIR)/cse_top.sdc $(VIEW_DIR)/cse_top.v $(VIEW_DIR)/cse_top_pg.v &: \
+        $(VIEW_DIR)/cse_top_slow.spef $(VIEW_FROM)/cse_top.odb flow/views.tcl constraints/cse_func.sdc
+	STAGE_IN=$(VIEW_FROM)/cse_top.odb SPEF_IN=$(VIEW_DIR)/cse_top_slow.spef VIEWS_DIR=$(VIEW_DIR) \
+	    $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views.log 2>&1
+
+$(VIEW_DIR)/cse_top.lef: $(VIEW_DIR)/cse_top_raw.lef $(VIEW_FROM)/cse_top.def flow/abstract_antenna.py
+	python3 flow/abstract_antenna.py --def $(VIEW_FROM)/cse_top.def --abstract $< --out $@ \
+	    --lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(SRAM).lef > $(VIEW_DIR)/antenna.txt
+
+views: $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEW_DIR)/cse_top.lef $(VIEW_DIR)/cse_top.sdc $(VIEW_DIR)/cse_top.v $(VIEW_DIR)/cse_top_pg.v
+
+views-commit: views
+	@mkdir -p $(VIEW_COMMITTED)
+	cp $(addprefix $(VIEW_DIR)/,$(VIEW_HANDOFF)) $(VIEW_COMMITTED)/
+
+# The same views of the ECO's routed database
+views-eco views-eco-commit model-check-eco:
+	@test -f $(ECO_BUILD)/final/cse_top.odb || { echo "no routed ECO database in $(ECO_BUILD)/final"; exit 1; }
+	$(MAKE) $(subst -eco,,$@) VIEW_FROM=$(ECO_BUILD)/final VIEW_DIR=$(ECO_BUILD)/views \
+	    VIEW_COMMITTED=views/eco CHECK_DIR=$(ECO_BUILD)/checks
 
 # Equivalence of the placed netlist, scan ports taken off, with the RTL
 $(STAMPS)/equiv: $(PLACED_V) $(SOURCES) scripts/strip_ports.py tools/tools.mk FORCE

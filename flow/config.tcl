@@ -13,6 +13,9 @@ set slow_libs [list \
 set fast_libs [list \
     $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set typ_libs [list \
+    $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
 set layer_rc $platform/setRC.tcl
 set site CoreSite
 set row_height 3.78
