@@ -1,12 +1,13 @@
 Figurine-CSE checks beside sign-off
 ===================================
 
-Sign-off judges the RTL, the netlists and the layout, but three things that
+Sign-off judges the RTL, the netlists and the layout, but four things that
 we need before a release are outside it: that every scan chain shifts with
 the length that stitching reported, that no control output of the block is
-ever unknown after a reset, and that the clock tree gives the SRAMs the early
-clock that the plan is built on. Each has a make target of its own, and
-``make own-checks`` runs all three and fails if any of them fails. A check
+ever unknown after a reset, that the clock tree gives the SRAMs the early
+clock that the plan is built on, and that the hand-off timing models time
+the ports as the routed block does. Each has a make target of its own, and
+``make own-checks`` runs all four and fails if any of them fails. A check
 that cannot run (a missing file, a line it cannot read, a crash, or a run
 longer than ``CHECK_TIMEOUT``, 900 s) fails too.
 
@@ -19,6 +20,8 @@ xcheck-rtl     re_ready, st_valid, sb_valid and valid data never x or z    ``des
 xcheck-netlist the same on a netlist                                       ``XCHECK_NETLIST``, ``build/cse/synth/cse_top.v``
 clock-check    insertion delay, skew, SRAM clock advance, utilization      ``CLOCK_DEF``, ``build/cse/cts/cse_top.def``;
                                                                            ``CLOCK_SPEF``, none
+model-check    setup, hold and clock-to-output of each timing model        ``VIEW_DIR``, ``build/cse/views``;
+               against the routed block at the model's corner              ``VIEW_FROM``, ``build/cse/final``
 own-checks     all of the above
 ============== =========================================================== ====================================
 
@@ -187,3 +190,69 @@ u_sss_bank    1.738      0.723 to 0.824             fail
 That trial gave core_clk an insertion delay of 2.424 to 2.640 ns (skew
 0.216 ns), rf_clk 0.822 to 0.836 ns, and a utilization of 57.4% by the plan
 and 53.1% over the whole core. The figures are from estimated parasitics.
+
+Timing models
+-------------
+
+``make model-check`` holds each corner's timing model in ``VIEW_DIR``
+against the routed block at the same corner. Both are timed with the same
+constraints, the functional ones without their ``set_driving_cell`` line
+(``cse_func_no_drivers.sdc``, which ``make views`` derives), and by the same
+script, ``scripts/model_figures.tcl``. The routed block is read from its DEF
+and that corner's SPEF in the router's timer, which reads its own
+parasitics. The model is read alone in OpenSTA (``sta``), under a top that
+passes every pin of the model through to a port
+(``scripts/model_check.py wrapper``), so that its figures are what the
+chip's timer makes of the model, with the derates on its delay arcs and its
+own pin capacitance in the output load.
+
+In both sessions the clocks are propagated, the clock uncertainty is zero,
+and the maximum delays from the input ports and to the output ports are
+taken out, because a Liberty arc cannot carry them (*Figurine-CSE
+integration notes*, Exceptions the models leave out). Every data input gets
+an input delay of zero against each clock in turn, and every output an
+output delay of zero. For each port, edge and clock that has a path, the
+script writes one figure:
+
+====== ============================================================
+Figure Value
+====== ============================================================
+setup  the period less the worst setup slack from the input
+hold   the worst hold slack from the input, negated
+late   the latest arrival at the output
+early  the earliest arrival at the output
+====== ============================================================
+
+``scripts/model_check.py compare`` then fails on a figure of the block that
+the model lacks (an arc missing), on a figure of the model that the block
+lacks, and on a difference over the tolerance. It also fails on a missing
+file, a line of the model or of a figure file that it cannot read, and a
+figure file whose closing count does not match its lines.
+
+The tolerance is 2 ps for setup and hold and 5 ps for clock-to-output.
+Setup and hold are read at a point of the model's tables (both slews zero),
+and agreed within 0.8 ps. Clock-to-output falls between two load points of
+the model's tables, which can lie 0.18 pF apart, and the output buffer's
+delay bends between them. That gave the largest difference, 3.8 ps at the
+slow corner on ``scan_out[5]``. 5 ps is a tenth of the specification's hold
+uncertainty.
+
+Result on the layout of sign-off run 10, as the model less the block
+(155 setup, 152 hold, 214 late and 214 early figures at each corner, all
+three corners in 11 s):
+
+====== ======== ======== ======== ========
+Corner Setup    Hold     Late     Early
+====== ======== ======== ======== ========
+slow   +0.42 ps +0.01 ps +0.98 ps −3.79 ps
+typ    +0.65 ps +0.01 ps +0.65 ps −2.32 ps
+fast   +0.72 ps +0.01 ps +0.59 ps −1.26 ps
+====== ======== ======== ======== ========
+
+``tests/faults/model_arc_shift.py`` moves every value of one arc of a built
+model. With the setup arc of ``re_valid`` in the slow model moved by 20 ps,
+the check failed on both of its edges (``setup at re_valid (rise) against
+core_clk: model 0.4046 ns, block 0.3842 ns, +20.4 ps``). It also failed on
+a slow model without the hold arc of ``re_valid`` (two arcs missing), on a
+typical model with a line that it could not read, and on a view folder
+without the driver-free constraints.

@@ -10,6 +10,7 @@ XCHECK_NETLIST ?= $(BUILD)/synth/cse_top.v
 CLOCK_DEF      ?= $(BUILD)/cts/cse_top.def
 CLOCK_SPEF     ?=
 TIMER          ?= openroad -no_init -no_splash -exit
+MODEL_TIMER    ?= sta -no_init -exit
 
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -17,12 +18,12 @@ KIT_MODELS  := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: own-checks scan-check xcheck xcheck-rtl xcheck-netlist clock-check
+.PHONY: own-checks scan-check xcheck xcheck-rtl xcheck-netlist clock-check model-check
 
 # Every check runs, and any failure fails the whole
 own-checks:
 	@failed=""; \
-	for check in scan-check xcheck-rtl xcheck-netlist clock-check; do \
+	for check in scan-check xcheck-rtl xcheck-netlist clock-check model-check; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks FAILED:$$failed"; exit 1; fi; \
@@ -78,3 +79,32 @@ clock-check:
 	    grep -E '^(corner|core_clk|rf_clk|u_|utilization|PASS|FAIL|Error)|^ +earliest' $(CHECK_DIR)/clock/$$corner.log; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "clock-check FAILED ($(CHECK_DIR)/clock)"; exit 1; fi
+
+# Each corner's timing model against the routed block at that corner. The
+# block is timed in the router, which reads its own parasitics, and the model
+# alone in OpenSTA, as the chip will time it.
+MODEL_INPUTS = $(VIEW_FROM)/cse_top.def $(VIEW_SDC) \
+               $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cse_top_$(corner).lib $(VIEW_DIR)/cse_top_$(corner).spef)
+
+model-check:
+	@for file in $(MODEL_INPUTS); do \
+	    test -f $$file || { echo "model-check: no $$file"; echo "model-check FAILED"; exit 1; }; \
+	done
+	@mkdir -p $(CHECK_DIR)/model
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    out=$(CHECK_DIR)/model/$$corner; \
+	    MODEL_CORNER=$$corner MODEL_DEF=$(VIEW_FROM)/cse_top.def MODEL_SPEF=$(VIEW_DIR)/cse_top_$$corner.spef \
+	    MODEL_SDC=$(VIEW_SDC) FIGURES_OUT=$$out.block.txt \
+	        timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/model_figures.tcl > $$out.block.log 2>&1 \
+	        || { echo "model-check $$corner: the block was not timed ($$out.block.log)"; failed=1; continue; }; \
+	    python3 scripts/model_check.py wrapper --model $(VIEW_DIR)/cse_top_$$corner.lib --out $$out.model_top.v \
+	        > $$out.model.log 2>&1 || { cat $$out.model.log; failed=1; continue; }; \
+	    MODEL_LIB=$(VIEW_DIR)/cse_top_$$corner.lib MODEL_WRAPPER=$$out.model_top.v MODEL_SDC=$(VIEW_SDC) \
+	    FIGURES_OUT=$$out.model.txt timeout $(CHECK_TIMEOUT) $(MODEL_TIMER) scripts/model_figures.tcl >> $$out.model.log 2>&1 \
+	        || { echo "model-check $$corner: the model was not timed ($$out.model.log)"; failed=1; continue; }; \
+	    python3 scripts/model_check.py compare --corner $$corner --block $$out.block.txt --model $$out.model.txt \
+	        > $$out.txt || failed=1; \
+	    grep -v '^'$$corner': ' $$out.txt; grep -m5 '^'$$corner': ' $$out.txt; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "model-check FAILED ($(CHECK_DIR)/model)"; exit 1; fi
