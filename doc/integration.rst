@@ -82,24 +82,128 @@ delay for every scan port.
 Hand-off views
 --------------
 
-``make gds views`` builds every view from the routed database. None is
-committed.
+``make gds views`` builds every view from the routed database, and ``make
+views-commit`` copies the abstract, the three timing models and the
+constraints as timed into ``views/base/``. The ECO's routed database in
+``build/cse-eco/final`` gives the same set with ``make views-eco`` and
+``make views-eco-commit``, into ``build/cse-eco/views`` and ``views/eco/``.
+The timing models and the constraints are for the functional mode. The test
+modes are timed from their own files in ``constraints/``.
 
-=================================== ====================================================================
-File (under build/cse)              Content
-=================================== ====================================================================
-final/cse_top.gds                   layout, with the kit's cell and SRAM layouts merged in
-final/cse_top.def                   routed layout, as sign-off reads it
-final/cse_top.v                     netlist of the routed block, with scan and the lockup latch
-final/cse_top.spef                  parasitics extracted with the kit's rules
-views/cse_top.lef                   abstract: outline, pins, and every layer in use blocked
-views/cse_top_slow.lib              timing model at 1.08 V, 125 C
-views/cse_top_fast.lib              timing model at 1.32 V, -40 C
-views/cse_top.sdc                   functional constraints as timed on the built tree
-=================================== ====================================================================
+======================= ============================================== =========================== ==========
+File (build/cse)        Content                                        Corner                      Parasitics
+======================= ============================================== =========================== ==========
+final/cse_top.gds       layout with the kit's cell and SRAM layouts
+final/cse_top.def       routed layout, as sign-off reads it
+views/cse_top.v         netlist with scan and the lockup latch
+views/cse_top_pg.v      the same netlist with VDD and VSS on each cell
+views/cse_top.lef       abstract: outline, pins with antenna figures,
+                        every layer in use blocked
+views/cse_top_slow.lib  timing model                                   1.08 V, 125 C               max RC
+views/cse_top_typ.lib   timing model                                   1.2 V, 25 C                 nominal
+views/cse_top_fast.lib  timing model                                   1.32 V, -40 C (SRAMs -55 C) min RC
+views/cse_top_slow.spef parasitics of the routed block                 slow                        max RC
+views/cse_top_typ.spef  parasitics of the routed block                 typical                     nominal
+views/cse_top_fast.spef parasitics of the routed block                 fast                        min RC
+views/cse_top.sdc       functional constraints as timed on the tree    slow                        max RC
+======================= ============================================== =========================== ==========
 
-Each timing model is written in a session that loads only its own corner,
-so that a fast model never carries slow delays. The models leave out the
-exceptions that name pins with -through or -to, so they can be tighter
-than the block. The source constraints of all three modes are in
-``constraints/``, and the test modes need only their own files.
+Each timing model is written in a session that loads only its own corner's
+libraries and parasitics, so that a fast model never carries slow delays.
+It is written from the functional constraints without their
+``set_driving_cell`` line, because a model can count the port driver into
+every arc. The constraints as timed (``cse_top.sdc``) keep the drivers and
+name the register clock pins that the port budgets count from.
+
+Parasitics
+~~~~~~~~~~
+
+The kit's reference extraction rules for OpenRCX are nominal only, so one
+extraction is made and the corners are derived from it. The slow file
+scales every capacitance by 1.12 and the fast file by 0.88 (the
+``*C_UNIT`` line), and resistance stays nominal. That is the spread of the
+kit's max and min rule sets about their own nominal set, about 11% in total
+capacitance over their tables, and it is how sign-off derives its max and
+min corners too. We do not extract with those sets directly, because their
+nominal set does not agree with the reference rules (its table capacitances
+are a median 1.9 times the reference ones). A routed folder that holds a
+corner's own extraction (``cse_top_slow.spef``, say) is taken as it is.
+
+The models carry the clock insertion delay at their clock pins
+(``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's
+tree must allow for. At zero input slew they are:
+
+======== ================= ================= =================
+Clock    Slow              Typical           Fast
+======== ================= ================= =================
+core_clk 1.091 to 2.121 ns 0.676 to 1.309 ns 0.441 to 0.845 ns
+rf_clk   0.649 to 0.667 ns 0.412 to 0.422 ns 0.273 to 0.280 ns
+======== ================= ================= =================
+
+The earliest core_clk sinks are the SRAM clock pins, which the tree feeds
+up to 1 ns ahead of the flops. These figures carry no derate. The delay
+arcs of the models carry none either, since the chip's timer derates them
+like any cell, while their setup and hold values already hold the block's
+5%. The chip's constraints must therefore derate cell delays by 5% as the
+block's do, and must not derate timing checks (``-cell_check``) on the
+block again.
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+Every signal pin of the abstract states what the chip's router must
+protect at it. An input gives the gate area of the cell inputs on its net
+(``ANTENNAGATEAREA``), and the diffusion of any antenna diode on that net
+(``ANTENNADIFFAREA``, 2.0154 um² for each ``sg13g2_antennanp`` placed
+beside the input's buffer). An output
+gives the diffusion of the cell that drives it. ``flow/abstract_antenna.py``
+works these out from the routed DEF and the cell LEFs, adds any that the
+router's abstract leaves out, and stops on a pin whose net or cells it
+cannot find, or where the abstract states another figure. On the base
+layout of sign-off run 10 the router's abstract had all 190 and they agreed:
+
+====================================== ========= ==================== =====================
+Pins                                   Direction Gate area (um²)      Diffusion area (um²)
+====================================== ========= ==================== =====================
+re_data[*], sb_ready, scan_en,         input     0.1807
+test_mode
+smp_i[*], smp_q[*]                     input     0.1092 or 0.1807
+core_clk, re_valid                     input     0.7254
+rf_clk                                 input     0.2262
+scan_clk                               input     0.8346
+core_rst_n                             input     0.2132
+rf_rst_n, smp_valid                    input     0.1092
+st_ready                               input     1.4508
+scan_in[*]                             input     0.1092 to 0.3146
+re_ready, st_valid, st_data[*],        output                         0.7086
+sb_valid, sb_data[*], scan_out[*]
+====================================== ========= ==================== =====================
+
+That layout has no antenna diode at its inputs, so none gives a diffusion
+area.
+
+Exceptions the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A Liberty arc runs from a pin to a pin and has no place for a path
+exception. The models keep the hold false paths from the two resets (those
+pins have no hold arc) and time every other port as a clocked one. The
+chip's constraints must add the rest:
+
+=============================================== =================================== ===========================================
+Exception in ``constraints/cse_func.sdc``       In the models                       The chip's constraints must
+=============================================== =================================== ===========================================
+maximum delay of one core period, ignoring      a setup arc against core_clk        bound the reset wire up to the pin. The
+clock latency, from core_rst_n and rf_rst_n     (core_rst_n) or rf_clk (rf_rst_n)   block's own part, from the pin to the
+                                                                                    first synchronizer flop, is 0.39 ns
+                                                                                    (core_rst_n) and 0.75 ns (rf_rst_n) at
+                                                                                    the slow corner
+maximum delay of one core period from           setup, hold and clock-to-output     bound the chip's scan wires in the
+scan_in[*] and to scan_out[*] (``-to``)         arcs against core_clk (rf_clk for   functional mode
+                                                scan_in[0])
+maximum delay and hold false path between       nothing, the crossings lie inside   nothing for the block
+rf_clk and core_clk (``-from`` and ``-to``      the block
+clocks)
+=============================================== =================================== ===========================================
+
+The test modes have no path exception.
