@@ -185,6 +185,8 @@ VIEW_SPEFS     := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/cse_top_$(corner)
 VIEW_SDC       := $(VIEW_DIR)/cse_func_no_drivers.sdc
 VIEW_HANDOFF   := cse_top.lef $(notdir $(VIEW_MODELS)) cse_top.sdc
 
+# The DEF is named beside the files that the same step writes, because make
+# does not look at the date of a file that has no recipe of its own.
 $(FINAL_DIR)/cse_top.odb $(FINAL_DIR)/cse_top.spef: $(FINAL_DEF)
 
 # The kit's reference extraction rules are nominal only. The slow and fast
@@ -197,7 +199,7 @@ SPEF_SCALE_fast := 0.88
 corner_spef = $(or $(wildcard $(VIEW_FROM)/cse_top_$(1).spef),$(VIEW_FROM)/cse_top.spef)
 
 .SECONDEXPANSION:
-$(VIEW_DIR)/cse_top_%.spef: $$(call corner_spef,$$*)
+$(VIEW_DIR)/cse_top_%.spef: $$(call corner_spef,$$*) $(VIEW_FROM)/cse_top.def
 	@mkdir -p $(@D)
 	@if [ "$<" = "$(VIEW_FROM)/cse_top.spef" ]; then \
 	    sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@.part; \
@@ -215,12 +217,13 @@ $(VIEW_SDC): constraints/cse_func.sdc
 	    || { echo "$<: no one-line set_driving_cell to leave out"; exit 1; }
 	@mv $@.part $@
 
-$(VIEW_DIR)/cse_top_%.lib: $(VIEW_DIR)/cse_top_%.spef $(VIEW_SDC) $(VIEW_FROM)/cse_top.odb flow/timing_model.tcl flow/config.tcl
+$(VIEW_DIR)/cse_top_%.lib: $(VIEW_DIR)/cse_top_%.spef $(VIEW_SDC) $(VIEW_FROM)/cse_top.odb $(VIEW_FROM)/cse_top.def \
+        flow/timing_model.tcl flow/config.tcl
 	STAGE_IN=$(VIEW_FROM)/cse_top.odb SPEF_IN=$< SDC_IN=$(VIEW_SDC) VIEW_CORNER=$* MODEL_OUT=$@ \
 	    $(PNR_RUN) flow/timing_model.tcl > $(VIEW_DIR)/model_$*.log 2>&1
 
 $(VIEW_DIR)/cse_top_raw.lef $(VIEW_DIR)/cse_top.sdc $(VIEW_DIR)/cse_top.v $(VIEW_DIR)/cse_top_pg.v &: \
-        $(VIEW_DIR)/cse_top_slow.spef $(VIEW_FROM)/cse_top.odb flow/views.tcl constraints/cse_func.sdc
+        $(VIEW_DIR)/cse_top_slow.spef $(VIEW_FROM)/cse_top.odb $(VIEW_FROM)/cse_top.def flow/views.tcl constraints/cse_func.sdc
 	STAGE_IN=$(VIEW_FROM)/cse_top.odb SPEF_IN=$(VIEW_DIR)/cse_top_slow.spef VIEWS_DIR=$(VIEW_DIR) \
 	    $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views.log 2>&1
 
