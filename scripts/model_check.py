@@ -1,20 +1,15 @@
 #!/usr/bin/env python3
-"""Compare a timing model of the block with the routed block's own port timing at the same corner.
-
-'wrapper' writes a top that passes every pin of the model's cell through to a
-port of its own, so that a timer can time the model alone. 'compare' sets the
-figures of the model beside those of the block.
-"""
+"""Compare a timing model of the block with the routed block's own port timing at the same corner."""
 
 import argparse
 import re
 import sys
 
-# Setup and hold are read at a point of the model's tables (both slews zero),
-# and agreed within 0.8 ps on the base layout. Clock-to-output falls between two load
-# points of the model, which can lie 0.18 pF apart, and the output buffer's
-# delay bends between them (3.8 ps at the slow corner on the base layout).
-# 5 ps is a tenth of the hold uncertainty.
+# Setup and hold are read at a point of the model's tables (both slews
+# zero), and agreed within 0.8 ps on the base layout. Clock-to-output falls
+# between two load points of the model, which can lie 0.18 pF apart, and the
+# output buffer's delay bends between them (3.8 ps at the slow corner on the
+# base layout). 5 ps is a tenth of the hold uncertainty.
 TOLERANCE_NS = {"setup": 0.002, "hold": 0.002, "late": 0.005, "early": 0.005}
 KINDS = tuple(TOLERANCE_NS)
 
@@ -209,12 +204,12 @@ def compare(corner, block_path, model_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    wrapper = commands.add_parser("wrapper")
+    wrapper = commands.add_parser("wrapper", help="a top that passes every pin of the model through to a port")
     wrapper.add_argument("--model", required=True)
     wrapper.add_argument("--out", required=True)
-    figures = commands.add_parser("compare")
+    figures = commands.add_parser("compare", help="the model's figures against the block's")
     figures.add_argument("--corner", required=True)
     figures.add_argument("--block", required=True, help="figures of the routed block")
     figures.add_argument("--model", required=True, help="figures of the model")
