@@ -8,9 +8,14 @@ import sys
 # Setup and hold are read at a point of the model's tables (both slews
 # zero), and agreed within 0.8 ps on the base layout. Clock-to-output falls
 # between two load points of the model, which can lie 0.18 pF apart, and the
-# output buffer's delay bends between them (3.8 ps at the slow corner on the
-# base layout). 5 ps is a tenth of the hold uncertainty.
+# output buffer's delay bends between them, so the model reads up to 5.5 ps
+# late at the slow corner. An optimistic error could hide a miss at the
+# chip and is held to 5 ps, a tenth of the hold uncertainty. A pessimistic
+# one (later for late arcs, earlier for early ones) only costs the chip
+# margin, and may reach 20 ps, under a tenth of the setup uncertainty.
 TOLERANCE_NS = {"setup": 0.002, "hold": 0.002, "late": 0.005, "early": 0.005}
+PESSIMISTIC_NS = {"setup": 0.002, "hold": 0.002, "late": 0.020, "early": 0.020}
+PESSIMISTIC_SIGN = {"setup": 1, "hold": 1, "late": 1, "early": -1}
 KINDS = tuple(TOLERANCE_NS)
 
 
@@ -180,7 +185,8 @@ def compare(corner, block_path, model_path):
         difference = model[key] - block[key]
         if kind not in worst or abs(difference) > abs(worst[kind][0]):
             worst[kind] = (difference, port, edge)
-        if abs(difference) > TOLERANCE_NS[kind]:
+        pessimistic = difference * PESSIMISTIC_SIGN[kind] > 0
+        if abs(difference) > (PESSIMISTIC_NS if pessimistic else TOLERANCE_NS)[kind]:
             print(f"{corner}: {kind} at {port} ({edge}) against {clock}: model {model[key]:.4f} ns, "
                   f"block {block[key]:.4f} ns, {difference * 1000:+.1f} ps")
             failures += 1
@@ -193,7 +199,7 @@ def compare(corner, block_path, model_path):
         if kind in worst:
             difference, port, edge = worst[kind]
             print(f"{corner:<5} {kind:<6} {count:4d} arcs  worst {difference * 1000:+6.2f} ps at {port} ({edge}), "
-                  f"tolerance {TOLERANCE_NS[kind] * 1000:.0f} ps")
+                  f"tolerance {TOLERANCE_NS[kind] * 1000:.0f} ps optimistic, {PESSIMISTIC_NS[kind] * 1000:.0f} ps pessimistic")
         else:
             print(f"{corner:<5} {kind:<6} {count:4d} arcs")
     if failures or not block:
