@@ -297,10 +297,12 @@ include scripts/own_checks.mk
 # Whole sign-off: every stage rebuilt from the sources to the GDS, the
 # sign-off command, then the project's own checks. Both always run, and
 # either failing fails the target.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds views stage-timing
-	signoff run signoff/cse.toml -j 8 --out build/signoff/cse; status=$$?; \
+	signoff run signoff/cse.toml -j 8 --out build/signoff/cse $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own-checks CLOCK_SPEF=$(FINAL_DIR)/cse_top.spef CLOCK_DEF=$(FINAL_DEF) || status=1; \
 	exit $$status
 

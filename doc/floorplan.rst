@@ -133,6 +133,74 @@ The RE link and core_clk sit at the centre of the south edge, the status
 link west of them and the soft-bit link east of them, so the three links
 leave in the order of their units.
 
+Spare cells
+~~~~~~~~~~~
+
+The next stepping takes the 122.88 MHz ECO and any later fix, and a change
+in metal only is the cheapest way. The placement stage
+(``flow/spares.tcl``) therefore puts clusters of spare cells on a regular
+grid over the whole core, after the incremental global placement and
+before legalization. A grid point is skipped where its cluster would touch
+a macro with its halo or the keep-out, so the clusters fall in the logic
+region, the bands and the central region. The script takes the coarsest
+grid at 1.5:1 that gives 1% of the cell area, and the grid steps make it a
+little more.
+
+=============================== =============================================
+Item                            Value
+=============================== =============================================
+grid                            13 columns x 9 rows, 194.1 x 186.9 um pitch
+clusters                        76 (41 grid points fall on macros or the keep-out)
+cells per cluster               14, 43.2 um of one row
+spare cells                     1,064, of which 76 flops
+area                            12,962 um², 1.26% of the 1,024,875 um² of cells
+=============================== =============================================
+
+Each cluster holds, in one row:
+
+============== ===== ================================ ===============
+Cell           Count Inputs tied to                    dont_touch
+============== ===== ================================ ===============
+sg13g2_inv_1   1     tie 0                             yes
+sg13g2_inv_4   1     tie 0                             yes
+sg13g2_buf_1   1     tie 0                             yes
+sg13g2_buf_4   1     tie 0                             yes
+sg13g2_nand2_1 1     tie 0                             yes
+sg13g2_nor2_1  1     tie 1                             yes
+sg13g2_a21oi_1 1     tie 1                             yes
+sg13g2_o21ai_1 1     tie 1                             yes
+sg13g2_mux2_1  1     tie 2                             yes
+sg13g2_dfrbp_1 1     tie 3 (D, CLK and RESET_B)        no
+sg13g2_tielo   4     outputs to the groups above       yes, but tie 3
+============== ===== ================================ ===============
+
+No tie cell drives more than eight inputs, the library's fanout limit.
+Every input is tied low, so the spare flop is held in reset and its
+outputs are constant, and every output is left open. The flop is a plain
+``sg13g2_dfrbp_1``, placed after scan insertion, so it is in no chain. It
+is not dont_touch because the clock tree builder stops on a dont_touch
+register. The names are ``spare_c<column>_r<row>_<cell>`` for the gates
+and ``spare_c<column>_r<row>_tielo_<group>`` for the ties, with the tie
+nets ``spare_c<column>_r<row>_lo_<group>``, so an ECO script finds them by
+the prefix ``spare_`` and picks the nearest cluster by its grid place.
+
+The placed netlist with the spares is proved equivalent to the RTL, and
+sign-off's structure, crossings, clocks and rtl checks pass with them
+without any entry under ``[[allow]]``. The floorplan check counts the
+spare flops separately and fails if one of them is in a chain or a
+functional flop has no scan twin.
+
+Port diodes
+~~~~~~~~~~~
+
+The chip reaches our inputs with long wires on any of Metal1 to Metal5,
+and a port's first cell is a gate. After the port buffers are inserted,
+``flow/repair.tcl`` puts an ``sg13g2_antennanp`` (``port_diode_<port>``)
+on each input port's net, beside the port's first cell, and
+legalization places it. There are 83, one for every input, clocks, resets
+and scan ports included. The diode adds 2.0154 um² of diffusion to the pin,
+which the abstract states (see *Figurine-CSE integration notes*).
+
 Power grid
 ~~~~~~~~~~
 

@@ -103,9 +103,11 @@ set test_clock_delay_cell sg13g2_dlygate4sd3_1
 set test_clock_fine_cell sg13g2_buf_2
 set test_clock_tolerance 0.05
 
-# Repair after the tree
+# Repair after the tree. Hold repair aims at 0.12 ns because routing and
+# the spare cells took 20 ps of a 0.1 ns aim, and the fast corner's hold
+# must keep the 0.09 ns that the first signed-off layout had.
 set setup_margin 0.0
-set hold_margin 0.1
+set hold_margin 0.12
 
 # Routing
 set antenna_diode sg13g2_antennanp
