@@ -155,3 +155,23 @@ build = "python3 tests/faults/netlist_pin.py build/cse/synth/cse_top.v u_status.
 command = "make xcheck-netlist"
 says = "xcheck on the netlist FAILED"
 needs = ["build/cse/synth/cse_top.v"]
+
+[[fault]]
+name = "model_arc_shifted"
+build = "python3 tests/faults/model_arc_shift.py build/cse/views/cse_top_slow.lib re_valid setup_rising 0.02"
+command = "make model-check"
+says = "model-check FAILED"
+needs = ["build/cse/final/cse_top.def", "build/cse/views/cse_func_no_drivers.sdc", "build/cse/views/cse_top_slow.lib", "build/cse/views/cse_top_typ.lib", "build/cse/views/cse_top_fast.lib", "build/cse/views/cse_top_slow.spef", "build/cse/views/cse_top_typ.spef", "build/cse/views/cse_top_fast.spef"]
+
+# Hand-off views, committed and confirmed against a fresh build
+[[rebuilt]]
+committed = "views/base/cse_top.lef"
+built = "build/cse/views/cse_top.lef"
+
+[[rebuilt]]
+committed = "views/base/cse_top_*.lib"
+built = "build/cse/views/cse_top_*.lib"
+
+[[rebuilt]]
+committed = "views/base/cse_top.sdc"
+built = "build/cse/views/cse_top.sdc"
