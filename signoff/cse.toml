@@ -118,12 +118,6 @@ patch = "tests/faults/floorplan_outline.patch"
 command = "make check-floorplan"
 says = "FAILED"
 
-# Runs of the top-level bench beyond the twelve that design.json holds
-[[extra_bench]]
-top = "cse_stress_tb"
-files = ["tb/cse_stress_tb.sv", "tb/cse_tb.sv"]
-plusargs = ["+test=nco"]
-
 [[fault]]
 name = "scan_chain_short"
 build = "python3 tests/faults/scan_chain_fault.py build/cse/place/cse_top.v build/cse/place/scan_chains.txt 5 600 skip"

@@ -613,7 +613,7 @@ def run_registers(case):
 
 
 def run_pss(case):
-    case.limit(1400000)
+    case.limit(2000000)
     case.sync("reset")
 
     # A single root 0 burst peaks at position 0 of the second half-frame, with
@@ -644,6 +644,18 @@ def run_pss(case):
     case.read(STATE)
     case.read("PSS_SHIFT")
     case.sync("after")
+
+    # A full-scale carrier at +361.7 kHz, which NCO_FREQ 12345 turns into a
+    # constant. Every position then has nearly the same energy, and the
+    # candidates rest on the rounding of the sine table entries that the
+    # phase walk reads, so one entry off by a few LSB moves them.
+    nco = 12345
+    start_pss(case, 1, 10, nco)
+    case.samples(carrier_samples(SAMPLES_PER_HALF_FRAME, 2000, nco))
+    case.wait_samples()
+    case.sync("carrier", watchdog=20000)
+    case.read(STATE)
+    case.sync("stopped")
 
 
 def run_rf_reset(case):
@@ -712,23 +724,6 @@ def run_rf_reset(case):
     payload = case.model_packets_of(PSS_RESULT)[-1].payload
     kept = [sum(beat & 1 for beat in payload[4 * root:4 * root + 4]) for root in range(3)]
     assert 0 < kept[0] < 4 and 0 < kept[1] < 4 and kept[2] > 0, kept
-
-
-def run_nco(case):
-    case.limit(800000)
-    case.sync("reset")
-
-    # A full-scale carrier at +361.7 kHz, which NCO_FREQ 12345 turns into a
-    # constant. Every position then has nearly the same energy, and the
-    # candidates rest on the rounding of the sine table entries that the
-    # phase walk reads, so one entry off by a few LSB moves them.
-    nco = 12345
-    start_pss(case, 1, 10, nco)
-    case.samples(carrier_samples(SAMPLES_PER_HALF_FRAME, 2000, nco))
-    case.wait_samples()
-    case.sync("carrier", watchdog=20000)
-    case.read(STATE)
-    case.sync("after")
 
 
 # Cut SSS symbols sent during one observation of the flood case, about 8,000
@@ -1125,7 +1120,6 @@ RUNS = {
     "pss": run_pss,
     "rf_reset": run_rf_reset,
     "registers": run_registers,
-    "nco": run_nco,
 }
 
 
