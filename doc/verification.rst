@@ -58,11 +58,11 @@ low, a random drop in each cycle, random stalls of up to 200 cycles, and (for
 patterns come from the bench's own generator, seeded by ``+seed``, so a run
 repeats under every simulator.
 
-Sign-off takes at most twelve runs from one bench, so the runs beyond twelve
-go to ``tb/cse_stress_tb.sv``. It holds nothing but an instance of
-``cse_tb``, so it reads the same case folders and checks them the same way.
-Its plusargs are in the ``[[extra_bench]]`` entry of ``signoff/cse.toml``,
-and it counts for mutants and coverage.
+Sign-off takes at most twelve runs from one bench, and at a release only the
+runs of the bench in ``design.json`` count for coverage and mutants. Every
+case is therefore one of those twelve runs, and a check that needs no run of
+its own is added to the end of the run nearest to it in subject. The carrier
+search that catches a wrong sine table entry, for example, ends the pss run.
 
 Reference model
 ---------------
@@ -115,9 +115,12 @@ workload        All three searches at once for one half-frame at the modem's sam
 pss             Two half-frames at the modem's sample rate. A single root 0 burst peaks   R8, one peak
                 across the 4799-to-0 wrap and clamps at 1023, with equal mantissas in     in several
                 one word, and a root 1 cell repeats. Config beats in mid-search must not  places,
-                change the result                                                         config
-                                                                                          during a
-                                                                                          search
+                change the result. Then a second search over one half-frame of a          config
+                full-scale carrier at +361.7 kHz, which NCO_FREQ 12345 turns into a       during a
+                constant, with PSS_SHIFT 10. Every position then has nearly the same      search,
+                energy, so the twelve candidates rest on the rounding of the sine table   derotation
+                entries that the phase walk reads, and one entry a few LSB off moves      table
+                them
 sss             One frame of SSS then PSS pairs of root 2 with a pi/8 turn, with other    R5, R8,
                 symbol types around them, a refused SSS_FRAMES of 129, and config beats   config
                 during the detection. Then two frames of back-to-back pairs of a strong   during a
@@ -162,18 +165,6 @@ registers       Reset values, writes with bits above each field, refused values,
                 of all three and of none, and the order of waiting packets
 =============== ========================================================================= ================
 
-The extra bench has one run:
-
-=============== ========================================================================= ================
-Run             What it does and checks                                                   Covers
-=============== ========================================================================= ================
-nco             One half-frame of a full-scale carrier at +361.7 kHz, which NCO_FREQ      derotation
-                12345 turns into a constant, with PSS_SHIFT 10. Every position then has   table
-                nearly the same energy, so the twelve candidates rest on the rounding of
-                the sine table entries that the phase walk reads, and one entry a few
-                LSB off moves them
-=============== ========================================================================= ================
-
 Same-word updates of an accumulator at close spacing happen inside every SSS
 detection by construction (the metric updates of one group walk), so the
 sss and workload runs cover the forwarding path of the read-modify-write
@@ -194,59 +185,96 @@ Run lengths
 -----------
 
 The PSS runs set the length, because a half-frame is about 594,000 core
-cycles at the modem's sample rate. The seconds are those of sign-off's bench
-check on the RTL at 8.421 ns, six runs at a time:
+cycles at the modem's sample rate. The figures are those of the bench check
+in ``signoff run signoff/cse.toml --only bench,coverage,mutants -j 4``, on
+the RTL at 8.421 ns, four runs at a time and beside the coverage and mutant
+builds:
 
 ================= ============ ============== ================ ==========
 Run               Cycles       Status packets Soft-bit beats   Seconds
 ================= ============ ============== ================ ==========
-workload          595,895      21             3,120            3.7
-pss               1,189,552    6              0                5.2
-sss               211,134      8              0                1.3
-pbch_ports        89,144       31             1,440            0.8
-pbch_boundary     121,547      25             3,840            1.0
+workload          595,895      21             3,120            4.6
+pss               1,783,344    9              0                10.2
+sss               211,134      8              0                1.6
+pbch_ports        89,144       31             1,440            1.2
+pbch_boundary     121,547      25             3,840            0.8
 ready, seed 1     47,519       79             1,440            0.3
-rf_reset          1,033,403    12             0                4.5
+rf_reset          1,033,403    12             0                7.3
 core_reset        106,971      24             580              0.7
-abort             32,352       6              720              0.3
-overrun           36,847       9              1,200            0.2
+abort             32,352       6              720              0.2
+overrun           36,847       9              1,200            0.3
 registers         3,496        120            0                0.02
-ready, seed 2     47,501       79             1,440            0.4
-nco (extra)       595,865      4              0                4.0
+ready, seed 2     47,501       79             1,440            0.5
 ================= ============ ============== ================ ==========
 
-The twelve runs of the main bench took 16.1 to 22.9 s together in our
-sign-off runs, depending on the load of the machine, within the 40 s that
-sign-off allows. The extra bench adds about 4 s.
+Sign-off's figure ``rtl_simulation_s``, the time of the twelve runs
+together, was 26.8 s in that run, 23.6 s in the CI subset named under
+Mutants and 25.4 s in ``signoff run signoff/cse.toml --only bench -j 4``,
+within the 40 s that sign-off allows. The carrier search adds 593,792 cycles to the pss run.
+
+Coverage
+--------
+
+``signoff run signoff/cse.toml --only bench,coverage,mutants -j 4`` gives
+the figures of the twelve runs. The main bench gave the same figures before
+the carrier search was added to it, which therefore reaches no line that the
+other runs miss:
+
+========== ===== ============================
+Measure    Bar   Main bench
+========== ===== ============================
+lines      90%   99.46% (2,207 of 2,219)
+branches   90%   98.66% (1,031 of 1,045)
+========== ===== ============================
+
+Of the 14 branch arms that no run takes, seven are saturation arms that the
+case signals stay clear of (the sums of the read-modify-write engine, the
+copy length, the SSS z value and the metric clamp). Two are the
+``test_mode`` arms of the reset synchronizer, which the bench holds low, and
+five are arms of control logic in the PBCH combiner and its stream, the
+status packets and the SSS detector. Sign-off lists them in
+``coverage/uncovered.txt``.
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules, of which 26 must be caught, and
-20 in control logic, of which 14 must be caught. With the cases of the four
-lanes only regenerated for two, the benches caught 23 and 16. The sss flood,
-the late START_PSS of rf_reset, the partial copy of pbch_ports and the nco
-run each catch one that survived then:
+20 in control logic, of which 14 must be caught. At a release it counts only
+the twelve runs of the main bench. With the cases of the four lanes only
+regenerated for two, the benches caught 23 and 16. The sss flood, the late
+START_PSS of rf_reset, the partial copy of pbch_ports and the carrier search
+at the end of the pss run each catch one that survived then:
 
 ====================================================== ======= ==========
 Mutant                                                 Draw    Caught by
 ====================================================== ======= ==========
 ``cse_sss.sv:462``, ``upd_take`` stuck at 1            all     sss
 ``cse_reset_sync.sv:24``, rf ``stage2`` stuck at 1     all     rf_reset
-``cse_front_end.sv:135``, bit 3 of S(45) in the fold   all     nco
+``cse_front_end.sv:135``, bit 3 of S(45) in the fold   all     pss
 ``cse_pbch.sv:885``, ``fold_core == 2'd1`` as ``2'd0`` control pbch_ports
 ====================================================== ======= ==========
 
-============ ===== ====================== ===================
-Draw         Bar   Before                 After
-============ ===== ====================== ===================
-all          26    23 of 30               26 of 30, or 27
-control      14    16 of 20               17 of 20
-============ ===== ====================== ===================
+The carrier search was first a run of a second bench. The main bench alone
+then caught 25 of 30, measured with
+``signoff run CONFIG --only coverage,mutants -j 4`` on a copy of
+``signoff/cse.toml`` without that bench, since a release run takes no
+``--only``. With the carrier search in the pss run, the second bench is
+gone and the same configuration counts at a release and in CI:
 
-The "or 27" is the ``res_valid`` mutant below, which sign-off's prover
-settled as equivalent in one of our two runs and left undecided in the
-other. The
+============ ===== ====================== ======================
+Draw         Bar   Carrier search apart   Carrier search in pss
+============ ===== ====================== ======================
+all          26    25 of 30               26 of 30, or 27
+control      14    17 of 20               17 of 20
+============ ===== ====================== ======================
+
+The figures on the right come from
+``signoff run signoff/cse.toml --only bench,coverage,mutants -j 4`` (27 of
+30) and from the CI subset
+``signoff run signoff/cse.toml --only lock,design,bench,coverage,mutants -j 4``
+(26 of 30). The difference is the ``res_valid`` mutant below, which
+sign-off's prover settled as equivalent in the first run and left undecided
+in the second, and the mutant drawn in its place was caught. The
 survivors below change no output that the interface defines, so we answer
 them with a reason rather than a test.
 
@@ -291,6 +319,11 @@ them with a reason rather than a test.
   the start clears the estimates anyway. Only the cycle from which STATE and
   BUSY see the unit stopped moves, and the interface gives no such cycle.
 
+Sign-off also sets aside ``cse_clock_gate.sv:9``, the test enable of a
+clock gate stuck at 0, because the flow holds that input at 0 outside scan.
+It proved ``cse_pbch_estimate.sv:74``, ``pilot_valid`` stuck at 1 as a load
+condition (control), equivalent in all three runs named here.
+
 Regenerating the cases
 ----------------------
 
@@ -303,8 +336,8 @@ From the repository root::
 Without ``--lanes`` the generator takes CORR_LANES from ``rtl/cse_top.sv``,
 because sign-off elaborates the RTL with that default. The cases must be
 regenerated and committed whenever a unit model or the lane count changes.
-The runs of the main bench and their plusargs are listed in the bench object
-of ``design.json``, and those of the extra bench in ``signoff/cse.toml``.
+The runs and their plusargs are listed in the bench object of
+``design.json``.
 
 Running
 -------
@@ -313,8 +346,6 @@ Sign-off builds the bench with Verilator and runs each plusargs entry from the
 repository root, with ``+period_ns`` of core_clk added. A run passes when its
 last line is ``BENCH PASS``. ``+test=NAME`` picks the case folder and
 ``+seed=N`` the ready patterns.
-
-Sign-off runs the extra bench only in the mutant and coverage checks.
 
 Weaknesses
 ----------
@@ -337,6 +368,6 @@ core cycles after the release still gave SAMPLE_GAP on the RTL and one sent
 after twelve did not, so the run's seven cycles leave three on either side.
 The sss flood counts on the detector taking a cut SSS symbol without waiting
 for the observation, and on the walk of frequency hypothesis 0 ending within
-about 8,000 beats. The nco run checks the table only at the entries that its
-carrier happens to expose in the twelve candidates. In the model, 28 of 40
+about 8,000 beats. The carrier search of the pss run checks the table only at the entries
+that its carrier happens to expose in the twelve candidates. In the model, 28 of 40
 random single-bit errors of the table changed the result.
