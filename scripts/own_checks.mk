@@ -10,6 +10,12 @@ XCHECK_NETLIST ?= $(BUILD)/synth/cse_top.v
 CLOCK_DEF      ?= $(BUILD)/cts/cse_top.def
 CLOCK_SPEF     ?=
 TIMER          ?= openroad -no_init -no_splash -exit
+HOLD_LAYOUT    ?= $(FINAL_DIR)/cse_top.odb
+HOLD_SPEF      ?= $(FINAL_DIR)/cse_top.spef
+
+# Open OpenROAD reads neither the router's database nor its SPEF, whose
+# instance names hold the SPEF's divider, so the router times them.
+HOLD_TIMER     ?= $(PNR_RUN)
 
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -17,7 +23,7 @@ KIT_MODELS  := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: own-checks scan-check xcheck xcheck-rtl xcheck-netlist clock-check
+.PHONY: own-checks scan-check xcheck xcheck-rtl xcheck-netlist clock-check hold-report
 
 # Every check runs, and any failure fails the whole
 own-checks:
@@ -78,3 +84,23 @@ clock-check:
 	    grep -E '^(corner|core_clk|rf_clk|u_|utilization|PASS|FAIL|Error)|^ +earliest' $(CHECK_DIR)/clock/$$corner.log; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "clock-check FAILED ($(CHECK_DIR)/clock)"; exit 1; fi
+
+# Ten worst hold endpoints of each mode at the fast corner, one session a mode
+hold-report:
+	@for file in $(HOLD_LAYOUT) $(HOLD_SPEF); do \
+	    test -f $$file || { echo "hold-report FAILED: no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(CHECK_DIR)/hold
+	@rm -f $(CHECK_DIR)/hold/*.txt
+	@failed=""; \
+	for mode in func shift capture; do \
+	    HOLD_MODE=$$mode HOLD_SDC=constraints/cse_$$mode.sdc HOLD_LAYOUT=$(HOLD_LAYOUT) HOLD_SPEF=$(HOLD_SPEF) \
+	        HOLD_TABLE=$(CHECK_DIR)/hold/$$mode.txt timeout $(CHECK_TIMEOUT) $(HOLD_TIMER) scripts/hold_endpoints.tcl \
+	        > $(CHECK_DIR)/hold/$$mode.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(mode|Error)|\[ERROR' $(CHECK_DIR)/hold/$$mode.log; \
+	    if [ $$status -ne 0 ] || [ ! -s $(CHECK_DIR)/hold/$$mode.txt ]; then failed="$$failed $$mode"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hold-report FAILED:$$failed ($(CHECK_DIR)/hold)"; exit 1; fi; \
+	cat $(CHECK_DIR)/hold/func.txt $(CHECK_DIR)/hold/shift.txt $(CHECK_DIR)/hold/capture.txt > $(CHECK_DIR)/hold/hold_fast.txt; \
+	cat $(CHECK_DIR)/hold/hold_fast.txt
