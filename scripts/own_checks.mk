@@ -10,6 +10,10 @@ XCHECK_NETLIST ?= $(BUILD)/synth/cse_top.v
 CLOCK_DEF      ?= $(BUILD)/cts/cse_top.def
 CLOCK_SPEF     ?=
 TIMER          ?= openroad -no_init -no_splash -exit
+ANTENNA_GDS    ?= $(FINAL_GDS)
+ANTENNA_TOP    ?= cse_top
+ANTENNA_REPORT ?=
+ANTENNA_TIMEOUT ?= 7200
 HOLD_LAYOUT    ?= $(FINAL_DIR)/cse_top.odb
 HOLD_SPEF      ?= $(FINAL_DIR)/cse_top.spef
 
@@ -23,12 +27,12 @@ KIT_MODELS  := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: own-checks scan-check xcheck xcheck-rtl xcheck-netlist clock-check hold-report
+.PHONY: own-checks scan-check xcheck xcheck-rtl xcheck-netlist clock-check antenna-check hold-report
 
 # Every check runs, and any failure fails the whole
 own-checks:
 	@failed=""; \
-	for check in scan-check xcheck-rtl xcheck-netlist clock-check; do \
+	for check in scan-check xcheck-rtl xcheck-netlist clock-check antenna-check; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks FAILED:$$failed"; exit 1; fi; \
@@ -84,6 +88,36 @@ clock-check:
 	    grep -E '^(corner|core_clk|rf_clk|u_|utilization|PASS|FAIL|Error)|^ +earliest' $(CHECK_DIR)/clock/$$corner.log; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "clock-check FAILED ($(CHECK_DIR)/clock)"; exit 1; fi
+
+# Antenna ratios with a diode counted only from the layer that joins it.
+# The kit's deck credits a diode that only a higher metal reaches, so a
+# stricter copy is made on each run, and a deck that took no edit stops it.
+# The deck resolves a relative report path from the GDS folder and exits
+# with 0 when it cannot write the report, so paths are absolute and the
+# log is searched.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+antenna-check:
+	@mkdir -p $(CHECK_DIR)/antenna
+	@rm -f $(CHECK_DIR)/antenna/antenna.txt
+	@report=$(if $(ANTENNA_REPORT),$(ANTENNA_REPORT),$(abspath $(CHECK_DIR))/antenna/antenna.lyrdb); \
+	if [ -z "$(ANTENNA_REPORT)" ]; then \
+	    test -f $(ANTENNA_GDS) || { echo "antenna-check FAILED: no GDS at $(ANTENNA_GDS)"; exit 1; }; \
+	    sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	        -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	        $(ANTENNA_DECKS)/antenna.drc > $(CHECK_DIR)/antenna/strict.drc; \
+	    for edit in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' "script_dir = '$(ANTENNA_DECKS)'"; do \
+	        grep -qF "$$edit" $(CHECK_DIR)/antenna/strict.drc || { echo "antenna-check FAILED: the kit's deck took no edit to $$edit"; exit 1; }; \
+	    done; \
+	    rm -f $$report; \
+	    echo "antenna-check: strict deck on $(ANTENNA_GDS), top cell $(ANTENNA_TOP)"; \
+	    timeout $(ANTENNA_TIMEOUT) klayout -b -r $(CHECK_DIR)/antenna/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	        -rd topcell=$(ANTENNA_TOP) -rd report=$$report -rd threads=4 > $(CHECK_DIR)/antenna/antenna.log 2>&1 \
+	        || { echo "antenna-check FAILED: the deck stopped with exit $$? ($(CHECK_DIR)/antenna/antenna.log)"; exit 1; }; \
+	    ! grep -m 1 '^ERROR' $(CHECK_DIR)/antenna/antenna.log || { echo "antenna-check FAILED ($(CHECK_DIR)/antenna/antenna.log)"; exit 1; }; \
+	fi; \
+	python3 scripts/antenna_table.py --deck $(ANTENNA_DECKS)/antenna.drc --report $$report --table $(CHECK_DIR)/antenna/antenna.txt \
+	    || { echo "antenna-check FAILED ($(CHECK_DIR)/antenna/antenna.txt)"; exit 1; }
 
 # Ten worst hold endpoints of each mode at the fast corner, one session a mode
 hold-report:
