@@ -1,14 +1,17 @@
 Figurine-CSE checks beside sign-off
 ===================================
 
-Sign-off judges the RTL, the netlists and the layout, but three things that
+Sign-off judges the RTL, the netlists and the layout, but four things that
 we need before a release are outside it: that every scan chain shifts with
 the length that stitching reported, that no control output of the block is
-ever unknown after a reset, and that the clock tree gives the SRAMs the early
-clock that the plan is built on. Each has a make target of its own, and
-``make own-checks`` runs all three and fails if any of them fails. A check
-that cannot run (a missing file, a line it cannot read, a crash, or a run
-longer than ``CHECK_TIMEOUT``, 900 s) fails too.
+ever unknown after a reset, that the clock tree gives the SRAMs the early
+clock that the plan is built on, and that no gate collects more charge
+than the kit allows before a diode is joined to it. Each has a make target
+of its own, and ``make own-checks`` runs all four and fails if any of them
+fails. A check that cannot run (a missing file, a line it cannot read, a
+crash, or a run longer than ``CHECK_TIMEOUT``, 900 s) fails too. Beside
+them, ``make hold-report`` lists the worst hold endpoints at the fast
+corner, which helps when hold is worked on but judges nothing.
 
 ============== =========================================================== ====================================
 Target         Checks                                                      Input (make variable, default)
@@ -19,7 +22,12 @@ xcheck-rtl     re_ready, st_valid, sb_valid and valid data never x or z    ``des
 xcheck-netlist the same on a netlist                                       ``XCHECK_NETLIST``, ``build/cse/synth/cse_top.v``
 clock-check    insertion delay, skew, SRAM clock advance, utilization      ``CLOCK_DEF``, ``build/cse/cts/cse_top.def``;
                                                                            ``CLOCK_SPEF``, none
+antenna-check  antenna ratios, with a diode counted only from the layer    ``ANTENNA_GDS``, ``build/cse/final/cse_top.gds``;
+               that joins it                                               ``ANTENNA_TOP``, ``cse_top``;
+                                                                           ``ANTENNA_REPORT``, none
 own-checks     all of the above
+hold-report    ten worst hold endpoints of each mode at the fast corner    ``HOLD_LAYOUT``, ``build/cse/final/cse_top.odb``;
+               (a report, not a check)                                     ``HOLD_SPEF``, ``build/cse/final/cse_top.spef``
 ============== =========================================================== ====================================
 
 Logs go to ``build/cse/checks/`` (``CHECK_DIR``). Once the layout is
@@ -187,3 +195,145 @@ u_sss_bank    1.738      0.723 to 0.824             fail
 That trial gave core_clk an insertion delay of 2.424 to 2.640 ns (skew
 0.216 ns), rf_clk 0.822 to 0.836 ns, and a utilization of 57.4% by the plan
 and 53.1% over the whole core. The figures are from estimated parasitics.
+
+Antenna ratios
+--------------
+
+The kit's antenna deck takes every gate and divides the metal and via area
+connected to it by its gate area, layer by layer and summed from Metal1
+upward. A sum must stay below 200 for metal (Ant.b) and 20 for vias
+(Ant.d). A net that holds a diffusion of more than 0.16 um² counts as
+protected by a diode and gets 20,000 and 500 instead (Ant.e, Ant.f). In a
+routed block that diffusion is nearly always the drain of the driving
+cell. The deck decides this once for the whole net, though, so a gate
+whose driver is reached only through Metal3 still gets the diode limits
+for the Metal1 and Metal2 that were etched before Metal3 joined it.
+
+``antenna-check`` runs a stricter copy of the kit's deck. A sed command in
+``scripts/own_checks.mk`` writes it to ``build/cse/checks/antenna/strict.drc``
+on every run, so no copy of the kit's deck is kept in the repository. The
+edits set the diode flag to 0 everywhere, so every ratio is held to the
+limits without a diode, and they make a layer's area count only while no
+diode of more than 0.16 um² is joined through that layer and the ones
+below it. A diode thus protects a gate from the layer that connects it
+upward. The target stops if one of the edits did not take, because a
+changed deck would otherwise run without them.
+
+KLayout runs the copy on ``ANTENNA_GDS`` with four threads, and
+``scripts/antenna_table.py`` reads its report into
+``build/cse/checks/antenna/antenna.txt``. The table has one row for each
+flagged gate shape and rule, with the layers that flag it, the largest
+ratio as the deck reports it, the limit, and the centre of the gate in
+um. The limits are read as the deck reads them, from the rule files that
+it names (``Ant_b`` = 200 and ``Ant_d`` = 20 of
+``sg13g2_tech_default.json``, which wins the deck's merge), and the table
+prints them. The target fails if a ratio is above its limit, or if a rule
+without a ratio (the diode size and well rules Ant.g, Ant.h and Ant.i)
+has any item. An item exactly at the limit is listed but passes.
+
+The target also fails when KLayout exits with an error, when its log holds
+an ``ERROR`` line (it exits with 0 when it cannot write the report), and
+when the report is missing, is not XML, lacks one of the deck's rule
+categories, holds an item it cannot read, or states a limit other than the
+kit's. Note that the deck writes a relative report path beside the GDS, so
+the target passes absolute paths. The deck runs for more than 20 minutes on
+this block, so it has a time limit of its own, ``ANTENNA_TIMEOUT``
+(7200 s). With ``ANTENNA_REPORT=FILE`` the target skips the run and reads
+an existing report.
+
+=============================================== ===================== ======
+GDS                                             Flagged               Result
+=============================================== ===================== ======
+routed base layout of run 10                    none                  pass
+``tests/cases/antenna/probe_gds.py``, strict    2 gates, 14 items     fail
+the same probe, the kit's own deck              1 gate, 7 items       fail
+=============================================== ===================== ======
+
+On the base layout the report held all 31 rule categories and no item,
+so by this measure no net needs a diode. ``make antenna-check`` took
+21 minutes on it, on one core for most of the time, and peaked at 3.1 GB.
+
+The probe is a GDS of three transistors with a gate of 0.2 um² each. The
+first has a 10 x 10 um Metal1 plate on its poly and no diode (ratio 500),
+the second the same plate with a 1 um² n+ diode that only Metal2 joins to
+it, and the third a 5 x 5 um plate (ratio 125). We made it with
+``klayout -b -r tests/cases/antenna/probe_gds.py -rd
+gds_out=build/cse/checks/antenna_probe.gds`` and ran ``make antenna-check
+ANTENNA_GDS=build/cse/checks/antenna_probe.gds ANTENNA_TOP=antenna_probe``,
+which failed in 4.5 s with:
+
+.. code-block:: text
+
+    rule   layers                     ratio   limit     x (um)     y (um)  cell
+    Ant.b  Metal1 to TopMetal2        500.0     200      1.000      0.500  antenna_probe
+    Ant.b  Metal1 to TopMetal2        500.0     200     41.000      0.500  antenna_probe
+    FAIL: 2 of 2 shapes over the kit's limit (14 items)
+
+The kit's own deck flagged only the first gate, because it credits the
+second gate's diode. Reading the probe's report with ``ANTENNA_REPORT``
+failed in the same way. Reading a report cut off after 3,000 bytes, one
+without the Ant.b_Metal3 category, and a missing file failed as well.
+
+Fast-corner hold endpoints
+--------------------------
+
+``scripts/hold_endpoints.tcl`` lists the ten worst hold endpoints of one
+mode at the fast corner (1.32 V, −40 C for the cells, −55 C for the SRAM)
+and the worst setup slack there. ``make hold-report`` runs it once for
+each mode, each in a session of its own, and writes the three lists to
+``build/cse/checks/hold/hold_fast.txt``. Sign-off's slack check stays the
+judge of timing. The report is meant for finding the paths to work on.
+
+The script reads the final database, the fast Liberty, the final SPEF and
+the mode's SDC, with the clock tree counted as built, as the hand-off
+views do. The port budgets then count from the tree's mean arrival. It is
+run by the router, since open OpenROAD reads neither the router's
+database nor its SPEF (with the DEF instead, 47,428 drivers stayed without
+parasitics, because names such as ``u_sss/_10018_`` hold the SPEF's
+divider). The report fails when the layout, an SDC or the SPEF cannot be
+read, when any driver has no or only partial parasitics, and when a mode
+has no hold or setup path. We saw each of these fail once: a missing
+SPEF, a SPEF cut off before its end (``STA-1670``), a SPEF without one
+net (``1 drivers without and 0 with partial parasitics``), an SDC that
+ends inside a command (``STA-0341``) and an empty SDC (``no hold
+paths``).
+
+On the routed base layout of run 10 the report took 6 s for all three
+modes:
+
+======= ========= =========================================================== ============== ==========
+Mode    Hold (ns) Worst endpoint                                              From           Setup (ns)
+======= ========= =========================================================== ============== ==========
+func    +0.078    ``u_pss_accum/u_pss_bank2.u_macro/A_DIN[41]``               its data flop  +3.050
+shift   +0.076    ``u_pss_corr/g_lane[1].u_lane.result_q[4]$_DFFE_PP_/SCD``   ``scan_in[4]`` +8.882
+capture +0.076    ``u_pss_corr/g_lane[1].u_lane.result_q[4]$_DFFE_PP_/SCD``   ``scan_in[4]`` +8.882
+======= ========= =========================================================== ============== ==========
+
+In functional mode all ten are data inputs of the PSS banks 2 and 3 and the
+SSS bank, at +0.078 to +0.086 ns. In the two test modes the scan input
+comes first and the same SRAM inputs follow.
+
+Sign-off gave +0.089 ns in functional mode and +0.072 ns in both test modes
+at the fast corner. The difference lies in the parasitics. Sign-off
+extracts its own for each corner, with via resistances and a capacitance
+scaled for the fast corner (its fast SPEF states ``C_UNIT 0.88 PF``), while
+the flow's SPEF is one nominal extraction. Both sessions read the same SDC
+files, which source the same arrival helper. With sign-off's fast SPEF
+(``build/signoff/cse/parasitics/fast_1p32V_m40C.spef`` after a whole run)
+as ``HOLD_SPEF``, the report gave exactly sign-off's figures and worst
+endpoints:
+
+======================== ============ ===================== ================
+Worst slack (ns)         Flow's SPEF  Sign-off's fast SPEF  Sign-off, run 10
+======================== ============ ===================== ================
+func, hold               +0.078       +0.089                +0.089
+shift and capture, hold  +0.076       +0.072                +0.072
+func, setup              +3.050       +3.057                +3.057
+shift and capture, setup +8.882       +8.886                +8.886
+======================== ============ ===================== ================
+
+For example, on the path to ``u_pss_bank2`` A_DIN[41], sign-off's
+parasitics bring the clock to the launching flop 0.029 ns later and to the
+macro's A_CLK 0.003 ns later, and the slack rises from +0.078 to
++0.098 ns. Its functional worst is then the PBCH ring 0 input A_DIN[46]
+at +0.089 ns, as in sign-off.
