@@ -300,8 +300,9 @@ clean-flow:
 include scripts/own_checks.mk
 
 # Whole sign-off: every stage rebuilt from the sources to the GDS, the
-# sign-off command, then the project's own checks. Both always run, and
-# either failing fails the target.
+# sign-off command, then the project's own checks and the fast corner's
+# hold endpoints on sign-off's own parasitics. All always run, and any
+# failing fails the target.
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -309,6 +310,7 @@ signoff:
 	$(MAKE) gds views stage-timing
 	signoff run signoff/cse.toml -j 8 --out build/signoff/cse $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own-checks CLOCK_SPEF=$(FINAL_DIR)/cse_top.spef CLOCK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) hold-report HOLD_SPEF=build/signoff/cse/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status
 
 # Continuous integration: unit tests, the sign-off command's function checks,

@@ -11,6 +11,16 @@ CLOCK_DEF      ?= $(BUILD)/cts/cse_top.def
 CLOCK_SPEF     ?=
 TIMER          ?= openroad -no_init -no_splash -exit
 MODEL_TIMER    ?= sta -no_init -exit
+ANTENNA_GDS    ?= $(FINAL_GDS)
+ANTENNA_TOP    ?= cse_top
+ANTENNA_REPORT ?=
+ANTENNA_TIMEOUT ?= 7200
+HOLD_LAYOUT    ?= $(FINAL_DIR)/cse_top.odb
+HOLD_SPEF      ?= $(FINAL_DIR)/cse_top.spef
+
+# Open OpenROAD reads neither the router's database nor its SPEF, whose
+# instance names hold the SPEF's divider, so the router times them.
+HOLD_TIMER     ?= $(PNR_RUN)
 
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -18,12 +28,12 @@ KIT_MODELS  := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: own-checks scan-check xcheck xcheck-rtl xcheck-netlist clock-check model-check
+.PHONY: own-checks scan-check xcheck xcheck-rtl xcheck-netlist clock-check model-check antenna-check hold-report
 
 # Every check runs, and any failure fails the whole
 own-checks:
 	@failed=""; \
-	for check in scan-check xcheck-rtl xcheck-netlist clock-check model-check; do \
+	for check in scan-check xcheck-rtl xcheck-netlist clock-check model-check antenna-check; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks FAILED:$$failed"; exit 1; fi; \
@@ -108,3 +118,53 @@ model-check:
 	    grep -v '^'$$corner': ' $$out.txt; grep -m5 '^'$$corner': ' $$out.txt; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "model-check FAILED ($(CHECK_DIR)/model)"; exit 1; fi
+
+# Antenna ratios with a diode counted only from the layer that joins it.
+# The kit's deck credits a diode that only a higher metal reaches, so a
+# stricter copy is made on each run, and a deck that took no edit stops it.
+# The deck resolves a relative report path from the GDS folder and exits
+# with 0 when it cannot write the report, so paths are absolute and the
+# log is searched.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+antenna-check:
+	@mkdir -p $(CHECK_DIR)/antenna
+	@rm -f $(CHECK_DIR)/antenna/antenna.txt
+	@report=$(if $(ANTENNA_REPORT),$(ANTENNA_REPORT),$(abspath $(CHECK_DIR))/antenna/antenna.lyrdb); \
+	if [ -z "$(ANTENNA_REPORT)" ]; then \
+	    test -f $(ANTENNA_GDS) || { echo "antenna-check FAILED: no GDS at $(ANTENNA_GDS)"; exit 1; }; \
+	    sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	        -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	        $(ANTENNA_DECKS)/antenna.drc > $(CHECK_DIR)/antenna/strict.drc; \
+	    for edit in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' "script_dir = '$(ANTENNA_DECKS)'"; do \
+	        grep -qF "$$edit" $(CHECK_DIR)/antenna/strict.drc || { echo "antenna-check FAILED: the kit's deck took no edit to $$edit"; exit 1; }; \
+	    done; \
+	    rm -f $$report; \
+	    echo "antenna-check: strict deck on $(ANTENNA_GDS), top cell $(ANTENNA_TOP)"; \
+	    timeout $(ANTENNA_TIMEOUT) klayout -b -r $(CHECK_DIR)/antenna/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	        -rd topcell=$(ANTENNA_TOP) -rd report=$$report -rd threads=4 > $(CHECK_DIR)/antenna/antenna.log 2>&1 \
+	        || { echo "antenna-check FAILED: the deck stopped with exit $$? ($(CHECK_DIR)/antenna/antenna.log)"; exit 1; }; \
+	    ! grep -m 1 '^ERROR' $(CHECK_DIR)/antenna/antenna.log || { echo "antenna-check FAILED ($(CHECK_DIR)/antenna/antenna.log)"; exit 1; }; \
+	fi; \
+	python3 scripts/antenna_table.py --deck $(ANTENNA_DECKS)/antenna.drc --report $$report --table $(CHECK_DIR)/antenna/antenna.txt \
+	    || { echo "antenna-check FAILED ($(CHECK_DIR)/antenna/antenna.txt)"; exit 1; }
+
+# Ten worst hold endpoints of each mode at the fast corner, one session a mode
+hold-report:
+	@for file in $(HOLD_LAYOUT) $(HOLD_SPEF); do \
+	    test -f $$file || { echo "hold-report FAILED: no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(CHECK_DIR)/hold
+	@rm -f $(CHECK_DIR)/hold/*.txt
+	@failed=""; \
+	for mode in func shift capture; do \
+	    HOLD_MODE=$$mode HOLD_SDC=constraints/cse_$$mode.sdc HOLD_LAYOUT=$(HOLD_LAYOUT) HOLD_SPEF=$(HOLD_SPEF) \
+	        HOLD_TABLE=$(CHECK_DIR)/hold/$$mode.txt timeout $(CHECK_TIMEOUT) $(HOLD_TIMER) scripts/hold_endpoints.tcl \
+	        > $(CHECK_DIR)/hold/$$mode.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(mode|Error)|\[ERROR' $(CHECK_DIR)/hold/$$mode.log; \
+	    if [ $$status -ne 0 ] || [ ! -s $(CHECK_DIR)/hold/$$mode.txt ]; then failed="$$failed $$mode"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hold-report FAILED:$$failed ($(CHECK_DIR)/hold)"; exit 1; fi; \
+	cat $(CHECK_DIR)/hold/func.txt $(CHECK_DIR)/hold/shift.txt $(CHECK_DIR)/hold/capture.txt > $(CHECK_DIR)/hold/hold_fast.txt; \
+	cat $(CHECK_DIR)/hold/hold_fast.txt
