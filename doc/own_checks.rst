@@ -365,7 +365,9 @@ database nor its SPEF (with the DEF instead, 47,428 drivers stayed without
 parasitics, because names such as ``u_sss/_10018_`` hold the SPEF's
 divider). The report fails when the layout, an SDC or the SPEF cannot be
 read, when any driver has no or only partial parasitics, and when a mode
-has no hold or setup path. We saw each of these fail once: a missing
+has no hold or setup path. An open output, such as each of the 836
+outputs of the spare cells, drives no net and is counted apart rather than
+as missing parasitics. We saw each of these fail once: a missing
 SPEF, a SPEF cut off before its end (``STA-1670``), a SPEF without one
 net (``1 drivers without and 0 with partial parasitics``), an SDC that
 ends inside a command (``STA-0341``) and an empty SDC (``no hold

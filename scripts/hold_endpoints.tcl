@@ -29,10 +29,38 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> missing partial]} {
+# An open output, such as a spare cell's, drives no net and has nothing
+# to annotate.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> listed pins partial]} {
     error "cannot read the parasitic annotation report"
 }
+set missing 0
+set open 0
+foreach pin [split [string trim $pins] "\n"] {
+    set pin [string trim $pin]
+    if {$pin eq ""} {
+        continue
+    }
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "no instance for the unannotated driver $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        error "no pin for the unannotated driver $pin"
+    }
+    if {[$iterm getNet] eq "NULL"} {
+        incr open
+    } else {
+        incr missing
+    }
+}
+if {$missing + $open != $listed} {
+    error "read $missing + $open of $listed unannotated drivers"
+}
+puts "parasitics: $open open outputs without a net"
 if {$missing + $partial > 0} {
     error "$missing drivers without and $partial with partial parasitics from $spef"
 }
