@@ -46,7 +46,7 @@ VIEWS_DIR  := $(BUILD)/views
 VIEWS      := $(VIEWS_DIR)/cse_top_slow.lib $(VIEWS_DIR)/cse_top_fast.lib
 
 .PHONY: all synth floorplan place timing equiv early check-floorplan picture ci-flow clean-flow FORCE
-.PHONY: cts route final gds views stage-timing layout-picture signoff
+.PHONY: cts route final gds views stage-timing layout-picture signoff eco eco-equiv
 
 all: place timing
 
@@ -180,6 +180,60 @@ $(VIEWS_DIR)/cse_top_%.lib: $(FINAL_DEF) flow/views.tcl constraints/cse_func.sdc
 	STAGE_IN=$(FINAL_DIR)/cse_top.odb SPEF_IN=$(FINAL_DIR)/cse_top.spef VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* \
 	    $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1
 views: $(VIEWS)
+
+# Timing ECO of revision B, core_clk at 8.138 ns, on the routed base. ECO_IN
+# may name another copy of the base's final database, with its DEF, GDS,
+# netlist and SPEF beside it. A miss is a slack under the margins.
+ECO_BUILD  := $(BUILD)-eco
+ECO_IN     ?= $(FINAL_DIR)/cse_top.odb
+ECO_BASE   := $(basename $(ECO_IN))
+ECO_FINAL  := $(ECO_BUILD)/final
+ECO_DEF    := $(ECO_FINAL)/cse_top.def
+ECO_GDS    := $(ECO_FINAL)/cse_top.gds
+ECO_SETUP_MARGIN ?= 0.0
+ECO_HOLD_MARGIN  ?= 0.0
+ECO_ROUNDS ?= 3
+
+$(FINAL_DIR)/cse_top.odb $(FINAL_DIR)/cse_top.v $(FINAL_DIR)/cse_top.spef: $(FINAL_DEF)
+
+$(ECO_DEF): $(ECO_IN) $(ECO_BASE).def $(ECO_BASE).v $(ECO_BASE).spef flow/eco.tcl flow/load_modes.tcl \
+            flow/config.tcl $(MODE_SDC) constraints/cse_func_eco.sdc
+	rm -rf $(ECO_BUILD) && mkdir -p $(ECO_BUILD)
+	STAGE_IN=$(ECO_IN) ECO_DIR=$(ECO_BUILD) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_ROUNDS=$(ECO_ROUNDS) $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1
+$(ECO_FINAL)/cse_top.odb $(ECO_FINAL)/cse_top.v $(ECO_FINAL)/cse_top.spef: $(ECO_DEF)
+
+# An unchanged layout keeps the base's GDS
+$(ECO_GDS): $(ECO_DEF) $(ECO_BASE).gds flow/gds.py
+	if cmp -s $(ECO_DEF) $(ECO_BASE).def; then cp $(ECO_BASE).gds $@; else \
+	klayout -b -r flow/gds.py -rd def_in=$(ECO_DEF) -rd gds_out=$@ -rd layer_map=$(PLATFORM)/sg13g2.map \
+	    -rd lefs="$(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(SRAM).lef" \
+	    -rd cells="$(PLATFORM)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds" \
+	    > $(ECO_FINAL)/gds.log 2>&1; fi
+
+# Each round's netlist and the final one against the base netlist, scan
+# ports taken off both. The rounds are known only once the layout is done,
+# so a second make call checks them.
+ECO_EQUIV  := $(ECO_BUILD)/equiv
+ECO_PROVED  = $(patsubst $(ECO_BUILD)/rounds/%.v,$(ECO_EQUIV)/%/pass,$(wildcard $(ECO_BUILD)/rounds/round_*.v)) \
+              $(ECO_EQUIV)/final/pass
+
+define eco_equiv
+	@mkdir -p $(ECO_BUILD)/equiv-input
+	python3 scripts/strip_ports.py $(ECO_BASE).v $(ECO_BUILD)/equiv-input/base.v 'scan_in' 'scan_out'
+	python3 scripts/strip_ports.py $< $(ECO_BUILD)/equiv-input/$(notdir $(@D)).v 'scan_in' 'scan_out'
+	$(call EQUIV_NETLIST_RUN,$(@D),$(ECO_BUILD)/equiv-input/base.v,$(ECO_BUILD)/equiv-input/$(notdir $(@D)).v,$(SLOW_LIBS))
+	touch $@
+endef
+$(ECO_EQUIV)/round_%/pass: $(ECO_BUILD)/rounds/round_%.v $(ECO_BASE).v scripts/strip_ports.py tools/tools.mk
+	$(eco_equiv)
+$(ECO_EQUIV)/final/pass: $(ECO_FINAL)/cse_top.v $(ECO_BASE).v scripts/strip_ports.py tools/tools.mk
+	$(eco_equiv)
+
+eco: $(ECO_GDS)
+	$(MAKE) --no-print-directory eco-equiv
+	cat $(ECO_BUILD)/changes.txt
+eco-equiv: $(ECO_PROVED)
 
 # Equivalence of the placed netlist, scan ports taken off, with the RTL
 $(STAMPS)/equiv: $(PLACED_V) $(SOURCES) scripts/strip_ports.py tools/tools.mk FORCE

@@ -1,0 +1,508 @@
+# Timing ECO of revision B, core_clk at 8.138 ns, on the routed base
+
+source flow/load_modes.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set base [file rootname $::env(STAGE_IN)]
+set eco_dir $::env(ECO_DIR)
+set setup_floor $::env(ECO_SETUP_MARGIN)
+set hold_floor $::env(ECO_HOLD_MARGIN)
+set max_rounds $::env(ECO_ROUNDS)
+file mkdir $eco_dir/rounds $eco_dir/final
+
+set ::clock_tree_built 1
+set cse_core_period 8.138
+foreach mode {func shift capture} {
+    add_mode $mode
+}
+read_sdc -mode func constraints/cse_func_eco.sdc
+set_dont_use $dont_use_cells
+
+# Corner parasitics. Sign-off times the slow corner with maximum and the
+# fast one with minimum RC, but the kit ships nominal extraction rules only.
+# Its rule sets for Magic lie about 12% either side, so the slow scenes read
+# every capacitance 12% higher and the fast scenes 12% lower.
+proc read_parasitics {spef} {
+    global eco_dir
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+            error "$spef has no *C_UNIT 1 PF line"
+        }
+        set channel [open $eco_dir/parasitics_$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+        foreach scene [get_scenes] {
+            if {[string match *_$corner [get_name $scene]]} {
+                read_spef -corner [get_name $scene] $eco_dir/parasitics_$corner.spef
+            }
+        }
+    }
+}
+
+proc worst {delay scene} {
+    set ends [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1]
+    if {![llength $ends]} {
+        return "-"
+    }
+    format %.3f [get_property [lindex $ends 0] slack]
+}
+
+# Endpoints under a floor in any scene, each with its worst slack and
+# scene. Path ends live only until the next search, so pins are kept.
+proc misses {delay floor} {
+    set found {}
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        foreach end [find_timing_paths -path_delay $delay -scenes $name -slack_max $floor \
+                -sort_by_slack -group_path_count 100000 -endpoint_path_count 1] {
+            set slack [get_property $end slack]
+            set pin [get_full_name [get_property $end endpoint]]
+            if {$slack >= $floor} {
+                continue
+            }
+            if {![dict exists $found $pin] || $slack < [lindex [dict get $found $pin] 0]} {
+                dict set found $pin [list $slack $name [get_property $end endpoint]]
+            }
+        }
+    }
+    return $found
+}
+
+proc report_state {file title} {
+    global setup_floor hold_floor
+    set lines [list $title "" [format "%-14s %9s %9s" scene setup hold]]
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        lappend lines [format "%-14s %9s %9s" $name [worst max $name] [worst min $name]]
+    }
+    lappend lines "" "setup misses under $setup_floor ns: [dict size [misses max $setup_floor]]"
+    lappend lines "hold misses under $hold_floor ns: [dict size [misses min $hold_floor]]"
+    puts [join $lines \n]
+    with_output_to_variable details {
+        report_tns -digits 3
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+        report_checks -path_delay max -scenes func_slow -group_path_count 10 -endpoint_path_count 1 -format end
+        report_checks -path_delay max -scenes func_slow -fields {fanout cap slew} -digits 3
+        report_checks -path_delay min -scenes func_fast -group_path_count 10 -endpoint_path_count 1 -format end
+        report_checks -path_delay min -scenes func_fast -fields {fanout cap slew} -digits 3
+    }
+    set channel [open $file w]
+    puts $channel [join $lines \n]
+    puts $channel $details
+    close $channel
+}
+
+read_parasitics $base.spef
+report_state $eco_dir/timing_base.rpt "Base at core_clk 8.138 ns, [file tail $base].spef"
+set setup_misses [misses max $setup_floor]
+set hold_misses [misses min $hold_floor]
+
+# Nothing to mend: the base passes through unchanged. A copy keeps its
+# source's date, which make would take for out of date.
+if {![dict size $setup_misses] && ![dict size $hold_misses]} {
+    foreach suffix {odb def v spef} {
+        file copy -force $base.$suffix $eco_dir/final/cse_top.$suffix
+        file mtime $eco_dir/final/cse_top.$suffix [clock seconds]
+    }
+    set channel [open $eco_dir/changes.txt w]
+    puts $channel "Timing ECO of cse_top at core_clk 8.138 ns on $base.odb"
+    puts $channel "No endpoint is under $setup_floor ns of setup or $hold_floor ns of hold in any scene (timing_base.rpt)."
+    puts $channel "No change: cells added 0, resized 0, rewired 0, moved 0, nets rerouted 0."
+    puts $channel "final/ holds copies of the base's database, DEF, netlist and SPEF, and make adds its GDS."
+    close $channel
+    puts "eco: no change"
+    exit
+}
+
+# Frozen cells: the clock network, every register and macro, and all that
+# the base set dont_touch (the SRAM clock branches, the test clock legs).
+# The spare gates are dont_touch too, and are taken from their own pool.
+set frozen {}
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} {
+        continue
+    }
+    incr cells
+    if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
+        dict set frozen $inst 1
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        foreach iterm [$net getITerms] {
+            dict set frozen [$iterm getInst] 1
+        }
+    }
+}
+set budget [expr {int(0.02 * $cells)}]
+puts "eco: $cells cells, [dict size $frozen] frozen, at most $budget changed"
+
+# Free spares by master: named spare_*, output open
+set spares {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    set open 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set open 0
+        }
+    }
+    if {$open} {
+        dict lappend spares [[$inst getMaster] getName] $inst
+    }
+}
+puts "eco: free spares [dict map {master insts} $spares {llength $insts}]"
+
+# A spare gate stands at most this far (um, Manhattan) from what it mends
+set spare_reach 250.0
+set stronger {
+    sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4
+    sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4
+}
+
+proc odb_pin {name} {
+    global block
+    set slash [string last / $name]
+    if {$slash < 0} {
+        return [$block findBTerm $name]
+    }
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    $inst findITerm [string range $name [expr {$slash + 1}] end]
+}
+
+proc pin_place {pin} {
+    global dbu
+    if {[string match *dbBTerm* $pin]} {
+        set box [$pin getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    lassign [$pin getAvgXY] found x y
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+# Shortfall of every endpoint under its floor, setup and hold together
+proc shortfall {} {
+    global setup_floor hold_floor
+    set total 0.0
+    foreach {delay floor} [list max $setup_floor min $hold_floor] {
+        dict for {pin entry} [misses $delay $floor] {
+            set total [expr {$total + $floor - [lindex $entry 0]}]
+        }
+    }
+    return $total
+}
+
+# Edits go through a journal, so that one that does not lower the
+# shortfall is taken back. The timer prices a rewired net by estimate
+# until the round's extraction.
+proc begin_edit {} {
+    global journal
+    set journal {}
+}
+
+proc rewire {term net} {
+    global journal touched
+    set old [$term getNet]
+    lappend journal [list term $term $old]
+    if {$old ne "NULL"} {
+        dict set touched $old 1
+        $term disconnect
+    }
+    if {$net ne "NULL"} {
+        dict set touched $net 1
+        $term connect $net
+    }
+}
+
+proc new_net {} {
+    global block round net_count journal
+    set net [odb::dbNet_create $block eco_r${round}_net[incr net_count]]
+    lappend journal [list net $net]
+    return $net
+}
+
+# Nearest free spare of a master within reach, taken out of the pool.
+# Spares and their tie nets are dont_touch, which the database enforces on
+# every connection, so the flags are lifted here and set again after the
+# round.
+proc take_spare {master x y} {
+    global spares spare_reach dbu journal held
+    set best ""
+    set best_distance $spare_reach
+    foreach inst [expr {[dict exists $spares $master] ? [dict get $spares $master] : {}}] {
+        lassign [$inst getLocation] sx sy
+        set distance [expr {abs($sx / double($dbu) - $x) + abs($sy / double($dbu) - $y)}]
+        if {$distance <= $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $best]
+    lappend journal [list spare $best $master]
+    $best setDoNotTouch 0
+    lappend held $best
+    foreach iterm [$best getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    return $best
+}
+
+proc undo_edit {} {
+    global journal spares
+    foreach entry [lreverse $journal] {
+        switch [lindex $entry 0] {
+            term {
+                lassign $entry kind term old
+                $term disconnect
+                if {$old ne "NULL"} {
+                    $term connect $old
+                }
+            }
+            net {
+                odb::dbNet_destroy [lindex $entry 1]
+            }
+            spare {
+                lassign $entry kind inst master
+                dict lappend spares $master $inst
+            }
+        }
+    }
+}
+
+# Tie nets of a spare's inputs, by pin
+proc ties {spare} {
+    set found {}
+    foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set found [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    return $found
+}
+
+# Hold: a spare buffer in front of the endpoint
+proc pad_hold {name} {
+    set endpoint [odb_pin $name]
+    if {[string match *dbITerm* $endpoint] && [[$endpoint getInst] isDoNotTouch]} {
+        return ""
+    }
+    set net [$endpoint getNet]
+    set spare [take_spare sg13g2_buf_1 {*}[pin_place $endpoint]]
+    if {$spare eq ""} {
+        return ""
+    }
+    set padded [new_net]
+    rewire [$spare findITerm A] $net
+    rewire $endpoint $padded
+    rewire [$spare findITerm X] $padded
+    list [list rewired [$spare getName] "hold buffer in front of $name"]
+}
+
+# Setup: a weak inverter or buffer hands its nets to a stronger spare, and
+# its own inputs take the spare's ties, so it becomes a spare in turn
+proc swap_stronger {inst} {
+    global stronger dbu
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    set spare [take_spare [dict get $stronger $master] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$spare eq ""} {
+        return ""
+    }
+    set tie_nets [ties $spare]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        rewire $iterm [expr {[dict exists $tie_nets $pin] ? [dict get $tie_nets $pin] : "NULL"}]
+        rewire [$spare findITerm $pin] $net
+    }
+    list [list rewired [$spare getName] "takes the place of [$inst getName] ($master)"] \
+        [list rewired [$inst getName] "tied off as a spare"]
+}
+
+# Setup: a spare buffer takes the loads of the net but the one on the path
+# and those of dont_touch cells
+proc offload {driver keep} {
+    set net [$driver getNet]
+    set moved {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && $iterm ne $keep && ![[$iterm getInst] isDoNotTouch]} {
+            lappend moved $iterm
+        }
+    }
+    if {[llength $moved] < 2} {
+        return ""
+    }
+    set spare [take_spare sg13g2_buf_4 {*}[pin_place $driver]]
+    if {$spare eq ""} {
+        return ""
+    }
+    set split [new_net]
+    rewire [$spare findITerm A] $net
+    rewire [$spare findITerm X] $split
+    foreach iterm $moved {
+        rewire $iterm $split
+    }
+    list [list rewired [$spare getName] "drives [llength $moved] loads of [$net getName]"]
+}
+
+# One edit, kept if it lowers the shortfall. Gives the instances it changed.
+proc try_edit {command} {
+    global touched changes
+    set before [shortfall]
+    set saved $touched
+    begin_edit
+    set made [{*}$command]
+    if {![llength $made]} {
+        undo_edit
+        set touched $saved
+        return 0
+    }
+    if {[shortfall] >= $before} {
+        undo_edit
+        set touched $saved
+        return 0
+    }
+    lappend changes {*}$made
+    llength $made
+}
+
+# Cells on the worst late path to an endpoint, longest stage first, until
+# an edit with a spare gains
+proc mend_setup {endpoint scene} {
+    global frozen stronger done
+    set end [lindex [find_timing_paths -to $endpoint -path_delay max -scenes $scene -sort_by_slack] 0]
+    set points [lmap point [get_property $end points] {
+        list [get_full_name [get_property $point pin]] [get_property $point arrival]
+    }]
+    set stages {}
+    for {set index 1} {$index < [llength $points] - 1} {incr index} {
+        set driver [odb_pin [lindex $points $index 0]]
+        if {[string match *dbBTerm* $driver] || ![$driver isOutputSignal]} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[dict exists $frozen $inst] || [dict exists $done $inst]} {
+            continue
+        }
+        set delay [expr {[lindex $points [expr {$index + 1}] 1] - [lindex $points [expr {$index - 1}] 1]}]
+        lappend stages [list $delay $inst $driver [odb_pin [lindex $points [expr {$index + 1}] 0]]]
+    }
+    foreach stage [lsort -real -decreasing -index 0 $stages] {
+        lassign $stage delay inst driver keep
+        dict set done $inst 1
+        if {[dict exists $stronger [[$inst getMaster] getName]]} {
+            set count [try_edit [list swap_stronger $inst]]
+            if {$count} {
+                return $count
+            }
+        }
+        set count [try_edit [list offload $driver $keep]]
+        if {$count} {
+            return $count
+        }
+    }
+    return 0
+}
+
+# Routing of the edits
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set changed 0
+set rerouted 0
+set net_count 0
+for {set round 1} {$round <= $max_rounds} {incr round} {
+    set touched {}
+    set changes {}
+    set done {}
+    set held {}
+    global_route -start_incremental
+
+    dict for {pin entry} $setup_misses {
+        if {$changed >= $budget} {
+            break
+        }
+        incr changed [mend_setup [lindex $entry 2] [lindex $entry 1]]
+    }
+    dict for {pin entry} $hold_misses {
+        if {$changed >= $budget} {
+            break
+        }
+        incr changed [try_edit [list pad_hold $pin]]
+    }
+    foreach object $held {
+        $object setDoNotTouch 1
+    }
+    if {![llength $changes]} {
+        error "eco: round $round found no spare edit that mends any of [dict size $setup_misses] setup and [dict size $hold_misses] hold misses"
+    }
+
+    dict for {net flag} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $eco_dir/rounds/round_${round}_drc.rpt -verbose 1
+    check_antennas -report_file $eco_dir/rounds/round_${round}_antenna.rpt
+    filler_placement $fill_cells
+    global_connect
+    incr rerouted [dict size $touched]
+
+    # The round's views come before extraction, which drops the router's
+    # patches.
+    write_db $eco_dir/rounds/round_$round.odb
+    write_def $eco_dir/rounds/round_$round.def
+    write_verilog $eco_dir/rounds/round_$round.v
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $eco_dir/rounds/round_$round.spef
+    read_parasitics $eco_dir/rounds/round_$round.spef
+
+    set channel [open $eco_dir/rounds/round_$round.txt w]
+    puts $channel "Round $round: [dict size $setup_misses] setup and [dict size $hold_misses] hold misses"
+    foreach change $changes {
+        puts $channel [format "%-8s %-40s %s" {*}$change]
+    }
+    puts $channel "nets rerouted: [lsort [lmap net [dict keys $touched] {$net getName}]]"
+    close $channel
+
+    report_state $eco_dir/timing_round_$round.rpt "Round $round at core_clk 8.138 ns"
+    set setup_misses [misses max $setup_floor]
+    set hold_misses [misses min $hold_floor]
+    if {![dict size $setup_misses] && ![dict size $hold_misses]} {
+        break
+    }
+}
+if {[dict size $setup_misses] || [dict size $hold_misses]} {
+    error "eco: [dict size $setup_misses] setup and [dict size $hold_misses] hold misses left after $max_rounds rounds"
+}
+
+foreach suffix {odb def v spef} {
+    file copy -force $eco_dir/rounds/round_$round.$suffix $eco_dir/final/cse_top.$suffix
+}
+set channel [open $eco_dir/changes.txt w]
+puts $channel "Timing ECO of cse_top at core_clk 8.138 ns on $base.odb"
+puts $channel "$round rounds, listed in rounds/round_N.txt, every edit on placed spares in metal only."
+puts $channel "cells added 0, resized 0, rewired $changed, moved 0, nets rerouted $rerouted"
+close $channel
+puts "eco: $changed cells rewired and $rerouted nets rerouted in $round rounds"
