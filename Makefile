@@ -348,22 +348,29 @@ ci-flow:
 	$(MAKE) early
 
 clean-flow:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(BUILD)-eco
 
 # The project's own checks beside sign-off
 include scripts/own_checks.mk
 
-# Whole sign-off: every stage rebuilt from the sources to the GDS, the
-# sign-off command, then the project's own checks and the fast corner's
-# hold endpoints on sign-off's own parasitics. All always run, and any
-# failing fails the target.
+# Whole sign-off of both revisions: every stage rebuilt from the sources to
+# the base's GDS and the ECO's, the two sign-off runs side by side, then
+# the project's own checks of both and the fast corner's hold endpoints of
+# the base on sign-off's own parasitics. All always run, and any failing
+# fails the target.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds views stage-timing
-	signoff run signoff/cse.toml -j 8 --out build/signoff/cse $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) eco views-eco
+	signoff run signoff/cse.toml -j 6 --out build/signoff/cse $(SIGNOFF_FLAGS) > build/signoff-cse.log 2>&1 & base=$$!; \
+	signoff run signoff/cse_eco.toml -j 6 --out build/signoff/cse-eco $(ECO_SIGNOFF_FLAGS) > build/signoff-cse-eco.log 2>&1; \
+	status=$$?; wait $$base || status=1; \
+	tail -n 3 build/signoff-cse.log build/signoff-cse-eco.log; \
 	$(MAKE) own-checks CLOCK_SPEF=$(FINAL_DIR)/cse_top.spef CLOCK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) model-check-eco || status=1; \
 	$(MAKE) hold-report HOLD_SPEF=build/signoff/cse/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status
 
