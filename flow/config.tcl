@@ -98,7 +98,10 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 set clock_buffer sg13g2_buf_8
 set clock_chain_step 350.0
-set sram_clock_lead {0.75 1.0}
+# A_CLK must lead each of the macro's input flops by 0.75 to 1.0 ns at
+# slow. The routed leads of the base came out up to 0.11 ns below their
+# global-route estimates, so the tree aims at 0.85 to 1.0 on global routes.
+set sram_clock_aim {0.85 1.0}
 set test_clock_delay_cell sg13g2_dlygate4sd3_1
 set test_clock_fine_cell sg13g2_buf_2
 set test_clock_tolerance 0.05

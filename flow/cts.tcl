@@ -72,6 +72,7 @@ proc hang {source load cells name} {
         }
         set buffer [odb::dbInst_create $block [$db findMaster [lindex $cells $index]] "${name}_$index"]
         set output [odb::dbNet_create $block "${name}_net_$index"]
+        $output setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm X] connect $output
         $buffer setLocation [expr {int($x)}] [expr {int($y)}]
@@ -137,6 +138,7 @@ estimate_parasitics -placement
 set root_net [net_of $root(core_clk) X]
 set trunk [odb::dbInst_create $block [$db findMaster $clock_buffer] sram_clock_trunk]
 set trunk_net [odb::dbNet_create $block sram_clock_trunk_net]
+$trunk_net setSigType CLOCK
 [$trunk findITerm A] connect $root_net
 [$trunk findITerm X] connect $trunk_net
 $trunk setLocation {*}[$root(core_clk) getLocation]
@@ -156,6 +158,7 @@ dict for {inst source} $sram_source {
             [$copy findITerm $pin] connect [net_of $gate $pin]
         }
         set gated [odb::dbNet_create $block "[$copy getName]_net"]
+        $gated setSigType CLOCK
         [$copy findITerm GCLK] connect $gated
         $copy setLocation {*}[$gate getLocation]
         $copy setPlacementStatus PLACED
@@ -163,6 +166,19 @@ dict for {inst source} $sram_source {
         lappend branch_cells $copy
     }
     dict set sram_source $inst [lindex [dict get $copies $gate] 1]
+}
+
+# Placement estimates put a long one-stage branch 0.24 ns later than it
+# routed, so the leads are judged on global routes, which give each long
+# wire its layer.
+proc judge_on_global_routes {} {
+    global signal_layers route_adjustments
+    set_routing_layers -signal $signal_layers
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
 }
 
 dict for {inst source} $sram_source {
@@ -178,22 +194,30 @@ dict for {inst source} $sram_source {
     dict set prefix $inst "[string map {/ _ . _} [string map {.u_macro ""} $name]]_clock"
     dict set made $inst [hang $source $load [lrepeat [dict get $stages $inst] $clock_buffer] [dict get $prefix $inst]]
 }
-estimate_parasitics -placement
+judge_on_global_routes
 
-lassign $sram_clock_lead lead_min lead_max
+# The earliest input flop must keep the lower bound. A branch that had to
+# lose a stage for it never gains one back, so the rounds cannot swing.
+lassign $sram_clock_aim lead_min lead_max
 set earlier {}
+set raised {}
 for {set round 0} {$round < 10} {incr round} {
     set changes {}
     dict for {inst source} $sram_source {
-        set flops [mean [lmap pin [dict get $launch $inst] {arrival $pin func_slow}]]
-        set lead [expr {$flops - [arrival [get_pins [$inst getName]/A_CLK] func_slow]}]
-        dict set leads $inst [list $flops $lead]
-        if {$lead > $lead_max} {
-            dict set changes $inst 1
-        } elseif {$lead < $lead_min && [dict get $stages $inst] > 1} {
+        set arrivals [lmap pin [dict get $launch $inst] {arrival $pin func_slow}]
+        set clock [arrival [get_pins [$inst getName]/A_CLK] func_slow]
+        set flops [mean $arrivals]
+        set lead [expr {$flops - $clock}]
+        set lead_low [expr {[tcl::mathfunc::min {*}$arrivals] - $clock}]
+        set lead_high [expr {[tcl::mathfunc::max {*}$arrivals] - $clock}]
+        dict set leads $inst [list $flops $lead $lead_low $lead_high]
+        if {$lead_low < $lead_min && [dict get $stages $inst] > 1} {
             dict set changes $inst -1
-        } elseif {$lead < $lead_min && $source ne $trunk_net} {
+            dict set raised $inst 1
+        } elseif {$lead_low < $lead_min && $source ne $trunk_net} {
             dict set earlier $source 1
+        } elseif {$lead_high > $lead_max && ![dict exists $raised $inst]} {
+            dict set changes $inst 1
         }
     }
     if {![dict size $changes] && ![dict size $earlier]} {
@@ -218,13 +242,13 @@ for {set round 0} {$round < 10} {incr round} {
         dict incr stages $inst $step
         dict set made $inst [hang $source $load [lrepeat [dict get $stages $inst] $clock_buffer] [dict get $prefix $inst]]
     }
-    estimate_parasitics -placement
+    judge_on_global_routes
 }
 dict for {inst source} $sram_source {
-    lassign [dict get $leads $inst] flops lead
+    lassign [dict get $leads $inst] flops lead lead_low lead_high
     lappend branch_cells {*}[dict get $made $inst]
-    puts [format "sram clock: %s %d stages, flops at %.3f ns, A_CLK %.3f ns early" \
-        [$inst getName] [dict get $stages $inst] $flops $lead]
+    puts [format "sram clock: %s %d stages, flops at %.3f ns, A_CLK %.3f ns early (%.3f to %.3f)" \
+        [$inst getName] [dict get $stages $inst] $flops $lead $lead_low $lead_high]
 }
 
 # scan_clk to the core root, buffered along its way from the west edge
