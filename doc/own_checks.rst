@@ -143,13 +143,23 @@ ties the same flop's ``RESET_B`` high in a copy of the synthesized netlist
 Clock figures
 -------------
 
-``scripts/clock_figures.tcl`` runs in OpenROAD's timer on the layout with its
-clock tree, once at the slow corner (1.08 V, 125 C) and once at the fast
-corner (1.32 V, −40 C for the cells, −55 C for the SRAM), with the kit's
-SRAM Liberty in both. It reads the functional constraints, propagates the
-clocks and takes the parasitics from ``CLOCK_SPEF``, or else estimates them
-from the placement. All figures are late rising arrivals with the
-constraints' 5% derates.
+``scripts/clock_figures.tcl`` times the layout with its clock tree, once at
+the slow corner (1.08 V, 125 C) and once at the fast corner (1.32 V, −40 C
+for the cells, −55 C for the SRAM), with the kit's SRAM Liberty in both. It
+reads the functional constraints, propagates the clocks and takes the
+parasitics from ``CLOCK_SPEF``, or else estimates them from the placement.
+All figures are late rising arrivals with the constraints' 5% derates.
+
+A routed layout is read from its database (``CLOCK_ODB``) in the router's
+timer, which matches the names of the router's SPEF. OpenROAD's own SPEF
+reader matched none of the cells whose names hold the SPEF's divider
+(``u_pss_corr/_04284_``, for example), so up to the rebuild with spare cells
+the check ran with most nets bare and read leads up to 0.06 ns too small
+(on the rebuilt base, 0.729 ns for the SSS bank's earliest flop, which
+reads 0.754 ns with its wires). The check now stops when any net that a cell drives lacks its
+parasitics, and it did so on that old way of reading (47,612 drivers
+without and 10,042 with partial parasitics). Open outputs, such as the
+spare cells', drive no net and are not counted.
 
 For core_clk and rf_clk it reports the insertion delay at the clock pins of
 the domain's edge-triggered registers (minimum, mean and maximum), and the

@@ -15,16 +15,44 @@ if {![dict exists $corner_libs $corner]} {
 foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
 }
-read_lef $tech_lef
-foreach lef $cell_lefs {
-    read_lef $lef
+if {[info exists ::env(CLOCK_ODB)] && $::env(CLOCK_ODB) ne ""} {
+    read_db $::env(CLOCK_ODB)
+} else {
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    read_def $::env(CLOCK_DEF)
 }
-read_def $::env(CLOCK_DEF)
 read_sdc constraints/cse_func.sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
     set parasitics "extracted ($::env(CLOCK_SPEF))"
+
+    # Every net that a cell drives must have its wires. A SPEF whose names
+    # the reader does not match leaves nets bare, and arrivals early. An
+    # open output, such as a spare cell's, drives no net.
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> listed pins partial]} {
+        error "cannot read the parasitic annotation report"
+    }
+    set bare 0
+    foreach pin [split [string trim $pins] "\n"] {
+        set pin [string trim $pin]
+        if {$pin eq ""} {
+            continue
+        }
+        set slash [string last / $pin]
+        set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
+            incr bare
+        }
+    }
+    if {$bare + $partial > 0} {
+        error "$bare drivers without and $partial with partial parasitics from $::env(CLOCK_SPEF)"
+    }
 } else {
     source $layer_rc
     estimate_parasitics -placement

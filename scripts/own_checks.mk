@@ -9,6 +9,9 @@ SCAN_CHAINS    ?= $(BUILD)/place/scan_chains.txt
 XCHECK_NETLIST ?= $(BUILD)/synth/cse_top.v
 CLOCK_DEF      ?= $(BUILD)/cts/cse_top.def
 CLOCK_SPEF     ?=
+# The router's SPEF names cells as its database does, so a routed layout is
+# timed in the router from its database
+CLOCK_ODB      ?=
 TIMER          ?= openroad -no_init -no_splash -exit
 MODEL_TIMER    ?= sta -no_init -exit
 ANTENNA_GDS    ?= $(FINAL_GDS)
@@ -81,11 +84,12 @@ endef
 clock-check:
 	@test -f $(CLOCK_DEF) || { echo "clock-check: no layout with a clock tree at $(CLOCK_DEF)"; exit 1; }
 	@test -z "$(CLOCK_SPEF)" || test -f $(CLOCK_SPEF) || { echo "clock-check: no parasitics at $(CLOCK_SPEF)"; exit 1; }
+	@test -z "$(CLOCK_ODB)" || test -f $(CLOCK_ODB) || { echo "clock-check: no database at $(CLOCK_ODB)"; exit 1; }
 	@mkdir -p $(CHECK_DIR)/clock
 	@failed=0; \
 	for corner in slow fast; do \
-	    CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
-	        timeout $(CHECK_TIMEOUT) $(TIMER) scripts/clock_figures.tcl > $(CHECK_DIR)/clock/$$corner.log 2>&1 || failed=1; \
+	    CLOCK_DEF=$(CLOCK_DEF) CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+	        timeout $(CHECK_TIMEOUT) $(if $(CLOCK_ODB),$(PNR_RUN),$(TIMER)) scripts/clock_figures.tcl > $(CHECK_DIR)/clock/$$corner.log 2>&1 || failed=1; \
 	    grep -E '^(corner|core_clk|rf_clk|u_|utilization|PASS|FAIL|Error)|^ +earliest' $(CHECK_DIR)/clock/$$corner.log; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "clock-check FAILED ($(CHECK_DIR)/clock)"; exit 1; fi
