@@ -11,7 +11,10 @@ read_db $::env(STAGE_IN)
 read_spef $::env(SPEF_IN)
 
 set ::clock_tree_built 1
-read_sdc constraints/cse_func.sdc
+set cse_core_period $::env(VIEW_PERIOD)
+foreach sdc $::env(VIEW_SDCS) {
+    read_sdc $sdc
+}
 
 set views $::env(VIEWS_DIR)
 write_abstract_lef -bloat_occupied_layers $views/cse_top_raw.lef

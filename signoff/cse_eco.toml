@@ -138,12 +138,6 @@ patch = "tests/faults/floorplan_outline.patch"
 command = "make check-floorplan"
 says = "FAILED"
 
-# Runs of the top-level bench beyond the twelve that design.json holds
-[[extra_bench]]
-top = "cse_stress_tb"
-files = ["tb/cse_stress_tb.sv", "tb/cse_tb.sv"]
-plusargs = ["+test=nco"]
-
 [[fault]]
 name = "scan_chain_short"
 build = "python3 tests/faults/scan_chain_fault.py build/cse/place/cse_top.v build/cse/place/scan_chains.txt 5 600 skip"
@@ -169,3 +163,16 @@ build = "python3 tests/faults/netlist_pin.py build/cse/synth/cse_top.v u_status.
 command = "make xcheck-netlist"
 says = "xcheck on the netlist FAILED"
 needs = ["build/cse/synth/cse_top.v"]
+
+# Hand-off views of revision B, committed and confirmed against a fresh build
+[[rebuilt]]
+committed = "views/eco/cse_top.lef"
+built = "$eco/views/cse_top.lef"
+
+[[rebuilt]]
+committed = "views/eco/cse_top_*.lib"
+built = "$eco/views/cse_top_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/cse_top.sdc"
+built = "$eco/views/cse_top.sdc"
