@@ -5,7 +5,8 @@ The plan was reviewed twice before the RTL was written, each time from the
 requirements and the plan alone, by working concrete cases through it. Every
 finding below holds a failing case, and the plan and this specification carry
 the fix. The last column names the test or run that shows it. Findings R1 to
-R12 come from the first review and S1 to S6 from the second.
+R12 come from the first review and S1 to S6 from the second. V1 to V8 come
+from the review of the first full pass, on the layout of sign-off run 10.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +141,72 @@ R12 come from the first review and S1 to S6 from the second.
      - medium
      - A last-symbol flag in the PBCH header completes the frame.
      - bench run ``pbch_boundary``
+   * - V1
+     - The floorplan still derives H, W and the keep-out from the
+       synthesized area, so spare cells or an ECO would move the outline.
+     - high
+     - Fixed. Core 2,523.36 x 1,682.10 um, die 2,543.52 x 1,704.78 um and
+       keep-out 563.22 um are set at the figures of RTL freeze. The bands
+       and macro places are still derived from them. The floorplan script
+       reports the starting utilization (52.02%) and stops outside 50% to
+       54%.
+     - the fault ``floorplan_utilization`` (``make outline`` stops at
+       45.12%); the die-area goal of sign-off run 11; the floorplan check
+   * - V2
+     - There are no spare cells, so any later fix needs new base layers.
+     - high
+     - Fixed. 76 clusters of 14 cells on a 13 x 9 grid over the logic
+       region, the bands and the central region: 1,064 spare cells, 1.26%
+       of the cell area, inputs tied low, outputs open, flops outside the
+       chains, names starting ``spare_``. No check needed an
+       ``[[allow]]`` entry, so none was added.
+     - equivalence of the placed netlist; sign-off run 11 (equiv, rtl,
+       structure, crossings, clocks); the floorplan check and the scan
+       shift of the own checks
+   * - V3
+     - An input port's first cell is a gate, and the chip's wire to the
+       pin can be long on any of Metal1 to Metal5.
+     - medium
+     - Fixed. An ``sg13g2_antennanp`` sits beside each of the 83 inputs'
+       first cells on the port's net. The abstract gives every input its
+       diffusion area of 2.0154 um².
+     - the abstract's antenna figures in ``views/base/cse_top.lef``;
+       antenna check of sign-off run 11
+   * - V4
+     - The kit's antenna deck credits a diode that only a higher metal
+       joins, so a gate can break the rule unseen.
+     - medium
+     - Already handled. The stricter copy of the deck is an own check
+       (``make antenna-check``) and found no gate over the limit, so no net
+       needed a fix.
+     - ``antenna-check``: 0 items on the layout of run 10 and on the
+       rebuilt base; seen to fail on a probe GDS
+   * - V5
+     - The planned size of 32,000 cells is out of date.
+     - low
+     - Fixed. The specification and the README give about 49,000
+       synthesized cells with two lanes (58,000 placed), each unit's share
+       and why the accumulator and the PBCH combiner are larger. Nothing is
+       padded or cut.
+     - sign-off's size check
+   * - V6
+     - At a release an extra bench counts for neither coverage nor mutants,
+       and the main bench alone caught 25 of 30 mutants.
+     - medium
+     - Fixed. The carrier search of the extra bench is now the last
+       half-frame of the ``pss`` run, and the extra bench is gone.
+     - main bench alone: 99.46% of lines, 98.66% of branches, mutants 26
+       or 27 of 30 and 17 of 20 (``doc/verification.rst``)
+   * - V7
+     - ``make signoff`` was not run end to end once the views step was in.
+     - medium
+     - Fixed. Run 11 is ``make signoff`` from a clean checkout.
+     - run 11
+   * - V8
+     - Worst hold at fast is +0.072 ns (capture) and +0.089 ns (func), and
+       new cells could take it.
+     - medium
+     - Fixed. With spares and diodes the hold aim of 0.1 ns left +0.084 ns,
+       so repair now aims at 0.12 ns.
+     - the hold report of run 11 (ten worst endpoints per mode at fast)
+

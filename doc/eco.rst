@@ -13,9 +13,9 @@ The ECO freezes the clock tree and every flop. It may change at most 2% of
 the instances, and each round must stay equivalent to the base. All edits
 are made in metal only, because the sign-off configuration keeps the base
 layers frozen. They rewire the spare cells that the base flow places
-during placement (``spare_c<col>_r<row>_<kind>``, 76 clusters of ten gates
-and a flop on the rebuilt base), with every input tied low and the output
-open.
+during placement (``spare_c<col>_r<row>_<kind>``, 76 clusters of nine
+gates, a flop and four tie cells on the rebuilt base), with every input
+tied low and the outputs open.
 
 How the stage works
 -------------------
