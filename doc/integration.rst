@@ -159,28 +159,29 @@ beside the input's buffer). An output
 gives the diffusion of the cell that drives it. ``flow/abstract_antenna.py``
 works these out from the routed DEF and the cell LEFs, adds any that the
 router's abstract leaves out, and stops on a pin whose net or cells it
-cannot find, or where the abstract states another figure. On the base
-layout of sign-off run 10 the router's abstract had all 190 and they agreed:
+cannot find, or where the abstract states another figure. On the rebuilt
+base, with its 83 port diodes, the router's abstract had all 190 and they
+agreed:
 
 ====================================== ========= ==================== =====================
 Pins                                   Direction Gate area (um²)      Diffusion area (um²)
 ====================================== ========= ==================== =====================
-re_data[*], sb_ready, scan_en,         input     0.1807
-test_mode
-smp_i[*], smp_q[*]                     input     0.1092 or 0.1807
-core_clk, re_valid                     input     0.7254
-rf_clk                                 input     0.2262
-scan_clk                               input     0.8346
-core_rst_n                             input     0.2132
-rf_rst_n, smp_valid                    input     0.1092
-st_ready                               input     1.4508
-scan_in[*]                             input     0.1092 to 0.3146
+re_data[*], re_valid, sb_ready,        input     0.1807               2.0154
+smp_valid, scan_en, test_mode
+smp_i[*], smp_q[*]                     input     0.1092 or 0.1807     2.0154
+core_clk, st_ready                     input     1.4508               2.0154
+rf_clk                                 input     0.2262               2.0154
+scan_clk                               input     0.8346               2.0154
+core_rst_n, rf_rst_n                   input     0.1092               2.0154
+scan_in[*]                             input     0.1092 to 0.3146     2.0154
 re_ready, st_valid, st_data[*],        output                         0.7086
 sb_valid, sb_data[*], scan_out[*]
 ====================================== ========= ==================== =====================
 
-That layout has no antenna diode at its inputs, so none gives a diffusion
-area.
+Every input carries an ``sg13g2_antennanp`` on its net beside the port's
+first cell, so the chip may reach any input with a wire of any length on
+Metal1 to Metal5 without a diode of its own. An output is protected by the
+drain of its driver, as the table gives it.
 
 Exceptions the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,3 +208,52 @@ clocks)
 =============================================== =================================== ===========================================
 
 The test modes have no path exception.
+
+Revisions
+---------
+
+Two revisions of the block are delivered from the same routed database.
+Revision A runs core_clk at 8.421 ns (118.75 MHz, from the application
+PLL divided by four). Revision B runs it at 8.138 ns (122.88 MHz, from the
+baseband PLL) and is made by the timing ECO of *Revision B: the 122.88 MHz
+timing ECO*. rf_clk (32.552 ns) and scan_clk (20 ns) are the same in both.
+
+========== ============ =============== ==================================== =====================
+Revision   core_clk     Setup margin    Views                                Sign-off configuration
+========== ============ =============== ==================================== =====================
+A          8.421 ns     3% uncertainty  ``views/base/``                      ``signoff/cse.toml``
+B          8.138 ns     0.253 ns        ``views/eco/``                       ``signoff/cse_eco.toml``
+========== ============ =============== ==================================== =====================
+
+The ECO at 8.138 ns found no endpoint to mend, so revision B's layout,
+GDS, netlist and parasitics equal revision A's. Only the constraints as
+timed differ, and the timing models differ by the period alone. Revision
+B keeps core_clk's setup uncertainty at 0.253 ns, the figure of revision
+A, which is more than 3% of its own period.
+
+Spare cells and later changes
+-----------------------------
+
+The block carries 76 clusters of spare cells on a grid of 13 x 9 points
+(194.1 x 186.9 um), each with an ``inv_1``, ``inv_4``, ``buf_1``,
+``buf_4``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``,
+a ``dfrbp_1`` and four ``tielo`` cells. Their names start with ``spare_``
+and give the grid place (``spare_c03_r05_nand2_1``). Every input is tied
+low and every output is open. A later fix in metal only rewires the
+nearest cluster. The spare flop sits in reset and is in no scan chain, so
+a fix that uses it must also give it a clock, a reset and a place in the
+test plan.
+
+Any change to the block must keep these parts as they are:
+
+- the SRAM clock branches (``*_clock_<n>`` buffers between the root mux or
+  a clock gate copy and each macro's A_CLK, and ``sram_clock_trunk``), which
+  are dont_touch and give each macro its 0.75 to 1.0 ns lead;
+- the test clock chain on the rf root's scan_clk input
+  (``scan_clock_rf_<n>``) and the scan_clk leg to the core root
+  (``scan_clock_core_<n>``), which balance the two trees in the test modes;
+- the port diodes (``port_diode_<port>``).
+
+Static drop at a sparser chip grid
+----------------------------------
+
