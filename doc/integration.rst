@@ -257,3 +257,10 @@ Any change to the block must keep these parts as they are:
 Static drop at a sparser chip grid
 ----------------------------------
 
+With the chip's straps at twice the assumed pitch, one VDD and one VSS
+strap every 600 um (VDD at y = 150 + 600k um, VSS at y = 450 + 600k um),
+the block has 92 feed points on VDD and 94 on VSS. Run 13 judged only the
+static drop of the rebuilt base with these points
+(``signoff/cse_ir600.toml``, ``--only power,ir``). The workload drew
+44.3 mW and the worst drop was 1.09 mV (0.09% of 1.2 V), against 0.05% at
+the assumed pitch, so the block's share stays small either way.
