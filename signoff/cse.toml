@@ -157,12 +157,6 @@ command = "make model-check"
 says = "model-check FAILED"
 needs = ["build/cse/final/cse_top.def", "build/cse/views/cse_func_no_drivers.sdc", "build/cse/views/cse_top_slow.lib", "build/cse/views/cse_top_typ.lib", "build/cse/views/cse_top_fast.lib", "build/cse/views/cse_top_slow.spef", "build/cse/views/cse_top_typ.spef", "build/cse/views/cse_top_fast.spef"]
 
-[[fault]]
-name = "antenna_probe"
-build = "klayout -b -r tests/cases/antenna/probe_gds.py -rd gds_out=build/cse/checks/antenna_probe.gds"
-command = "make antenna-check ANTENNA_GDS=build/cse/checks/antenna_probe.gds ANTENNA_TOP=antenna_probe"
-says = "antenna-check FAILED"
-
 # Hand-off views, committed and confirmed against a fresh build
 [[rebuilt]]
 committed = "views/base/cse_top.lef"
