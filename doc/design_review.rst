@@ -200,8 +200,11 @@ from the review of the first full pass, on the layout of sign-off run 10.
    * - V7
      - ``make signoff`` was not run end to end once the views step was in.
      - medium
-     - Fixed. Run 11 is ``make signoff`` from a clean checkout.
-     - run 11
+     - Fixed. Run 11 ran ``make signoff`` from a clean checkout: the flow,
+       the ECO, both revisions' views and the own checks passed. Its
+       sign-off calls were repeated by hand on the same build after a flag
+       that the command refuses and a fault entry that could not pass.
+     - runs 11 and 12
    * - V8
      - Worst hold at fast is +0.072 ns (capture) and +0.089 ns (func), and
        new cells could take it.

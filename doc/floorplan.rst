@@ -50,7 +50,7 @@ with their definitions wherever a utilization is quoted. The rounding of H
 to whole rows leaves the start a little under 52%.
 
 These figures are the outline of RTL freeze: core 2,523.36 x 1,682.10 um,
-die 2,543.52 x 1,704.78 um (4,336,157 um²) and keep-out 563.22 um. The
+die 2,543.52 x 1,704.78 um (4,336,142 um²) and keep-out 563.22 um. The
 floorplan script no longer computes them. It reports the starting
 utilization of the netlist it is given by the definition above, and stops
 when that leaves 50% to 54%, because a netlist that far from the plan
