@@ -41,9 +41,8 @@ that it crosses. That gives 184 feed points on VDD and 154 on VSS.
 Sign-off's static drop analysis takes exactly these points as its sources
 (``[power]`` in ``signoff/cse.toml``, written by ``flow/feed_points.py``).
 
-In sign-off run 08 the workload drew 44.7 mW, and the worst static drop
-inside the block was 0.46 mV on VDD and 0.61 mV on VSS (0.04% and 0.05%
-of 1.2 V).
+In sign-off run 11a the workload drew 44.3 mW, and the worst static drop
+inside the block was 0.687 mV (0.057% of 1.2 V) on the worse rail.
 
 The specification allows 3% of static drop per rail for the whole chip.
 The drops of the chip's grid and of the block add, so the chip's own grid
@@ -58,20 +57,20 @@ Port timing
 Every port budget of the specification counts from the mean arrival of the
 clock at the block's registers, not from the clock pin. The chip therefore
 times the block's ports with the insertion delay of the block's trees,
-which the timing models below carry. In sign-off run 08 the mean
+which the timing models below carry. In sign-off run 11a the mean
 arrivals were:
 
-======== ======= ======== ======== ======== ==========================
-Clock    Mode    Slow     Typical  Fast     Registers at ports, spread
-======== ======= ======== ======== ======== ==========================
-core_clk func    2.112 ns 1.331 ns 0.884 ns 0.076 ns
-rf_clk   func    0.727 ns 0.462 ns 0.306 ns 0.007 ns
-scan_clk shift   2.578 ns 1.620 ns 1.081 ns 0.080 ns
-scan_clk capture 2.578 ns 1.620 ns 1.081 ns 0.104 ns
-======== ======= ======== ======== ======== ==========================
+======== ======= ======== ======== ========
+Clock    Mode    Slow     Typical  Fast
+======== ======= ======== ======== ========
+core_clk func    2.622 ns 1.624 ns 1.047 ns
+rf_clk   func    0.729 ns 0.462 ns 0.305 ns
+scan_clk shift   3.166 ns 1.951 ns 1.266 ns
+scan_clk capture 3.166 ns 1.951 ns 1.266 ns
+======== ======= ======== ======== ========
 
-The last column is the largest distance of a port register from the mean,
-at any corner. The sample port needs nothing more, because it is
+Sign-off's port skew figure (``port_skew_ns``) for the port registers was
+0.151 ns. The sample port needs nothing more, because it is
 registered on rf_clk as it enters. ``st_ready`` and ``sb_ready`` pass one
 mux level before their flops, inside the 4.0 ns budget.
 
