@@ -174,7 +174,16 @@ directly, since every final view is a copy of the base's.
 Results
 -------
 
-On the base of sign-off run 10, read from a copy of its final views,
+On the base of run 11, the signed-off rebuild with spare cells, nothing
+misses at 8.138 ns and the stage changed nothing (run 12). The stage read
+func setup +1.036 ns at slow and hold +0.057 ns at fast in every mode.
+Sign-off of the copied layout at 8.138 ns gave setup +1.139 ns (slow) and
+hold +0.098 ns in func and +0.083 ns in shift and capture (fast). Every
+check passed but ``frozen``, which refused the unchanged layout, so the
+verdict was SIGNOFF OPEN with that row in ``signoff/pending``.
+
+The stage was first tried on the base of sign-off run 10. There too,
+read from a copy of its final views,
 nothing misses at 8.138 ns, and the stage changed nothing. Its final views
 are byte for byte the base's, and the final netlist was proved equivalent
 to the base's register by register, with the eight SRAMs compared at their
@@ -201,8 +210,8 @@ timing check of sign-off passed (slack, clocks, electrical, sdc,
 constrained, exceptions, corners, parasitics), with ``period_ns`` at 8.138.
 The ``frozen`` check could not run, since the final DEF is the start.
 
-The rounds were tried on the rebuilt base with spare cells, which by
-itself misses nothing either (func setup +0.663 ns slow, hold +0.054 ns
+The rounds were tried on an earlier build with spare cells (hold aim
+0.1 ns), which by itself misses nothing either (func setup +0.663 ns slow, hold +0.054 ns
 fast, in the stage's reading). With ``ECO_SETUP_MARGIN=0.70`` and
 ``ECO_HOLD_MARGIN=0.06``, one setup endpoint and two SRAM data inputs fell
 short. Round 1 put spare buffers in front of the two SRAM inputs and
