@@ -19,6 +19,9 @@ Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Ov
 08  whole sign-off of run 07's layout      +1.174          0        +0.072    routed                     0       2,256,261
 09  whole sign-off, figures recorded       +1.174          0        +0.072    routed                     0       2,256,261
 10  whole sign-off, SIGNOFF PASS           +1.174          0        +0.072    routed                     0       2,256,261
+11  clean rebuild with spares, sign-off A  +1.422 (+1.139) 0 (0)    +0.083    routed                     0       2,270,228
+12  ECO to 8.138 ns, sign-off of B         (+1.139)        (0)      +0.083    routed                     0       2,270,228
+13  static drop at twice the strap pitch                                                                 not run 2,270,228
 === ====================================== =============== ======== ========= ========================== ======= ==========
 
 Each run that decided something has its own record: bring-up of the flow
@@ -43,3 +46,13 @@ more. Runs 07, 08 and 09 have their own records.
 
 Run 10 repeated the whole sign-off with the pending list empty and gave
 SIGNOFF PASS. It has its own record.
+
+Run 11 rebuilt the block from a clean checkout with the fixed outline,
+spare cells and port diodes. Its sign-off ran three times on that build:
+11a wrote the record and failed on a fault entry that could not pass,
+11b repeated it without that entry, and 11c, the release run, gave
+SIGNOFF PASS. The WNS in brackets is sign-off's own at 8.138 ns, from
+run 12. Run 12 is the ECO to
+8.138 ns, which changed nothing, and the sign-off of revision B. Run 13
+judged only the static drop with the chip's straps twice as far apart.
+Each has its own record.
