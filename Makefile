@@ -44,7 +44,7 @@ STAGE_TIMING := $(CTS_DIR)/timing.rpt $(CTS_DIR)/repair_timing.rpt \
 MODE_SDC   := constraints/cse_func.sdc constraints/cse_shift.sdc constraints/cse_capture.sdc
 
 .PHONY: all synth floorplan outline place timing equiv early check-floorplan picture ci-flow clean-flow FORCE
-.PHONY: cts route final gds views views-commit views-eco views-eco-commit stage-timing layout-picture signoff eco eco-equiv
+.PHONY: release-checksums cts route final gds views views-commit views-eco views-eco-commit stage-timing layout-picture signoff eco eco-equiv
 
 all: place timing
 
@@ -354,6 +354,14 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(BUILD) $(BUILD)-eco
+
+# Checksums of the built GDS, DEF, netlists and SPEF of both revisions, which
+# are built and not committed. RELEASE_RUN names the run that built them.
+RELEASE_RUN ?= the working tree
+release-checksums:
+	python3 scripts/release_checksums.py "$(RELEASE_RUN)" A=$(FINAL_DIR),$(VIEW_DIR) \
+	    B=$(ECO_FINAL),$(ECO_BUILD)/views > doc/release_checksums.rst.part
+	mv doc/release_checksums.rst.part doc/release_checksums.rst
 
 # The project's own checks beside sign-off
 include scripts/own_checks.mk
