@@ -45,5 +45,10 @@ for info in list(layout.layer_infos()):
         drawing = layout.layer(db.LayerInfo(info.layer, 0))
         top.shapes(drawing).insert(top.shapes(pin_layer))
 
-layout.write(gds_out)
+# No write time in the library header, so that a rebuild from the same DEF
+# gives the same GDS byte for byte and the release checksums repeat.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(gds_out, save)
 print(f"gds: {len(found)} cell layouts, top {top.name}, written to {gds_out}")
