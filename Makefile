@@ -44,7 +44,7 @@ STAGE_TIMING := $(CTS_DIR)/timing.rpt $(CTS_DIR)/repair_timing.rpt \
 MODE_SDC   := constraints/cse_func.sdc constraints/cse_shift.sdc constraints/cse_capture.sdc
 
 .PHONY: all synth floorplan outline place timing equiv early check-floorplan picture ci-flow clean-flow FORCE
-.PHONY: release-checksums cts route final gds views views-commit views-eco views-eco-commit stage-timing layout-picture signoff eco eco-equiv
+.PHONY: release-checksums clock-check-eco cts route final gds views views-commit views-eco views-eco-commit stage-timing layout-picture signoff eco eco-equiv
 
 all: place timing
 
@@ -264,6 +264,13 @@ views-eco views-eco-commit model-check-eco:
 	    VIEW_COMMITTED=views/eco CHECK_DIR=$(ECO_BUILD)/checks VIEW_PERIOD=8.138 \
 	    VIEW_SDCS="constraints/cse_func.sdc constraints/cse_func_eco.sdc"
 
+# The clock figures of the ECO's routed layout: tree insertion and skew, and
+# the lead of each SRAM's clock at slow and fast, which the ECO must keep
+clock-check-eco:
+	@test -f $(ECO_BUILD)/final/cse_top.odb || { echo "no routed ECO database in $(ECO_BUILD)/final"; exit 1; }
+	$(MAKE) clock-check CLOCK_ODB=$(ECO_BUILD)/final/cse_top.odb CLOCK_DEF=$(ECO_BUILD)/final/cse_top.def \
+	    CLOCK_SPEF=$(ECO_BUILD)/final/cse_top.spef CHECK_DIR=$(ECO_BUILD)/checks
+
 # Timing ECO of revision B, core_clk at 8.138 ns, on the routed base. ECO_IN
 # may name another copy of the base's final database, with its DEF, GDS,
 # netlist and SPEF beside it. A miss is a slack under the margins.
@@ -384,6 +391,7 @@ signoff:
 	tail -n 3 build/signoff-cse.log build/signoff-cse-eco.log; \
 	$(MAKE) own-checks CLOCK_SPEF=$(FINAL_DIR)/cse_top.spef CLOCK_DEF=$(FINAL_DEF) CLOCK_ODB=$(FINAL_DIR)/cse_top.odb || status=1; \
 	$(MAKE) model-check-eco || status=1; \
+	$(MAKE) clock-check-eco || status=1; \
 	$(MAKE) hold-report HOLD_SPEF=build/signoff/cse/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status
 
