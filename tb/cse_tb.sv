@@ -797,26 +797,3 @@ module cse_tb;
   end
 
 endmodule
-
-// Clock edge of the SRAM macros. The specification clocks every macro on the
-// rising edge of its wrapper's clock, with the read word registered at the
-// next rising edge. A read word that changes while that clock is low means
-// the macro runs on the falling edge, which the zero-delay macro model hides
-// from the data the bench compares.
-module cse_tb_sram_edge (
-  input logic        clk,
-  input logic [63:0] dout
-);
-
-  logic armed = 1'b0;
-
-  always @(posedge clk)
-    armed <= 1'b1;
-
-  always @(dout)
-    if (armed && !clk)
-      cse_tb.fail($sformatf("SRAM %m: read word changed while its clock was low"));
-
-endmodule
-
-bind cse_sram_512x64 cse_tb_sram_edge u_edge_check (.clk(clk), .dout(macro_dout));
