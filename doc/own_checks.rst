@@ -38,6 +38,12 @@ routed, the scan check runs on the final netlist
 (``SCAN_NETLIST=build/cse/final/cse_top.v``) and the clock check on the
 final DEF with its extracted parasitics.
 
+Revision B has two of them again on the ECO's routed layout:
+``make model-check-eco`` compares its timing models, and ``make
+clock-check-eco`` gives its clock figures and the lead of each SRAM's clock
+at slow and fast, with logs in ``build/cse-eco/checks/``. ``make signoff``
+runs both after the own checks of revision A.
+
 Scan shift
 ----------
 

@@ -300,7 +300,15 @@ them with a reason rather than a test.
   cycles and writes, and the next update of the same bank comes ten energy
   pulses later (at least 970 cycles with two lanes). A write lands half a
   cycle early with the same data. On silicon this would be a timing fault,
-  which static timing covers.
+  which static timing covers. We tried a checker bound into the SRAM
+  wrapper, which failed a run when a macro's read word changed while the
+  wrapper's clock was low. It failed all twelve runs on a copy with
+  ``A_CLK`` inverted in the wrapper, but in sign-off's own mutant run
+  (run 14) this mutant survived with the checker in the bench, and
+  sign-off's design check fails a bench that reaches inside the design
+  ("places where the bench reaches inside the design"). The checker was
+  taken out again. The bench drives and watches the ports only, and can't
+  tell the two edges apart.
 * ``cse_rmw.sv:112``, ``res_valid`` of PBCH ring engine 1 never reset. The
   combiner leaves that output open, and inside the engine it only feeds
   ``idle``. Without its reset it holds, for one cycle, the value loaded on
