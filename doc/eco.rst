@@ -182,6 +182,15 @@ hold +0.098 ns in func and +0.083 ns in shift and capture (fast). Every
 check passed but ``frozen``, which refused the unchanged layout, so the
 verdict was SIGNOFF OPEN with that row in ``signoff/pending``.
 
+Run 15, the build of release 1.0, repeated the ECO on a clean rebuild of
+the same base, with the same result, and ran ``signoff run
+signoff/cse_eco.toml --release``. A release run needs nothing open, so
+the verdict was SIGNOFF FAIL, with 32 checks passed and ``frozen`` alone
+failed. Revision B is therefore not signed off. The sign-off command (1.6d)
+refuses a final layout equal to its start, and can't read the router's
+database as a start either, so an ECO that finds nothing to mend can't
+pass the frozen check.
+
 The stage was first tried on the base of sign-off run 10. There too,
 read from a copy of its final views,
 nothing misses at 8.138 ns, and the stage changed nothing. Its final views

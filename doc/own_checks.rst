@@ -238,7 +238,7 @@ an input delay of zero against each clock in turn, and every output an
 output delay of zero. For each port, edge and clock that has a path, the
 script writes one figure:
 
-====== =====================================================
+====== ============================================================
 Figure Value
 ====== ============================================================
 setup  the period less the worst setup slack from the input

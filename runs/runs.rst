@@ -22,6 +22,8 @@ Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Ov
 11  clean rebuild with spares, sign-off A  +1.422 (+1.139) 0 (0)    +0.083    routed                     0       2,270,228
 12  ECO to 8.138 ns, sign-off of B         (+1.139)        (0)      +0.083    routed                     0       2,270,228
 13  static drop at twice the strap pitch                                                                 not run 2,270,228
+14  release runs with a bench checker      +1.422 (+1.139) 0 (0)    +0.083    routed                     0       2,270,228
+15  release 1.0: release runs of A and B   +1.422 (+1.139) 0 (0)    +0.083    routed                     0       2,270,228
 === ====================================== =============== ======== ========= ========================== ======= ==========
 
 Each run that decided something has its own record: bring-up of the flow
@@ -56,3 +58,10 @@ run 12. Run 12 is the ECO to
 8.138 ns, which changed nothing, and the sign-off of revision B. Run 13
 judged only the static drop with the chip's straps twice as far apart.
 Each has its own record.
+
+Runs 14 and 15 rebuilt the block from clean checkouts and ran sign-off of
+both revisions with ``--release``. Run 14 carried a bench checker inside
+the SRAM wrapper, which sign-off's design check refused. Run 15 is the
+build of release 1.0: revision A passed, and revision B failed only the
+frozen check that can't judge an unchanged layout. Each has its own
+record.
