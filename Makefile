@@ -44,7 +44,7 @@ STAGE_TIMING := $(CTS_DIR)/timing.rpt $(CTS_DIR)/repair_timing.rpt \
 MODE_SDC   := constraints/cse_func.sdc constraints/cse_shift.sdc constraints/cse_capture.sdc
 
 .PHONY: all synth floorplan outline place timing equiv early check-floorplan picture ci-flow clean-flow FORCE
-.PHONY: release-checksums clock-check-eco cts route final gds views views-commit views-eco views-eco-commit stage-timing layout-picture signoff eco eco-equiv
+.PHONY: release-checksums eco-guard clock-check-eco cts route final gds views views-commit views-eco views-eco-commit stage-timing layout-picture signoff eco eco-equiv
 
 all: place timing
 
@@ -283,6 +283,7 @@ ECO_GDS    := $(ECO_FINAL)/cse_top.gds
 ECO_SETUP_MARGIN ?= 0.0
 ECO_HOLD_MARGIN  ?= 0.0
 ECO_ROUNDS ?= 3
+ECO_CONFIG ?= signoff/cse_eco.toml
 
 $(FINAL_DIR)/cse_top.odb $(FINAL_DIR)/cse_top.v $(FINAL_DIR)/cse_top.spef: $(FINAL_DEF)
 
@@ -321,9 +322,15 @@ $(ECO_EQUIV)/final/pass: $(ECO_FINAL)/cse_top.v $(ECO_BASE).v scripts/strip_port
 	$(eco_equiv)
 
 eco: $(ECO_GDS)
+	$(MAKE) --no-print-directory eco-guard
 	$(MAKE) --no-print-directory eco-equiv
 	cat $(ECO_BUILD)/changes.txt
 eco-equiv: $(ECO_PROVED)
+
+# An ECO with edits is signed off only with a [frozen] table in ECO_CONFIG,
+# and one without edits only without it.
+eco-guard:
+	python3 scripts/eco_guard.py $(ECO_BUILD)/changes.txt $(ECO_CONFIG)
 
 # Equivalence of the placed netlist, scan ports taken off, with the RTL
 $(STAMPS)/equiv: $(PLACED_V) $(SOURCES) scripts/strip_ports.py tools/tools.mk FORCE

@@ -111,6 +111,8 @@ Variable             Meaning (default)
 ``ECO_SETUP_MARGIN`` setup slack under which an endpoint misses, ns (0.0)
 ``ECO_HOLD_MARGIN``  hold slack under which an endpoint misses, ns (0.0)
 ``ECO_ROUNDS``       most rounds (3)
+``ECO_CONFIG``       sign-off configuration that ``eco-guard`` holds the change
+                     list against (``signoff/cse_eco.toml``)
 ==================== ============================================================
 
 ``make eco-equiv`` repeats only the equivalence proofs. The outputs, under
@@ -148,9 +150,26 @@ would give 0.245 ns and fail that limit, so the func mode also reads
 ``constraints/cse_func_eco.sdc``, which sets 0.253 ns. The stage reads the
 same file.
 
-The ``[frozen]`` table starts from the base's final DEF
-(``build/cse/final/cse_top.def``), because OpenROAD, which sign-off runs,
-cannot read the layout tool's database. It keeps:
+Revision B is revision A's routed layout, timed and signed off at
+8.138 ns, because the ECO at that period finds no endpoint to mend. Its
+configuration therefore has no ``[frozen]`` table. A frozen comparison of a
+layout with itself can show nothing, and sign-off refuses it. The record
+of the unchanged layout is the change list (``changes.txt``, with every
+count at 0) and the release checksums, which give revision B's DEF and GDS
+equal to revision A's.
+
+An ECO that does edit must be judged frozen against the base. ``make eco``
+therefore ends with ``make eco-guard`` (``scripts/eco_guard.py``), which
+reads the change list and the configuration named by ``ECO_CONFIG``
+(``signoff/cse_eco.toml``). It stops with an error when the change list
+holds an edit and the configuration has no ``[frozen]`` table, and when a
+change list without edits meets a configuration that has one. The fault
+``eco_edits_unfrozen`` of the configuration plants an edit in a built
+change list and sees the guard fail.
+
+The ``[frozen]`` table of an ECO with edits starts from the base's final
+DEF (``build/cse/final/cse_top.def``), because OpenROAD, which sign-off
+runs, cannot read the layout tool's database. It keeps:
 
 =============== ==============================================================
 Key             Held unchanged since the base
@@ -166,10 +185,7 @@ Key             Held unchanged since the base
 =============== ==============================================================
 
 ``-D base=DIR`` and ``-D eco=DIR`` point the configuration at other copies
-of the base and of the ECO's output. Note that sign-off refuses to run the
-``frozen`` check when the final DEF is byte for byte the start, which is
-what an ECO without edits gives. The stage then shows the same thing
-directly, since every final view is a copy of the base's.
+of the base and of the ECO's output.
 
 Results
 -------

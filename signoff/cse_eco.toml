@@ -14,11 +14,13 @@ synth = "$base/synth/cse_top.v"
 def = "$eco/final/cse_top.def"
 gds = "$eco/final/cse_top.gds"
 
-# Metal-only ECO: the tree, the logic up to sizes and buffers, every base
-# layer, the pins and the outline stay as the base has them.
-[frozen]
-start = "$base/final/cse_top.def"
-keep = ["clock_tree", "logic", "base_layers", "pins", "pin_order", "outline"]
+# No [frozen] table: the ECO at 8.138 ns found no endpoint to mend, so
+# revision B is revision A's routed layout, timed and signed off at
+# 8.138 ns, and its change list (build/cse-eco/changes.txt) records no edit.
+# make eco stops while its change list and this table disagree. An ECO
+# with edits needs the table back, with start = "$base/final/cse_top.def"
+# and keep = ["clock_tree", "logic", "base_layers", "pins", "pin_order",
+# "outline"].
 
 [[goal]]
 figure = "period_ns"
@@ -158,6 +160,13 @@ needs = ["build/cse/place/cse_top.v", "build/cse/place/scan_chains.txt"]
 patch = "tests/faults/xcheck_status_reset.patch"
 command = "make xcheck-rtl"
 says = "xcheck on the rtl FAILED"
+
+[[fault]]
+name = "eco_edits_unfrozen"
+build = "python3 tests/faults/eco_changes_edit.py build/cse-eco/changes.txt"
+command = "make eco-guard"
+says = "eco-guard FAILED"
+needs = ["build/cse-eco/changes.txt"]
 
 [[fault]]
 name = "xcheck_netlist_reset"
