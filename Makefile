@@ -44,7 +44,7 @@ STAGE_TIMING := $(CTS_DIR)/timing.rpt $(CTS_DIR)/repair_timing.rpt \
 MODE_SDC   := constraints/cse_func.sdc constraints/cse_shift.sdc constraints/cse_capture.sdc
 
 .PHONY: all synth floorplan outline place timing equiv early check-floorplan picture ci-flow clean-flow FORCE
-.PHONY: release-checksums eco-guard clock-check-eco cts route final gds views views-commit views-eco views-eco-commit stage-timing layout-picture signoff eco eco-equiv
+.PHONY: release-checksums setup-paths eco-guard clock-check-eco cts route final gds views views-commit views-eco views-eco-commit stage-timing layout-picture signoff eco eco-equiv
 
 all: place timing
 
@@ -368,6 +368,19 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(BUILD) $(BUILD)-eco
+
+# The ten worst setup endpoints of each mode at slow, with their paths,
+# from the layout, parasitics and constraints of a sign-off run
+SETUP_RUN ?= build/signoff/cse
+SETUP_CORNER := slow_1p08V_125C
+setup-paths:
+	for mode in func shift capture; do \
+	    SIGNOFF_DIR=$(SETUP_RUN) PATHS_MODE=$$mode PATHS_CORNER=$(SETUP_CORNER) PATHS_COUNT=10 \
+	    PATHS_OUT=$(SETUP_RUN)/setup_paths_$$mode.tsv openroad -no_init -no_splash -exit scripts/setup_paths.tcl \
+	        > $(SETUP_RUN)/setup_paths_$$mode.log 2>&1 || { tail -n 3 $(SETUP_RUN)/setup_paths_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/setup_paths_table.py $(foreach mode,func shift capture,$(SETUP_RUN)/setup_paths_$(mode).tsv) \
+	    > $(SETUP_RUN)/setup_paths.rst
 
 # Checksums of the built GDS, DEF, netlists and SPEF of both revisions, which
 # are built and not committed. RELEASE_RUN names the run that built them.
