@@ -283,6 +283,8 @@ ECO_GDS    := $(ECO_FINAL)/cse_top.gds
 ECO_SETUP_MARGIN ?= 0.0
 ECO_HOLD_MARGIN  ?= 0.0
 ECO_ROUNDS ?= 3
+# Misses that no round can mend stop the stage, unless this is 1 (the probe)
+ECO_ALLOW_MISSES ?= 0
 ECO_CONFIG ?= signoff/cse_eco.toml
 
 $(FINAL_DIR)/cse_top.odb $(FINAL_DIR)/cse_top.v $(FINAL_DIR)/cse_top.spef: $(FINAL_DEF)
@@ -291,7 +293,7 @@ $(ECO_DEF): $(ECO_IN) $(ECO_BASE).def $(ECO_BASE).v $(ECO_BASE).spef flow/eco.tc
             flow/config.tcl $(MODE_SDC) constraints/cse_func_eco.sdc
 	rm -rf $(ECO_BUILD) && mkdir -p $(ECO_BUILD)
 	STAGE_IN=$(ECO_IN) ECO_DIR=$(ECO_BUILD) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_ROUNDS=$(ECO_ROUNDS) $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1
+	    ECO_ROUNDS=$(ECO_ROUNDS) ECO_ALLOW_MISSES=$(ECO_ALLOW_MISSES) $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1
 $(ECO_FINAL)/cse_top.odb $(ECO_FINAL)/cse_top.v $(ECO_FINAL)/cse_top.spef: $(ECO_DEF)
 
 # An unchanged layout keeps the base's GDS

@@ -9,6 +9,7 @@ set eco_dir $::env(ECO_DIR)
 set setup_floor $::env(ECO_SETUP_MARGIN)
 set hold_floor $::env(ECO_HOLD_MARGIN)
 set max_rounds $::env(ECO_ROUNDS)
+set allow_misses $::env(ECO_ALLOW_MISSES)
 file mkdir $eco_dir/rounds $eco_dir/final
 
 set ::clock_tree_built 1
@@ -246,6 +247,7 @@ proc take_spare {master x y} {
         }
     }
     if {$best eq ""} {
+        puts [format "eco: no free %s within %.0f um of (%.1f, %.1f)" $master $spare_reach $x $y]
         return ""
     }
     dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $best]
@@ -299,6 +301,7 @@ proc ties {spare} {
 proc pad_hold {name} {
     set endpoint [odb_pin $name]
     if {[string match *dbITerm* $endpoint] && [[$endpoint getInst] isDoNotTouch]} {
+        puts "eco: $name is a pin of a dont_touch cell"
         return ""
     }
     set net [$endpoint getNet]
@@ -348,6 +351,7 @@ proc offload {driver keep} {
         }
     }
     if {[llength $moved] < 2} {
+        puts "eco: [$net getName] has [llength $moved] loads to move"
         return ""
     }
     set spare [take_spare sg13g2_buf_4 {*}[pin_place $driver]]
@@ -363,9 +367,23 @@ proc offload {driver keep} {
     list [list rewired [$spare getName] "drives [llength $moved] loads of [$net getName]"]
 }
 
+# Database objects by name, for the log
+proc object_name {object} {
+    if {[string match *dbInst* $object]} {
+        return [$object getName]
+    }
+    if {[string match *dbITerm* $object]} {
+        return [[$object getInst] getName]/[[$object getMTerm] getName]
+    }
+    return $object
+}
+
 # One edit, kept if it lowers the shortfall. Gives the instances it changed.
+# Every try is logged, so that a run shows which kinds were tried and why
+# one was not made.
 proc try_edit {command} {
     global touched changes
+    set title "[lindex $command 0] [lmap object [lrange $command 1 end] {object_name $object}]"
     set before [shortfall]
     set saved $touched
     begin_edit
@@ -373,13 +391,17 @@ proc try_edit {command} {
     if {![llength $made]} {
         undo_edit
         set touched $saved
+        puts "eco: try $title: not made"
         return 0
     }
-    if {[shortfall] >= $before} {
+    set after [shortfall]
+    if {$after >= $before} {
         undo_edit
         set touched $saved
+        puts [format "eco: try %s: taken back, shortfall %.4f to %.4f ns" $title $before $after]
         return 0
     }
+    puts [format "eco: try %s: kept, shortfall %.4f to %.4f ns" $title $before $after]
     lappend changes {*}$made
     llength $made
 }
@@ -430,6 +452,7 @@ foreach {layer adjustment} $route_adjustments {
 
 set changed 0
 set rerouted 0
+set routed 0
 set net_count 0
 for {set round 1} {$round <= $max_rounds} {incr round} {
     set touched {}
@@ -454,6 +477,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         $object setDoNotTouch 1
     }
     if {![llength $changes]} {
+        if {$allow_misses && $routed} {
+            puts "eco: round $round found no spare edit that gains, so round $routed is the last"
+            break
+        }
         error "eco: round $round found no spare edit that mends any of [dict size $setup_misses] setup and [dict size $hold_misses] hold misses"
     }
 
@@ -485,6 +512,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     puts $channel "nets rerouted: [lsort [lmap net [dict keys $touched] {$net getName}]]"
     close $channel
+    set routed $round
 
     report_state $eco_dir/timing_round_$round.rpt "Round $round at core_clk 8.138 ns"
     set setup_misses [misses max $setup_floor]
@@ -493,16 +521,25 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         break
     }
 }
-if {[dict size $setup_misses] || [dict size $hold_misses]} {
-    error "eco: [dict size $setup_misses] setup and [dict size $hold_misses] hold misses left after $max_rounds rounds"
+set left [expr {[dict size $setup_misses] + [dict size $hold_misses]}]
+if {$left && !$allow_misses} {
+    error "eco: [dict size $setup_misses] setup and [dict size $hold_misses] hold misses left after $routed rounds"
 }
 
 foreach suffix {odb def v spef} {
-    file copy -force $eco_dir/rounds/round_$round.$suffix $eco_dir/final/cse_top.$suffix
+    file copy -force $eco_dir/rounds/round_$routed.$suffix $eco_dir/final/cse_top.$suffix
 }
 set channel [open $eco_dir/changes.txt w]
 puts $channel "Timing ECO of cse_top at core_clk 8.138 ns on $base.odb"
-puts $channel "$round rounds, listed in rounds/round_N.txt, every edit on placed spares in metal only."
+puts $channel "$routed rounds, listed in rounds/round_N.txt, every edit on placed spares in metal only."
 puts $channel "cells added 0, resized 0, rewired $changed, moved 0, nets rerouted $rerouted"
+if {$left} {
+    puts $channel "Still under the margins, kept because ECO_ALLOW_MISSES is set:"
+    foreach {kind found} [list setup $setup_misses hold $hold_misses] {
+        dict for {pin entry} $found {
+            puts $channel [format "  %-5s %9.3f  %-12s %s" $kind [lindex $entry 0] [lindex $entry 1] $pin]
+        }
+    }
+}
 close $channel
-puts "eco: $changed cells rewired and $rerouted nets rerouted in $round rounds"
+puts "eco: $changed cells rewired and $rerouted nets rerouted in $routed rounds, $left misses left"
