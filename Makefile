@@ -334,6 +334,30 @@ eco-equiv: $(ECO_PROVED)
 eco-guard:
 	python3 scripts/eco_guard.py $(ECO_BUILD)/changes.txt $(ECO_CONFIG)
 
+# ECO probe: the stage with real edits on a scratch copy of the base, at
+# margins just above the stage's own worst slacks of the base at 8.138 ns,
+# so that a few endpoints miss. It is no revision and is never released.
+PROBE_BASE  := build/eco-probe/base
+PROBE_BUILD := build/cse-eco-probe
+PROBE_SETUP_MARGIN := 1.065
+PROBE_HOLD_MARGIN  := 0.068
+
+.PHONY: eco-probe
+eco-probe:
+	signoff validate signoff/cse_eco_probe.toml
+	$(MAKE) gds
+	@mkdir -p $(PROBE_BASE)/final $(PROBE_BASE)/synth
+	@for suffix in odb def gds v spef; do \
+	    cmp -s $(FINAL_DIR)/cse_top.$$suffix $(PROBE_BASE)/final/cse_top.$$suffix || \
+	        cp $(FINAL_DIR)/cse_top.$$suffix $(PROBE_BASE)/final/; \
+	done
+	@cmp -s $(NETLIST) $(PROBE_BASE)/synth/cse_top.v || cp $(NETLIST) $(PROBE_BASE)/synth/
+	$(MAKE) eco ECO_IN=$(PROBE_BASE)/final/cse_top.odb ECO_BUILD=$(PROBE_BUILD) \
+	    ECO_SETUP_MARGIN=$(PROBE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(PROBE_HOLD_MARGIN) ECO_ALLOW_MISSES=1 \
+	    ECO_CONFIG=signoff/cse_eco_probe.toml
+	signoff run signoff/cse_eco_probe.toml --only frozen,equiv,rtl,drc,lvs,antenna,timing -j 4 \
+	    --out build/signoff/cse-eco-probe
+
 # Equivalence of the placed netlist, scan ports taken off, with the RTL
 $(STAMPS)/equiv: $(PLACED_V) $(SOURCES) scripts/strip_ports.py tools/tools.mk FORCE
 	$(call stamp,$(CORR_LANES))
