@@ -249,3 +249,181 @@ added, removed, resized or moved, 12 nets rerouted) and so did its
 ``routing`` check. With ``ECO_SETUP_MARGIN=0.78`` the same base reached
 +0.713 ns after round 1, with two endpoints still short, and the stage
 stopped in round 2 with no spare edit that gained and wrote no final views.
+
+The ECO probe
+-------------
+
+At 8.138 ns the released base has no endpoint to mend, so ``make eco``
+copies it through, and the edits, the routing of a round, the round's
+checks and its equivalence proof never run on this design. ``make
+eco-probe`` runs them for real on a scratch copy of the base, with margins
+just above the stage's own worst slacks so that a few endpoints miss. The
+probe is not a revision and its output is never released.
+
+Running the probe
+.................
+
+``make eco-probe`` runs outside CI and outside ``make signoff``. It builds
+the base if needed (``make gds``) and copies its final database, DEF, GDS,
+netlist and SPEF to ``build/eco-probe/base/final/``, and the synthesized
+netlist to ``build/eco-probe/base/synth/``. It then runs ``make eco`` on
+that copy with these settings:
+
+==================== ==================================================
+Variable             Value in the probe
+==================== ==================================================
+``ECO_IN``           ``build/eco-probe/base/final/cse_top.odb``
+``ECO_BUILD``        ``build/cse-eco-probe``
+``ECO_SETUP_MARGIN`` 1.065
+``ECO_HOLD_MARGIN``  0.068
+``ECO_ALLOW_MISSES`` 1
+``ECO_CONFIG``       ``signoff/cse_eco_probe.toml``
+==================== ==================================================
+
+Since the probe's change list holds edits, its configuration has the
+``[frozen]`` table that revision B's lacks, and ``eco-guard`` passes only
+with ``ECO_CONFIG`` pointing at it. Last, the probe's output is signed
+off::
+
+    signoff run signoff/cse_eco_probe.toml --only frozen,equiv,rtl,drc,lvs,antenna,timing \
+        -j 4 --out build/signoff/cse-eco-probe
+
+``timing`` is the group of the eight timing checks (slack, clocks,
+electrical, sdc, constrained, exceptions, corners and parasitics). The
+other names are single checks.
+
+``signoff/cse_eco_probe.toml`` (name ``cse-eco-probe``) takes revision B's
+locked limits, macro, modes, ports, clocks, crossings and inserted scan
+ports. Its ``base`` is the scratch copy and its ``eco`` the probe's output.
+``[frozen]`` starts from ``$base/final/cse_top.def`` and keeps the clock
+tree, the logic, the base layers, the pins, the pin order and the outline.
+It has no power sources, faults or committed views, so a whole run of it
+would fail, and only the checks above are run.
+
+The margins are taken from the stage's own reading of the base
+(``timing_base.rpt``) and not from sign-off's, because the stage decides
+misses by its own timing. It reads func setup +1.036 ns at slow and hold
++0.057 ns at fast in every mode, where sign-off reads +1.139 ns and
++0.098 ns (+0.083 ns in shift and capture). A setup
+margin of 1.065 ns, 29 ps above the worst, makes five endpoints miss in
+three units (the PBCH equalizer, accumulator engine 1 and the front end),
+so the setup edits walk unrelated paths. A hold margin of 0.068 ns, 11 ps
+above the worst, makes three data inputs of the SSS bank miss. A margin
+1 ps above the worst would give one endpoint of each kind, and 1.10 and
+0.09 ns would give 11 setup and 33 hold endpoints.
+
+Two changes to the stage came with the probe, and neither reaches revision
+B, which leaves the stage at the copy-through. Every edit that a round
+tries is logged in ``eco.log`` as kept, taken back or not made, with the
+reason when no spare lies within reach, a net has fewer than two loads to
+move, or the endpoint is a pin of a dont_touch cell. With
+``ECO_ALLOW_MISSES=1`` a round without a gaining edit, or misses left after
+the last round, end the rounds instead of stopping the stage. The last
+routed round becomes the final views, and the change list names every
+endpoint still under the margins. The default of 0 keeps both an error.
+The probe needs the switch because no edit of the stage mends the worst
+setup endpoint, and every setup margin that makes an endpoint miss takes
+that one in.
+
+What the probe showed
+.....................
+
+Run 17 ran ``make eco-probe`` on a fresh build of commit 9047953, whose
+base DEF, GDS, netlist and SPEF equal those of release 1.0 byte for byte.
+Round 1 made three edits:
+
+- a swap, with spare ``spare_c03_r07_buf_4`` taking the place of
+  ``u_pss_accum/rebuffer10845`` (``buf_2``) 107 um away;
+- hold buffers ``spare_c11_r04_buf_1`` and ``spare_c12_r04_buf_1`` in
+  front of ``A_DIN[44]`` and ``A_DIN[52]`` of the SSS bank.
+
+Round 2 found no edit that gained, so round 1 is the probe's final layout.
+
+=============================== ======================= ======================
+Round                           1                       2
+=============================== ======================= ======================
+Misses at the start             5 setup, 3 hold         3 setup, 1 hold
+Swaps tried, kept               31, 1                   28, 0
+Offloads tried, made, kept      150, 18, 0              117, 10, 0
+Hold buffers tried, kept        3, 2                    1, 0
+Cells rewired                   4                       0
+Nets rerouted                   9                       none, not routed
+Router DRC markers              0                       not routed
+Antenna violations              0                       not routed
+Equivalent to the base          yes, 50,848 points      no netlist
+=============================== ======================= ======================
+
+An offload that is tried but not made found fewer than two loads to move.
+Every swap and offload found a spare within 250 um. The hold buffer of
+``A_DIN[36]`` found none, because the pin at (2226.2, 762.4) um has one
+``buf_1`` within reach (cluster c11_r04, 90 um away), and round 1 gave it
+to ``A_DIN[44]``. The next ones, in c12_r04 and c10_r04, lie 280 and
+285 um away.
+
+Slack in ns from the stage, at the scene where each endpoint is worst
+(func_slow for setup, func_fast for hold):
+
+========================================================== ===== ======= =======
+Endpoint                                                   Check Base    Round 1
+========================================================== ===== ======= =======
+``u_pbch/u_equalizer.hold[25]$_DFFE_PP_/D``                setup +1.0363 +1.0363
+``u_pbch/u_equalizer.product_a[22]$_DFFE_PP_/D``           setup +1.0587 +1.0587
+``u_pss_accum/g_engine[1].u_rmw.res_word[54]$_DFFE_PP_/D`` setup +1.0606 +1.0838
+``u_front_end/inner[20]$_DFF_P_/D``                        setup +1.0633 +1.0633
+``u_pss_accum/g_engine[1].u_rmw.res_word[55]$_DFFE_PP_/D`` setup +1.0647 +1.0879
+``u_pss_accum/g_engine[1].u_rmw.res_word[14]$_DFFE_PP_/D`` setup +1.1069 +1.0656
+``u_sss/u_sss_bank.u_macro/A_DIN[44]``                     hold  +0.0569 +0.1832
+``u_sss/u_sss_bank.u_macro/A_DIN[52]``                     hold  +0.0662 +0.1263
+``u_sss/u_sss_bank.u_macro/A_DIN[36]``                     hold  +0.0678 +0.0678
+========================================================== ===== ======= =======
+
+The swap gained 23 ps on two accumulator endpoints and cost 41 ps on a
+third (``res_word[14]``), which stayed 0.6 ps above the margin. The three
+endpoints left short did not move. On their paths every swap and every
+offload that could be made raised the total shortfall, by 0.07 to 1.5 ns,
+because the spare stands up to 250 um away and its wire costs more than
+the stronger gate or the lighter net gains. Most nets on these paths drive
+a single gate, so offload had nothing to move there. After round 1 the
+stage reads func setup +1.036 ns at slow and hold +0.068 ns at fast in
+every mode.
+
+The final DEF has the same components, pins and supply nets as the base,
+byte for byte. Exactly nine nets differ in connections and wiring (the
+seven rewired nets and the two new ones), and the router touched no other
+net. Nets whose tries were taken back keep their connections, listed in
+another order.
+
+The first sign-off of the probe's layout ended with SIGNOFF FAIL, with 13
+checks passed and ``rtl`` failed:
+
+=============== ====== ==========================================================
+Check           Result Items
+=============== ====== ==========================================================
+``frozen``      pass   6 of 6 (clock tree, logic, base layers, pins, pin order and
+                       outline unchanged), no cell added, removed, resized or
+                       moved, 9 nets rerouted
+``equiv``       pass   6 of 6, every one of 9,642 registers equal to the
+                       synthesized netlist
+``rtl``         fail   4 of 6, the copy of the PBCH clock gate without a
+                       partner, both PBCH rings' A_CLK different
+``drc``         pass   3 of 3, no marker with the extra rules
+``lvs``         pass   10 of 10
+``antenna``     pass   1 of 1
+timing group    pass   all eight checks, func setup +1.139 ns at slow, hold
+                       +0.102 ns in func and +0.083 ns in shift and capture at
+                       fast
+=============== ====== ==========================================================
+
+The ``rtl`` failure does not come from the edit. On a loaded machine that
+run read the RTL a second time with its registers optimised, counted
+9,638 registers instead of 9,719, and left the copy of the PBCH clock gate
+(``u_pbch_u_clock_gate_u_cell_sram``) without a partner. Run alone on a
+quiet machine, ``rtl`` passed 7 of 7 on the probe's layout (800 s), as it
+did on the unchanged base with revision B's configuration (858 s).
+
+The probe thus shows that the stage's edits, the incremental routing and
+the round's own checks work on this design, and that sign-off judges a
+real metal-only edit frozen against the base. It also shows the limits of
+the spares at these small margins. A spare up to 250 um away costs more
+wire than a swap or an offload gains, and near the SSS bank a single
+``buf_1`` lies within reach.
