@@ -24,6 +24,7 @@ Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Ov
 13  static drop at twice the strap pitch                                                                 not run 2,270,228
 14  release runs with a bench checker      +1.422 (+1.139) 0 (0)    +0.083    routed                     0       2,270,228
 15  release 1.0: release runs of A and B   +1.422 (+1.139) 0 (0)    +0.083    routed                     0       2,270,228
+17  ECO probe with real edits, sign-off    (+1.139)        (0)      +0.083    routed                     0       2,270,228
 === ====================================== =============== ======== ========= ========================== ======= ==========
 
 Each run that decided something has its own record: bring-up of the flow
@@ -65,3 +66,9 @@ the SRAM wrapper, which sign-off's design check refused. Run 15 is the
 build of release 1.0: revision A passed, and revision B failed only the
 frozen check that can't judge an unchanged layout. Each has its own
 record.
+
+Run 17 is a probe of the ECO stage and no revision. It ran the stage with
+real edits on a scratch copy of the released base, at margins just above
+the stage's own worst slacks, and signed off the result with a
+configuration of its own. Its figures are sign-off's, at 8.138 ns. It has
+its own record.
