@@ -283,6 +283,8 @@ ECO_GDS    := $(ECO_FINAL)/cse_top.gds
 ECO_SETUP_MARGIN ?= 0.0
 ECO_HOLD_MARGIN  ?= 0.0
 ECO_ROUNDS ?= 3
+# Misses that no round can mend stop the stage, unless this is 1 (the probe)
+ECO_ALLOW_MISSES ?= 0
 ECO_CONFIG ?= signoff/cse_eco.toml
 
 $(FINAL_DIR)/cse_top.odb $(FINAL_DIR)/cse_top.v $(FINAL_DIR)/cse_top.spef: $(FINAL_DEF)
@@ -291,7 +293,7 @@ $(ECO_DEF): $(ECO_IN) $(ECO_BASE).def $(ECO_BASE).v $(ECO_BASE).spef flow/eco.tc
             flow/config.tcl $(MODE_SDC) constraints/cse_func_eco.sdc
 	rm -rf $(ECO_BUILD) && mkdir -p $(ECO_BUILD)
 	STAGE_IN=$(ECO_IN) ECO_DIR=$(ECO_BUILD) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_ROUNDS=$(ECO_ROUNDS) $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1
+	    ECO_ROUNDS=$(ECO_ROUNDS) ECO_ALLOW_MISSES=$(ECO_ALLOW_MISSES) $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1
 $(ECO_FINAL)/cse_top.odb $(ECO_FINAL)/cse_top.v $(ECO_FINAL)/cse_top.spef: $(ECO_DEF)
 
 # An unchanged layout keeps the base's GDS
@@ -331,6 +333,30 @@ eco-equiv: $(ECO_PROVED)
 # and one without edits only without it.
 eco-guard:
 	python3 scripts/eco_guard.py $(ECO_BUILD)/changes.txt $(ECO_CONFIG)
+
+# ECO probe: the stage with real edits on a scratch copy of the base, at
+# margins just above the stage's own worst slacks of the base at 8.138 ns,
+# so that a few endpoints miss. It is no revision and is never released.
+PROBE_BASE  := build/eco-probe/base
+PROBE_BUILD := build/cse-eco-probe
+PROBE_SETUP_MARGIN := 1.065
+PROBE_HOLD_MARGIN  := 0.068
+
+.PHONY: eco-probe
+eco-probe:
+	signoff validate signoff/cse_eco_probe.toml
+	$(MAKE) gds
+	@mkdir -p $(PROBE_BASE)/final $(PROBE_BASE)/synth
+	@for suffix in odb def gds v spef; do \
+	    cmp -s $(FINAL_DIR)/cse_top.$$suffix $(PROBE_BASE)/final/cse_top.$$suffix || \
+	        cp $(FINAL_DIR)/cse_top.$$suffix $(PROBE_BASE)/final/; \
+	done
+	@cmp -s $(NETLIST) $(PROBE_BASE)/synth/cse_top.v || cp $(NETLIST) $(PROBE_BASE)/synth/
+	$(MAKE) eco ECO_IN=$(PROBE_BASE)/final/cse_top.odb ECO_BUILD=$(PROBE_BUILD) \
+	    ECO_SETUP_MARGIN=$(PROBE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(PROBE_HOLD_MARGIN) ECO_ALLOW_MISSES=1 \
+	    ECO_CONFIG=signoff/cse_eco_probe.toml
+	signoff run signoff/cse_eco_probe.toml --only frozen,equiv,rtl,drc,lvs,antenna,timing -j 4 \
+	    --out build/signoff/cse-eco-probe
 
 # Equivalence of the placed netlist, scan ports taken off, with the RTL
 $(STAMPS)/equiv: $(PLACED_V) $(SOURCES) scripts/strip_ports.py tools/tools.mk FORCE
