@@ -172,3 +172,32 @@ hold-report:
 	if [ -n "$$failed" ]; then echo "hold-report FAILED:$$failed ($(CHECK_DIR)/hold)"; exit 1; fi; \
 	cat $(CHECK_DIR)/hold/func.txt $(CHECK_DIR)/hold/shift.txt $(CHECK_DIR)/hold/capture.txt > $(CHECK_DIR)/hold/hold_fast.txt; \
 	cat $(CHECK_DIR)/hold/hold_fast.txt
+
+# Share of flops behind a clock gate and power by unit, of a netlist and, if
+# given, sign-off's power table of the same layout (GATING_POWER) and an
+# earlier netlist with its table (GATING_BASELINE="NETLIST TABLE")
+GATING_NETLIST  ?= $(FINAL_DIR)/cse_top.v
+GATING_POWER    ?=
+GATING_BASELINE ?=
+GATING_LIBS     := --lib $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   --macro-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+
+.PHONY: gating-report gating-report-refuses
+
+gating-report:
+	@mkdir -p $(CHECK_DIR)/gating
+	python3 scripts/clock_gating_report.py --netlist $(GATING_NETLIST) $(GATING_LIBS) \
+	    $(if $(GATING_POWER),--power $(GATING_POWER)) $(if $(GATING_BASELINE),--baseline $(GATING_BASELINE)) \
+	    | tee $(CHECK_DIR)/gating/report.txt
+
+# The report must fail on a netlist that it cannot read: here the
+# synthesized netlist cut off inside its first module
+gating-report-refuses:
+	@test -f $(NETLIST) || { echo "gating-report-refuses: no netlist at $(NETLIST)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/gating
+	@head -c 200000 $(NETLIST) > $(CHECK_DIR)/gating/cut.v
+	@if python3 scripts/clock_gating_report.py --netlist $(CHECK_DIR)/gating/cut.v $(GATING_LIBS) \
+	    > $(CHECK_DIR)/gating/cut.log 2>&1; then \
+	    echo "gating-report-refuses FAILED: a cut netlist was read"; exit 1; \
+	fi; \
+	cat $(CHECK_DIR)/gating/cut.log; echo "gating-report-refuses PASSED"
