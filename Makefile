@@ -71,16 +71,28 @@ $(SOURCES): FORCE
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # Synthesis
-$(STAMPS)/synth: $(SOURCES) tools/synth.tcl constraints/cse_func.sdc FORCE
+$(STAMPS)/synth: $(SOURCES) tools/synth.tcl constraints/cse_func.sdc scripts/join_netlists.py FORCE
 	@mkdir -p $(@D)
-	@sum=$$( { cat $(SOURCES) $$(cat $(SOURCES)) tools/synth.tcl constraints/cse_func.sdc; \
-	    echo "$(CORR_LANES)"; } | sha256sum); \
+	@sum=$$( { cat $(SOURCES) $$(cat $(SOURCES)) tools/synth.tcl constraints/cse_func.sdc scripts/join_netlists.py; \
+	    echo "$(CORR_LANES) $(SYNTH_UNITS) $(SYNTH_GATE_BITS)"; } | sha256sum); \
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
 
+# Each unit is built on its own, then the top with the units as black
+# boxes, and the netlists are joined. A clock gate goes in front of a group
+# of at least SYNTH_GATE_BITS flops that share an enable.
+SYNTH_UNITS     := cse_sample_cdc cse_front_end cse_pss_corr cse_pss_accum cse_sss cse_pbch cse_pkt_ctrl
+SYNTH_GATE_BITS := 3
+
 $(NETLIST): $(STAMPS)/synth
-	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES=$(SOURCES) SYNTH_THREADS=4 CORR_LANES=$(CORR_LANES) \
-	    $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1
+	rm -rf $(addprefix $(SYNTH_DIR)/,cse_top $(SYNTH_UNITS))
+	for unit in $(SYNTH_UNITS) cse_top; do \
+	    mkdir -p $(SYNTH_DIR)/$$unit; \
+	    SYNTH_DIR=$(SYNTH_DIR)/$$unit SYNTH_UNIT=$$unit SYNTH_UNITS="$(SYNTH_UNITS)" SYNTH_FILES=$(SOURCES) \
+	        SYNTH_THREADS=4 CORR_LANES=$(CORR_LANES) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) \
+	        $(SYNTH_RUN) > $(SYNTH_DIR)/$$unit/synth.log 2>&1 || { echo "synthesis of $$unit failed"; exit 1; }; \
+	done
+	python3 scripts/join_netlists.py --top $(SYNTH_DIR)/cse_top/cse_top.v --out $@ --top-out $(SYNTH_DIR)/cse_top/boxes.v \
+	    $(foreach unit,$(SYNTH_UNITS),$(SYNTH_DIR)/$(unit)/$(unit).v)
 
 # Layout stages, one database each
 $(STAMPS)/floorplan: $(NETLIST) flow/floorplan.tcl flow/config.tcl FORCE
@@ -325,15 +337,29 @@ eco: $(ECO_GDS)
 	cat $(ECO_BUILD)/changes.txt
 eco-equiv: $(ECO_PROVED)
 
-# Equivalence of the placed netlist, scan ports taken off, with the RTL
-$(STAMPS)/equiv: $(PLACED_V) $(SOURCES) scripts/strip_ports.py tools/tools.mk FORCE
-	$(call stamp,$(CORR_LANES))
-$(BUILD)/equiv/pass: $(STAMPS)/equiv
-	@mkdir -p $(BUILD)/equiv-input
-	python3 scripts/strip_ports.py $(PLACED_V) $(BUILD)/equiv-input/cse_top.v 'scan_in' 'scan_out'
-	$(call EQUIV_RUN,$(BUILD)/equiv,$(BUILD)/equiv-input/cse_top.v,$(SOURCES),$(CORR_LANES),$(SYNTH_DIR)/stages,$(SLOW_LIBS))
+# Equivalence in two steps. Each synthesized unit, and the top with its
+# units as black boxes, is proved against its RTL. The placed netlist, scan
+# ports taken off, is then proved against the joined synthesized netlist,
+# register by register.
+EQUIV_DIR    := $(BUILD)/equiv
+EQUIV_PASSES := $(foreach unit,$(SYNTH_UNITS) cse_top placed,$(EQUIV_DIR)/$(unit)/pass)
+unit_options  = $(if $(filter cse_pss_corr cse_pkt_ctrl,$(1)),-G CORR_LANES=$(CORR_LANES))
+unit_clocks   = $(if $(filter cse_sample_cdc,$(1)),rf_clk$(comma) clk,clk)
+unit_held     = $(if $(filter cse_sample_cdc cse_pkt_ctrl,$(1)),,test_enable: 0)
+
+$(EQUIV_DIR)/cse_top/pass: $(NETLIST) $(SOURCES) tools/tools.mk
+	$(call EQUIV_UNIT_RUN,$(@D),$(SYNTH_DIR)/cse_top/boxes.v,$(SOURCES),cse_top,-G CORR_LANES=$(CORR_LANES) \
+	    $(addprefix --blackbox ,$(SYNTH_UNITS)),$(SYNTH_DIR)/cse_top/stages,core_clk$(comma) rf_clk$(comma) scan_clk,scan_en: 0,$(SLOW_LIBS))
 	touch $@
-equiv: $(BUILD)/equiv/pass
+$(EQUIV_DIR)/placed/pass: $(PLACED_V) $(NETLIST) scripts/strip_ports.py tools/tools.mk
+	@mkdir -p $(BUILD)/equiv-input
+	python3 scripts/strip_ports.py $(PLACED_V) $(BUILD)/equiv-input/placed.v 'scan_in' 'scan_out'
+	$(call EQUIV_NETLIST_RUN,$(@D),$(NETLIST),$(BUILD)/equiv-input/placed.v,$(SLOW_LIBS),mode: replace)
+	touch $@
+$(EQUIV_DIR)/%/pass: $(NETLIST) $(SOURCES) tools/tools.mk
+	$(call EQUIV_UNIT_RUN,$(@D),$(SYNTH_DIR)/$*/$*.v,$(SOURCES),$*,$(call unit_options,$*),$(SYNTH_DIR)/$*/hints,$(call unit_clocks,$*),$(call unit_held,$*),$(SLOW_LIBS))
+	touch $@
+equiv: $(EQUIV_PASSES)
 
 # Sign-off's early check of the constraints on the placed layout
 early: $(PLACED_DEF)

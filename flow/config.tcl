@@ -65,6 +65,7 @@ set scan_twins {
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set lockup_master sg13g2_dllrq_1
+set clock_gate_master sg13g2_slgcp_1
 set scan_port_stretch 60.0
 set scan_port_pitch 2.52
 set tie_high_master sg13g2_tiehi

@@ -37,6 +37,30 @@ if {$left > 0} {
 }
 puts "scan: $swapped flops swapped to their scan twins"
 
+# Clock gates that synthesis inferred come with their test enable tied low.
+# In shift every gate must pass the clock, as the RTL's own gates do, so
+# their test enable joins scan_en. A tie cell left without a load goes.
+set opened 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master} {
+        continue
+    }
+    set test_enable [$inst findITerm SCE]
+    set net [$test_enable getNet]
+    set source [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$net ne "NULL" && ($source eq "NULL" || ![string match sg13g2_tie* [[[$source getInst] getMaster] getName]])} {
+        continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr opened
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$source getInst]
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan: $opened clock gates take scan_en as their test enable"
+
 # Scan ports, on the lowest stretch of the west edge
 set core [$block getCoreArea]
 set y [expr {[$core yMin] / double($dbu) + 20.0}]
