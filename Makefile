@@ -74,21 +74,24 @@ $(SOURCES): FORCE
 $(STAMPS)/synth: $(SOURCES) tools/synth.tcl constraints/cse_func.sdc scripts/join_netlists.py FORCE
 	@mkdir -p $(@D)
 	@sum=$$( { cat $(SOURCES) $$(cat $(SOURCES)) tools/synth.tcl constraints/cse_func.sdc scripts/join_netlists.py; \
-	    echo "$(CORR_LANES) $(SYNTH_UNITS) $(SYNTH_GATE_BITS)"; } | sha256sum); \
+	    echo "$(CORR_LANES) $(SYNTH_UNITS) $(SYNTH_GATE_BITS) $(SYNTH_POWER)"; } | sha256sum); \
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$sum" ]; then echo "$$sum" > $@; fi
 
 # Each unit is built on its own, then the top with the units as black
 # boxes, and the netlists are joined. A clock gate goes in front of a group
-# of at least SYNTH_GATE_BITS flops that share an enable.
+# of at least SYNTH_GATE_BITS flops that share an enable. SYNTH_POWER is
+# the weight on power: one percent of power is worth so many percent of
+# area.
 SYNTH_UNITS     := cse_sample_cdc cse_front_end cse_pss_corr cse_pss_accum cse_sss cse_pbch cse_pkt_ctrl
 SYNTH_GATE_BITS := 3
+SYNTH_POWER     := 5
 
 $(NETLIST): $(STAMPS)/synth
 	rm -rf $(addprefix $(SYNTH_DIR)/,cse_top $(SYNTH_UNITS))
 	for unit in $(SYNTH_UNITS) cse_top; do \
 	    mkdir -p $(SYNTH_DIR)/$$unit; \
 	    SYNTH_DIR=$(SYNTH_DIR)/$$unit SYNTH_UNIT=$$unit SYNTH_UNITS="$(SYNTH_UNITS)" SYNTH_FILES=$(SOURCES) \
-	        SYNTH_THREADS=4 CORR_LANES=$(CORR_LANES) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) \
+	        SYNTH_THREADS=4 CORR_LANES=$(CORR_LANES) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) SYNTH_POWER=$(SYNTH_POWER) \
 	        $(SYNTH_RUN) > $(SYNTH_DIR)/$$unit/synth.log 2>&1 || { echo "synthesis of $$unit failed"; exit 1; }; \
 	done
 	python3 scripts/join_netlists.py --top $(SYNTH_DIR)/cse_top/cse_top.v --out $@ --top-out $(SYNTH_DIR)/cse_top/boxes.v \
