@@ -52,20 +52,24 @@ if {$unit eq "cse_top"} {
     read_sdc -read_dir /opt/signoff constraints/cse_func.sdc
     synthesize -stages $out/stages
 } else {
-    # Clock gates for groups of bits that share an enable. In cse_sss the
-    # back-walk registers (14 bits) keep their multiplexers: with them
-    # behind gates too, eqcheck finds no relation between the unit's
-    # registers (exit 2), and without them it proves the unit.
+    # Clock gates for groups of bits that share an enable. With a weight on
+    # power, gatesyn puts one gate in front of a whole group and leaves the
+    # tree behind it to layout, where without one it takes a gate for each
+    # eight flops at most.
+    #
+    # cse_sss is built without the weight, and its back-walk registers (14
+    # bits) keep their multiplexers. With the weight gatesyn lets small
+    # sets of its control registers share gates, and with those or the
+    # back-walk registers behind gates eqcheck finds no relation between
+    # the unit's registers (exit 2). Built so, the unit proves.
+    set power [list -power $::env(SYNTH_POWER)]
     set except {}
     if {$unit eq "cse_sss"} {
+        set power {}
         set except [list -except {back_state* back_write_row*}]
     }
     set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(SYNTH_GATE_BITS) {*}$except
-
-    # With a weight on power, gatesyn puts one gate in front of a whole
-    # group that shares an enable and leaves the tree behind it to layout,
-    # where without one it takes a gate for each eight flops at most.
-    synthesize -period $cse_core_period -power $::env(SYNTH_POWER) -stages $out/stages
+    synthesize -period $cse_core_period {*}$power -stages $out/stages
     write_hints $out/hints
 }
 

@@ -12,36 +12,6 @@ SIM_FLAGS := -DFUNCTIONAL --timescale 1ns/1ps
 SYNTH_RUN := $(SYNTH) tools/synth.tcl
 PNR_RUN   := $(PNR) -no_init -no_splash -exit
 
-# Equivalence of a layout netlist with the RTL, in the real folder behind
-# build/, since the checker refuses a path through a link. The reference
-# holds x where the RTL reads past the end of a table (the findings name
-# them), so an x of the golden may take any value.
-#   $(1) work folder, $(2) netlist, $(3) source list, $(4) CORR_LANES,
-#   $(5) synthesis stages, $(6) Liberty files
-define EQUIV_RUN
-	rm -rf $(1) && mkdir -p $(1)/golden $(1)/candidate
-	cp -r $(5) $(1)/stages
-	cp $(2) $(1)/candidate/cse_top.v
-	$(SYNTH) ref --top cse_top $(foreach lib,$(6),--lib $(lib)) -G CORR_LANES=$(4) \
-	    --findings $(1)/golden/findings.txt -o $(1)/golden/cse_top.v $$(cat $(3)) > $(1)/ref.log 2>&1
-	{ echo "input_paths:"; \
-	  echo "  - ['golden/cse_top.v', 'golden/cse_top.v.boxes']"; \
-	  echo "  - ['candidate/cse_top.v', 'golden/cse_top.v.boxes']"; \
-	  echo "verilog_design1_top: 'cse_top'"; \
-	  echo "verilog_design2_top: 'cse_top'"; \
-	  echo "liberty_files: [$(subst ' ','$(comma) ',$(foreach lib,$(6),'$(lib)'))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [core_clk, rf_clk, scan_clk]"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['stages']"; \
-	  echo "threads: 4"; \
-	  echo "budget_wall_s: 3600"; \
-	  echo "report_json: 'report.json'"; } > $(1)/job.yaml
-	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1
-endef
 comma := ,
 
 # Equivalence of one synthesized unit, or of the top with its units as
