@@ -103,6 +103,7 @@ set clock_chain_step 350.0
 # slow. The routed leads of the base came out up to 0.11 ns below their
 # global-route estimates, so the tree aims at 0.85 to 1.0 on global routes.
 set sram_clock_aim {0.85 1.0}
+set sram_clock_fine_cell sg13g2_buf_2
 set test_clock_delay_cell sg13g2_dlygate4sd3_1
 set test_clock_fine_cell sg13g2_buf_2
 set test_clock_tolerance 0.05

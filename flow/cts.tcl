@@ -181,6 +181,18 @@ proc judge_on_global_routes {} {
     estimate_parasitics -global_routing
 }
 
+# A branch is its stages of clock buffers, and small buffers at its end
+# once a whole stage proved too much
+set trimmed {}
+proc branch {inst} {
+    global stages trimmed clock_buffer sram_clock_fine_cell
+    set cells [lrepeat [dict get $stages $inst] $clock_buffer]
+    if {[dict exists $trimmed $inst]} {
+        lappend cells {*}[lrepeat [dict get $trimmed $inst] $sram_clock_fine_cell]
+    }
+    return $cells
+}
+
 dict for {inst source} $sram_source {
     set name [$inst getName]
     dict set launch $inst {}
@@ -192,15 +204,18 @@ dict for {inst source} $sram_source {
     set load [$inst findITerm A_CLK]
     dict set stages $inst [stages_to $source $load]
     dict set prefix $inst "[string map {/ _ . _} [string map {.u_macro ""} $name]]_clock"
-    dict set made $inst [hang $source $load [lrepeat [dict get $stages $inst] $clock_buffer] [dict get $prefix $inst]]
+    dict set made $inst [hang $source $load [branch $inst] [dict get $prefix $inst]]
 }
 judge_on_global_routes
 
 # The earliest input flop must keep the lower bound. A branch that had to
-# lose a stage for it never gains one back, so the rounds cannot swing.
+# lose a stage for it never gains one back, and takes small buffers
+# instead, up to four, until one of those too proves too much. So the
+# rounds cannot swing.
 lassign $sram_clock_aim lead_min lead_max
 set earlier {}
 set raised {}
+set settled {}
 for {set round 0} {$round < 10} {incr round} {
     set changes {}
     dict for {inst source} $sram_source {
@@ -211,13 +226,21 @@ for {set round 0} {$round < 10} {incr round} {
         set lead_low [expr {[tcl::mathfunc::min {*}$arrivals] - $clock}]
         set lead_high [expr {[tcl::mathfunc::max {*}$arrivals] - $clock}]
         dict set leads $inst [list $flops $lead $lead_low $lead_high]
-        if {$lead_low < $lead_min && [dict get $stages $inst] > 1} {
+        set small [expr {[dict exists $trimmed $inst] ? [dict get $trimmed $inst] : 0}]
+        if {$lead_low < $lead_min && $small > 0} {
+            dict set trimmed $inst [expr {$small - 1}]
+            dict set settled $inst 1
+            dict set changes $inst 0
+        } elseif {$lead_low < $lead_min && [dict get $stages $inst] > 1} {
             dict set changes $inst -1
             dict set raised $inst 1
         } elseif {$lead_low < $lead_min && $source ne $trunk_net} {
             dict set earlier $source 1
         } elseif {$lead_high > $lead_max && ![dict exists $raised $inst]} {
             dict set changes $inst 1
+        } elseif {$lead_high > $lead_max && ![dict exists $settled $inst] && $small < 4} {
+            dict set trimmed $inst [expr {$small + 1}]
+            dict set changes $inst 0
         }
     }
     if {![dict size $changes] && ![dict size $earlier]} {
@@ -240,15 +263,17 @@ for {set round 0} {$round < 10} {incr round} {
         set source [dict get $sram_source $inst]
         unhang [dict get $made $inst] $load $source
         dict incr stages $inst $step
-        dict set made $inst [hang $source $load [lrepeat [dict get $stages $inst] $clock_buffer] [dict get $prefix $inst]]
+        dict set made $inst [hang $source $load [branch $inst] [dict get $prefix $inst]]
     }
     judge_on_global_routes
 }
 dict for {inst source} $sram_source {
     lassign [dict get $leads $inst] flops lead lead_low lead_high
     lappend branch_cells {*}[dict get $made $inst]
-    puts [format "sram clock: %s %d stages, flops at %.3f ns, A_CLK %.3f ns early (%.3f to %.3f)" \
-        [$inst getName] [dict get $stages $inst] $flops $lead $lead_low $lead_high]
+    puts [format "sram clock: %s %d stages%s, flops at %.3f ns, A_CLK %.3f ns early (%.3f to %.3f)" \
+        [$inst getName] [dict get $stages $inst] \
+        [expr {[dict exists $trimmed $inst] && [dict get $trimmed $inst] ? " and [dict get $trimmed $inst] small buffers" : ""}] \
+        $flops $lead $lead_low $lead_high]
 }
 
 # scan_clk to the core root, buffered along its way from the west edge
