@@ -326,7 +326,9 @@ builder never balances them against the flops. Afterwards each pin hangs
 on a chain of ``sg13g2_buf_8`` of its own, laid along y from its source
 and then along x into its band. The script measures the mean arrival of
 the flops that drive each macro, and adds or removes one stage a round
-until every lead is in the window.
+until every lead is in the window. A branch that had to lose a stage and
+is still too early takes small buffers (``sg13g2_buf_2``) at its end
+instead, one a round.
 
 The six macros on the ungated core clock share one trunk buffer at the
 root mux, so that their chains do not load the mux. The PBCH rings sit

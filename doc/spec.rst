@@ -127,9 +127,10 @@ There are three timing modes. ``func`` holds ``test_mode`` and ``scan_en``
 at 0. ``shift`` holds both at 1, and the clock muxes at the roots of the
 core and rf trees select ``scan_clk``. ``capture`` holds ``test_mode`` at 1
 and ``scan_en`` at 0, so that the paths between the rf and core trees, which
-one ``scan_clk`` pulse drives in a capture cycle, are timed for hold. Clock
-gates (``cse_clock_gate``, ``sg13g2_slgcp_1``) take ``scan_en`` as their
-test enable.
+one ``scan_clk`` pulse drives in a capture cycle, are timed for hold. Every
+clock gate is an ``sg13g2_slgcp_1`` and takes ``scan_en`` as its test
+enable, both the RTL's own (``cse_clock_gate``) and those that synthesis
+puts in front of registers that share an enable.
 
 .. include:: spec/connections.rst
 
