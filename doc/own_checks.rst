@@ -31,6 +31,9 @@ antenna-check  antenna ratios, with a diode counted only from the layer    ``ANT
 own-checks     all of the above
 hold-report    ten worst hold endpoints of each mode at the fast corner    ``HOLD_LAYOUT``, ``build/cse/final/cse_top.odb``;
                (a report, not a check)                                     ``HOLD_SPEF``, ``build/cse/final/cse_top.spef``
+gating-report  share of flops behind a clock gate by unit, and with a      ``GATING_NETLIST``, ``build/cse/final/cse_top.v``;
+               power table sign-off's power by unit (a report)             ``GATING_POWER``, none;
+                                                                           ``GATING_BASELINE``, none
 ============== =========================================================== ====================================
 
 Logs go to ``build/cse/checks/`` (``CHECK_DIR``). Once the layout is
@@ -145,6 +148,28 @@ with ``re_ready`` at x and the first write never taken
 ties the same flop's ``RESET_B`` high in a copy of the synthesized netlist
 (``u_status.reg_pending RESET_B high``), and the netlist run failed with
 ``st_valid`` at x from 126 ns on.
+
+Clock gating and power by unit
+------------------------------
+
+``scripts/clock_gating_report.py`` reads a gate netlist, flat or with its
+units as modules, and the Liberty files that give each cell's pins. It
+follows each flop's clock through buffers and inverters to the first other
+cell and counts the flop as gated when that cell is a clock gate, and it
+tells how many flops have an inferred gate next to them and how many gates
+the RTL has. With sign-off's power table of the same layout
+(``build/signoff/<name>/power/instances.tsv``) it splits each unit's power
+into sequential, clock network, combinational and macro power. Clock
+buffers go to the unit whose flops they drive, or to the shared tree.
+``GATING_BASELINE`` adds an earlier layout's netlist and table, and the
+change of each unit. On release 1.0 the split gave sign-off's own totals
+(29.57, 11.52, 1.68 and 1.55 mW).
+
+The script stops with exit 1 on a netlist or Liberty file that it cannot
+read. ``make gating-report-refuses`` feeds it the synthesized netlist cut
+off inside its first module, and fails unless the script refuses it; it
+reported ``unexpected end of file`` at line 10527 on the synthesized
+netlist of run 16d.
 
 Clock figures
 -------------
