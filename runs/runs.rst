@@ -24,6 +24,10 @@ Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Ov
 13  static drop at twice the strap pitch                                                                 not run 2,270,228
 14  release runs with a bench checker      +1.422 (+1.139) 0 (0)    +0.083    routed                     0       2,270,228
 15  release 1.0: release runs of A and B   +1.422 (+1.139) 0 (0)    +0.083    routed                     0       2,270,228
+16a gates from synthesis, power            +1.112 (+0.829) 0 (0)    +0.064    routed                     0       2,235,481
+16b gates with a weight on power, power    not run         not run  not run   routed                     0       2,221,639
+16c slower clock edges, power              +0.871          0        +0.063    routed                     0       2,208,535
+16d release 1.1 candidate, power           +1.040 (+0.757) 0 (0)    +0.052    routed                     0       2,220,595
 === ====================================== =============== ======== ========= ========================== ======= ==========
 
 Each run that decided something has its own record: bring-up of the flow
@@ -65,3 +69,8 @@ the SRAM wrapper, which sign-off's design check refused. Run 15 is the
 build of release 1.0: revision A passed, and revision B failed only the
 frozen check that can't judge an unchanged layout. Each has its own
 record.
+
+Run 16 is the power work of release 1.1: three attempts at 30 mW for
+revision B (16a to 16c) and the candidate that holds every other target
+(16d). Its WNS, hold and DRC columns are sign-off's timing checks and the
+router's count, since no whole sign-off was run. It has its own record.
