@@ -25,6 +25,10 @@ Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Ov
 14  release runs with a bench checker      +1.422 (+1.139) 0 (0)    +0.083    routed                     0       2,270,228
 15  release 1.0: release runs of A and B   +1.422 (+1.139) 0 (0)    +0.083    routed                     0       2,270,228
 17  ECO probe with real edits, sign-off    (+1.139)        (0)      +0.083    routed                     0       2,270,228
+18a gates from synthesis, power            +1.112 (+0.829) 0 (0)    +0.064    routed                     0       2,235,481
+18b gates with a weight on power, power    not run         not run  not run   routed                     0       2,221,639
+18c slower clock edges, power              +0.871          0        +0.063    routed                     0       2,208,535
+18d release 1.1 candidate, power           +1.040 (+0.757) 0 (0)    +0.052    routed                     0       2,220,595
 === ====================================== =============== ======== ========= ========================== ======= ==========
 
 Each run that decided something has its own record: bring-up of the flow
@@ -72,3 +76,8 @@ real edits on a scratch copy of the released base, at margins just above
 the stage's own worst slacks, and signed off the result with a
 configuration of its own. Its figures are sign-off's, at 8.138 ns. It has
 its own record.
+
+Run 18 is the power work of release 1.1: three attempts at 30 mW for
+revision B (18a to 18c) and the candidate that holds every other target
+(18d). Its WNS, hold and DRC columns are sign-off's timing checks and the
+router's count, since no whole sign-off was run. It has its own record.
