@@ -230,6 +230,15 @@ timed differ, and the timing models differ by the period alone. Revision
 B keeps core_clk's setup uncertainty at 0.253 ns, the figure of revision
 A, which is more than 3% of its own period.
 
+Metal fill and density
+----------------------
+
+The block carries no metal fill. Its rows hold filler cells only, and no
+fill shapes are drawn on Activ, GatPoly or any metal. The chip adds fill
+over the whole die, the block included, and checks density on the
+assembled layout with the kit's fill and density decks. The block's
+sign-off does not check density.
+
 Spare cells and later changes
 -----------------------------
 
