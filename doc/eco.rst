@@ -202,10 +202,16 @@ Run 15, the build of release 1.0, repeated the ECO on a clean rebuild of
 the same base, with the same result, and ran ``signoff run
 signoff/cse_eco.toml --release``. A release run needs nothing open, so
 the verdict was SIGNOFF FAIL, with 32 checks passed and ``frozen`` alone
-failed. Revision B is therefore not signed off. The sign-off command (1.6d)
-refuses a final layout equal to its start, and can't read the router's
-database as a start either, so an ECO that finds nothing to mend can't
-pass the frozen check.
+failed. The configuration then asked the command to compare the final
+layout with its own copy, which a frozen check can't judge, so revision B
+was not signed off in release 1.0.
+
+Run 16, the build of release 1.0.1, repeated the ECO on a clean rebuild,
+again with no change, and judged revision B with the configuration that
+freezes nothing. ``make eco-guard`` passed (0 edits, no ``[frozen]``
+table), and ``signoff run signoff/cse_eco.toml --release`` gave SIGNOFF
+PASS, 32 checks passed, with ``frozen`` not applicable ("the configuration
+freezes nothing") and every figure equal to run 15's.
 
 The stage was first tried on the base of sign-off run 10. There too,
 read from a copy of its final views,
