@@ -5,7 +5,8 @@ Every run of ``make eco`` so far found no miss at 8.138 ns and copied the
 base through, so the stage's edits, the routing of a round, the round's
 DRC and antenna checks and its equivalence proof had never run on this
 design. Run 17 ran them on a scratch copy of the base with ``make
-eco-probe``, in a fresh build folder on commit 9047953. The probe is not a
+eco-probe``, in a fresh build folder on commit 9047953 (the build behind every
+figure below). The probe is not a
 revision and nothing of it is released.
 
 The base
@@ -37,7 +38,7 @@ made its round 1 and then stopped in round 2::
 
     eco: no free sg13g2_buf_1 within 250 um of (2226.2, 762.4)
     eco: try pad_hold {u_sss/u_sss_bank.u_macro/A_DIN[36]}: not made
-    Error: eco.tcl, 516 eco: round 2 found no spare edit that mends any of 3 setup and 1 hold misses
+    eco: round 2 found no spare edit that mends any of 3 setup and 1 hold misses
 
 The worst setup endpoint (``u_pbch/u_equalizer.hold[25]``) can't be
 mended by a swap or an offload, and any setup margin that makes an
@@ -121,10 +122,11 @@ make.
 Sign-off
 --------
 
-The first sign-off, ``signoff run signoff/cse_eco_probe.toml --only
+The probe's layout was signed off twice. The first sign-off, ``signoff
+run signoff/cse_eco_probe.toml --only
 frozen,equiv,rtl,drc,lvs,antenna,timing -j 4 --out
-build/signoff/cse-eco-probe`` from ``make eco-probe``, took 88 minutes on a
-loaded machine and ended::
+build/signoff/cse-eco-probe`` from ``make eco-probe``, took 88 minutes on
+a loaded machine and ended::
 
     PASS  antenna      1 of 1 items passed, 164 s
     PASS  frozen       6 of 6 items passed, 445 s
@@ -162,6 +164,24 @@ probe, ``signoff/cse_eco_probe.toml``               pass    7 of 7  800 s
 Both proved 9,513 of 9,719 registers and rested 206 of 31,318 compare
 points on 64 random runs of 20,000 cycles with no difference.
 
+``make eco-probe`` then ran once more on the same build. The stage and
+the equivalence proofs were up to date, and the sign-off took 72 minutes
+and ended::
+
+    PASS  antenna      1 of 1 items passed, 120 s
+    PASS  frozen       6 of 6 items passed, 343 s
+    PASS  lvs          10 of 10 items passed, 1868 s
+    PASS  equiv        6 of 6 items passed, 3474 s
+    PASS  rtl          7 of 7 items passed, 3912 s
+            note: not a full proof: 206 of 31318 compare points rest on 20000 random cycles (...)
+    PASS  drc          3 of 3 items passed, 4318 s
+    figures: period_ns=8.138 setup_slack_ns=1.1386 hold_slack_ns=0.082679 ...
+    SIGNOFF PARTIAL cse-eco-probe (not signed off): 14 passed; not run: lock, design, ...
+
+All 14 checks of the list passed, with the same items and figures as the
+first run apart from ``rtl``. PARTIAL is the verdict of any run with
+``--only``.
+
 Worst slack in ns from sign-off, revision B (run 15b, the unchanged
 layout) against the probe:
 
@@ -176,8 +196,8 @@ shift and capture,    +8.048   +8.534   +8.794   +0.226   +0.137   +0.083
 probe
 ===================== ======== ======== ======== ======== ======== ========
 
-The hold buffers raised sign-off's functional hold at every corner, and
-setup is unchanged because the worst path was not touched. The stage's
+Functional hold rose at every corner with the two hold buffers, and
+setup did not move, since the worst path was not touched. The stage's
 own reading, base against round 1:
 
 ============== ======== ======== ======== ========
