@@ -221,8 +221,11 @@ What failed or stayed unchecked
 - No offload was kept, so the offload's routing and timing after
   extraction are untested. The hold buffer of ``A_DIN[36]`` had no spare
   in reach.
-- The probe's configuration runs only the checks listed above. The
-  ``routing`` check, which traces every net for opens and shorts, was not
-  in that list. The router's own check of the round and the kit's DRC
+- The first whole sign-off failed ``rtl`` on a loaded machine, as above.
+  The check alone and the second whole run passed it on the same layout.
+- The probe's configuration runs only the checks listed above, so power,
+  static drop, gate-level simulation, structure, crossings and placement
+  were not judged on the probe's layout. The ``routing`` check, which
+  traces every net for opens and shorts, was not in that list either. The router's own check of the round and the kit's DRC
   deck found nothing, and LVS matched.
 - The control of the equivalence proof ran by hand, outside make.
