@@ -24,6 +24,7 @@ Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Ov
 13  static drop at twice the strap pitch                                                                 not run 2,270,228
 14  release runs with a bench checker      +1.422 (+1.139) 0 (0)    +0.083    routed                     0       2,270,228
 15  release 1.0: release runs of A and B   +1.422 (+1.139) 0 (0)    +0.083    routed                     0       2,270,228
+16  release 1.0.1: release runs of A and B +1.422 (+1.139) 0 (0)    +0.083    routed                     0       2,270,228
 17  ECO probe with real edits, sign-off    (+1.139)        (0)      +0.083    routed                     0       2,270,228
 === ====================================== =============== ======== ========= ========================== ======= ==========
 
@@ -66,6 +67,11 @@ the SRAM wrapper, which sign-off's design check refused. Run 15 is the
 build of release 1.0: revision A passed, and revision B failed only the
 frozen check that can't judge an unchanged layout. Each has its own
 record.
+
+Run 16 is the build of release 1.0.1. Revision B's configuration freezes
+nothing while the ECO makes no edit, and both revisions passed with
+``--release``. Run 16c ran the kit's extra DRC rules on the same GDS,
+which a release run leaves out. It has its own record.
 
 Run 17 is a probe of the ECO stage and no revision. It ran the stage with
 real edits on a scratch copy of the released base, at margins just above
