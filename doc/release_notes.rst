@@ -1,67 +1,88 @@
-Figurine-CSE release 1.0
-========================
+Figurine-CSE release notes
+==========================
 
-Release 1.0 is the commit that carries these notes. It delivers the block
-``cse_top`` in two revisions from one routed database: revision A with
-core_clk at 8.421 ns (118.75 MHz) and revision B at 8.138 ns (122.88 MHz),
-made by the timing ECO of *Revision B: the 122.88 MHz timing ECO*.
+The block ``cse_top`` is delivered in two revisions from one routed
+database: revision A with core_clk at 8.421 ns (118.75 MHz) and revision B
+at 8.138 ns (122.88 MHz), made by the timing ECO of *Revision B: the
+122.88 MHz timing ECO*. Each release below names the commit and the runs
+that its figures come from.
 
-Revision A is signed off with ``--release``. Revision B is not: its
-release run passed every check but ``frozen``, which the sign-off command
-can't judge for an ECO that changed nothing (see What stays open).
+Release 1.0.1
+-------------
 
-The build
----------
+Release 1.0.1 signs off both revisions with ``--release``. Its layout is
+release 1.0's: the GDS, DEF, netlists and SPEF of both revisions have the
+checksums of release 1.0.
 
-Run 15 rebuilt both revisions from a clean checkout of commit bb3121e with
-``make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release``. That
-commit is the last one that changes what the build or sign-off reads.
-The commits after it change only documents, run records and the checksum
-table below, which ``git diff --stat bb3121e`` shows. The flow reached the
-GDS in four and a half minutes, the two sign-off runs took about 47 minutes
-side by side, and the own checks followed. The DEF, the netlists, the
-parasitics and the committed views came out byte for byte as in runs 11
-and 14, and the GDS as in run 14, since it is now written without time
-stamps (run 14 showed that the time stamps were the only difference from
-run 11's GDS).
+What changed
+~~~~~~~~~~~~
 
-Verdicts
---------
+- Revision B's configuration (``signoff/cse_eco.toml``) says what revision
+  B is: revision A's routed layout, timed and signed off at 8.138 ns. It has
+  no ``[frozen]`` table while the ECO's change list holds no edit, since a
+  frozen comparison of a layout with itself can show nothing. The change
+  list, with every count at 0, and the equal checksums are the record. The
+  ``tool:`` row of ``frozen`` is gone from ``signoff/pending``, which is
+  empty.
+- ``make eco`` ends with a guard (``make eco-guard``) that stops when the
+  change list holds an edit and the configuration has no ``[frozen]``
+  table, or the other way round. The fault ``eco_edits_unfrozen`` sees it
+  fail.
+- ``make eco-probe`` runs the ECO stage with real edits on a scratch
+  copy of the released base (run 17). One round rewired a swap and two
+  hold buffers, routed with no DRC marker and no antenna violation, and
+  proved equivalent to the base. Sign-off's ``frozen`` check passed on that
+  metal-only edit (no cell added, removed, resized or moved, 9 nets
+  rerouted), and the second sign-off of the probe passed all 14 checks of
+  its list (frozen, equiv, rtl, drc, lvs, antenna and the timing group).
+  No offload gained, and one hold buffer found no spare in
+  reach. The stage gained an edit log and ``ECO_ALLOW_MISSES``, which only
+  the probe sets.
+- ``make setup-paths`` lists the ten worst setup endpoints of each mode
+  at slow from a sign-off run, with their paths. Run 16's lists are in its
+  record (``runs/r16_release_1_0_1.rst``).
+- These notes list what sign-off left out, below, and the integration
+  notes say that the block carries no metal fill.
 
-========== ============================================ ===================================================================
+The build and the verdicts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 16 rebuilt both revisions from a clean checkout of commit 1926668
+with ``make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release``.
+The commits after it add the setup path lists, the ECO probe and
+documents. The probe's two changes to the ECO stage leave revision B's
+path as it was: ``make eco`` at the release commit, run again on run 16's
+build, found no miss, printed the same change list and guard line, and
+wrote final files equal to the base's byte for byte.
+
+========== ============================================ ===================================================
 Revision   Sign-off run                                 Verdict
-========== ============================================ ===================================================================
-A          run 15a, ``signoff run signoff/cse.toml      **SIGNOFF PASS**, 32 passed; not applicable: frozen (nothing
-           --release``                                  frozen), levels (no hardened block inside)
-B          run 15b, ``signoff run signoff/cse_eco.toml  SIGNOFF FAIL (not signed off), 32 passed; failed: frozen alone;
-           --release``                                  not applicable: levels
-B          run 12, the same without ``--release``       SIGNOFF OPEN, 31 passed; open: frozen, under its ``tool:`` row
-========== ============================================ ===================================================================
+========== ============================================ ===================================================
+A          run 16a, ``signoff run signoff/cse.toml      **SIGNOFF PASS**, 32 passed; not applicable:
+           --release``                                  frozen (nothing frozen), levels (no hardened block)
+B          run 16b, ``signoff run signoff/cse_eco.toml  **SIGNOFF PASS**, 32 passed; not applicable:
+           --release``                                  frozen (nothing frozen), levels (no hardened block)
+========== ============================================ ===================================================
 
-The last lines of run 15, from ``build/signoff-cse.log`` and
+The last lines of both runs, from ``build/signoff-cse.log`` and
 ``build/signoff-cse-eco.log``::
 
-    PASS  drc          3 of 3 items passed, 2093 s
-    PASS  mutants      2 of 2 items passed, 2444 s
-    PASS  rtl          7 of 7 items passed, 2620 s
-    N/A   levels       no macro is a hardened block with a gds and no netlist
-    PASS  goals        4 of 4 items passed, 0 s
-    PASS  faults       8 of 8 items passed, 178 s
-    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=44.319 period_ns=8.421 setup_slack_ns=1.4216 hold_slack_ns=0.082701 ...
     SIGNOFF PASS cse: 32 passed; not applicable: frozen, levels
 
-    ERROR frozen       0 of 1 items passed, 27 s
-            error run: frozen.start is the final layout itself [open: tool: ...]
-    PASS  goals        5 of 5 items passed, 0 s
-    PASS  faults       6 of 6 items passed, 150 s
-    PASS  record       19 of 19 items passed, 0 s
-    SIGNOFF FAIL cse-eco (not signed off): 32 passed; failed: frozen; not applicable: levels
+    figures: ... power_mw=45.245 period_ns=8.138 setup_slack_ns=1.1386 hold_slack_ns=0.082701 ...
+    SIGNOFF PASS cse-eco: 32 passed; not applicable: frozen, levels
+
+The own checks of ``make signoff`` passed on the same build for both
+revisions: scan shift through eight chains, four-state runs, clock figures
+with the SRAM clock leads (0.754 to 0.998 ns at slow), timing models (735
+arcs at each corner) and the stricter antenna deck (0 items).
 
 Figures
--------
+~~~~~~~
 
-From sign-off's reports of run 15, unless another source is named. Slack
-is in ns, at the slow, typical and fast corners.
+From sign-off's reports of run 16. Every figure equals run 15's. Slack is
+in ns, at the slow, typical and fast corners.
 
 =============================== ======================================= =======================================
 Figure                          Revision A (8.421 ns)                   Revision B (8.138 ns)
@@ -71,72 +92,130 @@ func hold                       +0.238 / +0.154 / +0.098                +0.238 /
 shift and capture setup (20 ns) +8.048 / +8.534 / +8.794                the same
 shift and capture hold          +0.226 / +0.137 / +0.083                the same
 ECO change count                (the base)                              0 cells added, resized, rewired or
-                                                                        moved, 0 nets rerouted (``make eco``)
+                                                                        moved, 0 nets rerouted
 power, workload                 44.3 mW                                 45.2 mW
 static drop, feed points at     0.687 mV (0.057%)                       0.711 mV (0.059%)
 300 um
 cells                           49,403 synthesized, 59,224 placed       the same
 die                             2,543.52 x 1,704.78 um, 4,336,142 um²   the same
-DRC, LVS                        no marker with the extra rules; LVS     the same
-                                matched
+DRC                             no marker, 590 rules (release set);     the same GDS
+                                no marker, 862 rules with the extra
+                                rules (run 16c)
+LVS                             matched                                 the same
 mutants, main bench             26 of 30 and 17 of 20                   the same
 coverage, main bench            99.46% of lines, 98.66% of branches     the same
-clock skew, slew (sign-off)     0.355 ns, 61.5 ps                       the same
 =============================== ======================================= =======================================
 
-The own checks of ``make signoff`` on the same build (``doc/own_checks.rst``):
+The worst setup path of func in both revisions runs from the PBCH
+equalizer's ``sum_energy`` flag through a 26-bit adder with 49 cells of
+ripple carry into ``hold[25]``, and the next nine endpoints lie within
+0.06 ns of it (the lists are in run 16's record).
 
-=============================== ======================================= =======================================
-Check                           Revision A                              Revision B
-=============================== ======================================= =======================================
-scan shift                      8 chains                                the same netlist
-four-state runs                 RTL and synthesized netlist pass        the same netlist
-SRAM clock lead, slow           0.754 to 0.998 ns                       0.754 to 0.998 ns (``clock-check-eco``)
-SRAM clock lead, fast           0.325 to 0.429 ns                       0.325 to 0.429 ns
-core_clk insertion, slow        2.518 to 2.663 ns (skew 0.145 ns)       the same
-timing models                   735 arcs at each corner within          735 arcs at each corner within
-                                tolerance                               tolerance
-strict antenna deck             0 items, none over the kit's limit      the same GDS
-worst hold endpoint, fast       +0.098 ns (func), +0.082 ns (shift and  the same layout
-                                capture)
-=============================== ======================================= =======================================
+What sign-off left out
+~~~~~~~~~~~~~~~~~~~~~~
 
-Hand-off views
---------------
+Each sign-off check prints a note where it left something out or
+estimated. These are the notes of the release runs 16a and 16b (both
+revisions gave the same notes), with what stands in for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Check
+     - Note
+     - What stands in
+   * - drc
+     - "the kit's extra rules were not run: this is a release of over
+       10,000 cells"
+     - Run 16c, ``signoff run signoff/cse.toml --only drc`` without
+       ``--release`` on the same GDS, ran 862 KLayout rules with the extra
+       rules and found no marker. The release runs ran 590.
+   * - drc
+     - "density was not checked"
+     - Nothing at block level. The block carries no metal fill, only
+       filler cells in the rows. Metal fill and the density check belong
+       to the chip, which fills and checks the assembled layout with the
+       kit's fill and density decks (see ``doc/integration.rst``).
+   * - drc, lvs
+     - the eight SRAMs are black boxes
+     - The kit's macro layout and netlist as delivered. Nothing of ours.
+   * - rtl
+     - "not a full proof: 206 of 31318 compare points rest on 20000
+       random cycles" (``u_front_end.inner`` and others)
+     - The equivalence checker proves the placed netlist equal to the RTL
+       with ``scan_en`` at 0 (``make equiv``, in CI). The rest stays an
+       open point.
+   * - rtl, equiv
+     - compared only with ``scan_en`` at 0; the scan outputs are not
+       compared
+     - The scan shift check flushes all eight chains on the routed
+       netlist (``make scan-check``).
+   * - bench, gatesim
+     - no run toggles ``scan_clk``; the scan inputs were held at 0
+     - The same scan shift check, which clocks ``scan_clk`` and drives
+       every scan input.
+   * - crossings
+     - structure only: Gray coding, pulse widths and the data's stability
+       are left to the bench; ``rf_rst_n`` in capture is listed with a
+       reason and not verified; the shift mode was not searched
+     - The sample crossing's unit bench runs rf_clk against core_clk at
+       both revisions' periods, with resets on each side (in CI). The
+       capture-mode reset entry rests on its written reason.
+   * - power
+     - "activity comes from a run without cell delays, so glitch power is
+       left out"
+     - Nothing. Combinational power is 1.7 mW of the total, so glitches
+       would move the figure little.
+   * - ir
+     - static, with ideal supplies at the feed points
+     - Nothing for dynamic drop. The feed points follow an assumed chip
+       strap pitch of 300 um; run 13 gave 0.09% at 600 um.
+   * - corners
+     - the kit's extraction rules are nominal only, so max and min are
+       its capacitance times 1.12 and 0.88
+     - Nothing. The hand-off SPEF are scaled the same way.
+   * - routing
+     - the router's checker skips some LEF58_ENCLOSURE rules, and nets
+       with a non-default rule were held to the LEF's spacing
+     - The drc check runs the kit's KLayout deck on the GDS, which holds
+       the enclosure and spacing rules.
+
+Hand-off views and checksums
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each revision has its abstract (LEF, with the pins' antenna figures),
 Liberty timing models at slow, typical and fast, and the SDC as timed,
 committed in ``views/base`` and ``views/eco``. ``make views`` and ``make
-views-eco`` rebuild them, and sign-off's ``rebuilt`` check compared them
-with the build of run 15 in both runs. ``doc/integration.rst`` tells the
-chip how to use them.
+views-eco`` rebuild them, and sign-off's ``rebuilt`` check found them equal
+to run 16's build in both runs. ``doc/integration.rst`` tells the chip how
+to use them.
 
 The GDS, the DEF, the netlist with and without supply pins and the SPEF at
-each corner are built and not committed. The table is written by ``make
-release-checksums`` from run 15's build. Revision B's files are equal to
-revision A's, because the ECO changed nothing. The slow and fast SPEF are
-the one nominal extraction with every capacitance scaled by 1.12 and 0.88,
-since the kit's extraction rules are nominal only.
+each corner are built and not committed. ``make release-checksums`` wrote
+the table from run 16's build, and every sum equals release 1.0's.
+Revision B's files equal revision A's, because the ECO changed nothing. The
+slow and fast SPEF are the one nominal extraction with every capacitance
+scaled by 1.12 and 0.88, since the kit's extraction rules are nominal only.
 
 .. include:: release_checksums.rst
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
-- Revision B is not signed off. Its release run fails ``frozen`` alone:
-  the command refuses a final layout that equals its start ("frozen.start
-  is the final layout itself"), still so with signoff 1.6d, and it can't
-  read the router's database as the start instead (database schema 0.139
-  against the 0.129 that its OpenROAD reads). The ECO at 8.138 ns found no
-  endpoint to mend, and an ECO must not edit for its own sake. The row
-  stays in ``signoff/pending`` with a reason that starts with ``tool:``.
-  What the check would judge is shown instead by ``make eco``: its change
-  list lists no change, every final file is a copy of the base's, and the
-  equivalence checker proves the netlist equal to the base's.
+- About 92% of the block's power is clocking: in run 16b, 30.2 mW
+  sequential and 11.8 mW clock network of 45.2 mW, with 21 clock gates
+  before 9,620 flops, and the core_clk tree inserts 2.52 to 2.66 ns at slow
+  through 10 to 12 levels. Release 1.1 takes this up.
+- The rtl check proves 31,112 of its 31,318 compare points, and the other
+  206 (``u_front_end.inner`` and others) rest on 20,000 random cycles. The
+  equivalence checker's proof of the placed netlist against the RTL covers
+  them, but sign-off's own check of the final netlist is not a full proof.
+- The block carries no metal fill, and its density is checked only at the
+  chip.
 - The mutant bar is met with no spare (26 of 30 against 26). The four
   survivors of the all draw and their reasons are in
-  ``doc/verification.rst``. A checker that caught the clock mutant from
-  inside the SRAM wrapper is not allowed in the bench by sign-off (run 14).
+  ``doc/verification.rst``.
 - Two table reads (in the SSS detector and in the PBCH combiner) can index
   past the end of their tables in cycles whose result is not used.
 - The static drop rests on an assumed chip grid of TopMetal2 straps. At
@@ -146,3 +225,21 @@ What stays open
   designers.
 - The block is larger than the requirements' estimate of about 32,000
   cells; the specification's Size section gives the corrected plan.
+- Sign-off's rtl check once failed on the probe's layout on a loaded
+  machine (run 17), with 135 registers undecided and the copy of a clock
+  gate without a partner, and passed when run alone, on that layout and on
+  revision B's. It passed in both release runs.
+
+Release 1.0
+-----------
+
+Release 1.0 was commit 4562abe, with the README's caption fixed in
+637e2a5. Run 15 built it from a clean checkout of commit bb3121e. Revision
+A gave SIGNOFF PASS with ``--release``. Revision B gave SIGNOFF FAIL with
+32 checks passed and ``frozen`` alone failed, because its configuration
+asked the command to compare a final layout with itself ("frozen.start is
+the final layout itself"). Its layout and figures are those of release
+1.0.1 above. Its notes gave "no marker with the extra rules" as a figure
+of run 15, but a release run of over 10,000 cells leaves the kit's extra
+rules out. The run that ran them on that layout was run 11b, without
+``--release``.
