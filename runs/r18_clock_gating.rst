@@ -13,7 +13,7 @@ power table (``make gating-report``).
 Why the units are built apart
 -----------------------------
 
-With ``set_clock_gating`` on the whole design synthesis inferred no gate.
+With clock gating on for the whole design, synthesis inferred no gate.
 A register whose clock passes a mux gets none, and the root muxes pass
 every clock of the block. Synthesis now builds each unit on its own, with
 its clock at a port, and the top with the units as black boxes
