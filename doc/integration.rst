@@ -41,8 +41,9 @@ that it crosses. That gives 184 feed points on VDD and 154 on VSS.
 Sign-off's static drop analysis takes exactly these points as its sources
 (``[power]`` in ``signoff/cse.toml``, written by ``flow/feed_points.py``).
 
-In sign-off run 11a the workload drew 44.3 mW, and the worst static drop
-inside the block was 0.687 mV (0.057% of 1.2 V) on the worse rail.
+In sign-off run 19a (release 1.1, revision A) the workload drew
+30.09 mW, and the worst static drop inside the block was 0.569 mV (0.047% of 1.2 V)
+on the worse rail. Revision B drew 30.54 mW with the same drop (run 19b).
 
 The specification allows 3% of static drop per rail for the whole chip.
 The drops of the chip's grid and of the block add, so the chip's own grid
@@ -51,26 +52,94 @@ coarser than 300 um raises the block's share, and a finer one lowers it.
 The block can be placed at any vertical offset against the chip's straps,
 because the TopMetal1 straps run the full height of the core.
 
+Clock gating and power
+----------------------
+
+The block gates its clocks at two levels. The RTL's own 20 gates
+(``cse_clock_gate``) shut whole datapaths, and synthesis puts a gate in
+front of every group of at least three registers that share an enable,
+which brings the total to 270. Three bits is the least group for which a
+gate (30.8 um²) is smaller than the enable multiplexers that it replaces
+(16.3 um² a bit). Every gate is an ``sg13g2_slgcp_1`` with ``scan_en`` on its
+test enable, so each passes the clock in shift. Of the 9,630 flops, 8,859
+(92.0%) sit behind a gate (``make gating-report`` on the final netlist):
+
+============== ====== ============ ====== ================ ================
+Unit           Flops  Behind a     Share  Revision B,      Revision B,
+                      gate                release 1.0 (mW) release 1.1 (mW)
+============== ====== ============ ====== ================ ================
+u_front_end    427    418          97.9%  0.54             0.35
+u_pss_corr     2,046  2,027        99.1%  16.06            14.86
+u_pss_accum    2,699  2,376        88.0%  3.53             3.56
+u_sss          1,512  1,232        81.5%  5.09             3.19
+u_pbch         2,295  2,295        100%   15.44            6.18
+u_pkt_ctrl     315    278          88.3%  2.00             0.38
+u_sample_cdc   329    232          70.5%  0.76             0.34
+shared tree                                1.66             1.52
+============== ====== ============ ====== ================ ================
+
+The power per unit is sign-off's instance table of the workload run at
+8.138 ns (runs 16b and 19b), with each clock buffer counted to the unit
+whose flops it drives. In all, sign-off's power check gives:
+
+=================== ==================== ==================== ====================
+Part                Release 1.0, B (mW)  Release 1.1, A (mW)  Release 1.1, B (mW)
+=================== ==================== ==================== ====================
+sequential          30.19                18.39                18.64
+clock network       11.81                8.58                 8.78
+combinational       1.69                 1.57                 1.57
+macros              1.56                 1.55                 1.56
+total               45.24                30.09                30.54
+=================== ==================== ==================== ====================
+
+What is left is mostly registers that the RTL loads in every cycle that
+their unit's own gate is open, so that no enable exists for synthesis to
+gate: the correlator's sample line (``line``, 1,536 flops, clocked in 78%
+of the cycles), and the read data, write data and operands at the SRAMs
+(about 1,200 flops). Revision B misses release 1.1's power target of
+30 mW by 0.54 mW.
+
+The trees that the tree builder made for the gated design:
+
+========= ====== ======= ====== ===================== ============= =========
+Clock     Sinks  Buffers Levels Insertion, slow (ns)  Skew, slow    Leaf
+                                                      (ns)          buffers
+========= ====== ======= ====== ===================== ============= =========
+core_clk  9,347  1,810   14     2.073 to 2.284        0.211         1,451
+rf_clk    283    73      7      1.109 to 1.148        0.039         51
+========= ====== ======= ====== ===================== ============= =========
+
+Insertion and skew are the project's clock check on the routed layout
+(flops only, the SRAMs' early branches aside). Release 1.0's core_clk tree
+had 1,514 buffers in 11 levels and inserted 2.518 to 2.663 ns. The gates
+add levels, but the tree inserts less, because the root clock mux keeps
+the ``sg13g2_mux2_2`` that the RTL gives it. In release 1.0 the repair
+after the tree had cut it to an ``sg13g2_mux2_1``, which drove the tree's
+first buffer through a slow edge and took about 0.5 ns more. The trunk is
+the tree builder's own, and the gates stand where placement put them, by
+their flops. Each SRAM's clock branch still leads the flops that drive the
+macro by 0.75 to 1.0 ns at slow (0.787 to 0.990 ns in run 19).
+
 Port timing
 -----------
 
 Every port budget of the specification counts from the mean arrival of the
 clock at the block's registers, not from the clock pin. The chip therefore
 times the block's ports with the insertion delay of the block's trees,
-which the timing models below carry. In sign-off run 11a the mean
+which the timing models below carry. In sign-off run 19a the mean
 arrivals were:
 
 ======== ======= ======== ======== ========
 Clock    Mode    Slow     Typical  Fast
 ======== ======= ======== ======== ========
-core_clk func    2.622 ns 1.624 ns 1.047 ns
-rf_clk   func    0.729 ns 0.462 ns 0.305 ns
-scan_clk shift   3.166 ns 1.951 ns 1.266 ns
-scan_clk capture 3.166 ns 1.951 ns 1.266 ns
+core_clk func    2.187 ns 1.385 ns 0.926 ns
+rf_clk   func    1.093 ns 0.689 ns 0.459 ns
+scan_clk shift   2.644 ns 1.658 ns 1.109 ns
+scan_clk capture 2.644 ns 1.658 ns 1.109 ns
 ======== ======= ======== ======== ========
 
 Sign-off's port skew figure (``port_skew_ns``) for the port registers was
-0.151 ns. The sample port needs nothing more, because it is
+0.090 ns. The sample port needs nothing more, because it is
 registered on rf_clk as it enters. ``st_ready`` and ``sb_ready`` pass one
 mux level before their flops, inside the 4.0 ns budget.
 
@@ -135,8 +204,8 @@ tree must allow for. At zero input slew they are:
 ======== ================= ================= =================
 Clock    Slow              Typical           Fast
 ======== ================= ================= =================
-core_clk 1.091 to 2.121 ns 0.676 to 1.309 ns 0.441 to 0.845 ns
-rf_clk   0.649 to 0.667 ns 0.412 to 0.422 ns 0.273 to 0.280 ns
+core_clk 1.091 to 2.133 ns 0.684 to 1.323 ns 0.457 to 0.871 ns
+rf_clk   0.993 to 1.027 ns 0.622 to 0.648 ns 0.416 to 0.435 ns
 ======== ================= ================= =================
 
 The earliest core_clk sinks are the SRAM clock pins, which the tree feeds
@@ -158,23 +227,26 @@ beside the input's buffer). An output
 gives the diffusion of the cell that drives it. ``flow/abstract_antenna.py``
 works these out from the routed DEF and the cell LEFs, adds any that the
 router's abstract leaves out, and stops on a pin whose net or cells it
-cannot find, or where the abstract states another figure. On the rebuilt
-base, with its 83 port diodes, the router's abstract had all 190 and they
-agreed:
+cannot find, or where the abstract states another figure. On the layout
+of release 1.1, with its 83 port diodes, the router's abstract had all 190
+and they agreed:
 
 ====================================== ========= ==================== =====================
 Pins                                   Direction Gate area (um²)      Diffusion area (um²)
 ====================================== ========= ==================== =====================
 re_data[*], re_valid, sb_ready,        input     0.1807               2.0154
-smp_valid, scan_en, test_mode
-smp_i[*], smp_q[*]                     input     0.1092 or 0.1807     2.0154
-core_clk, st_ready                     input     1.4508               2.0154
+scan_en, test_mode
+smp_i[*], smp_q[*], smp_valid          input     0.1092               2.0154
+core_clk                               input     1.4508               2.0154
+st_ready                               input     0.7254               2.0154
 rf_clk                                 input     0.2262               2.0154
 scan_clk                               input     0.8346               2.0154
-core_rst_n, rf_rst_n                   input     0.1092               2.0154
-scan_in[*]                             input     0.1092 to 0.3146     2.0154
+core_rst_n                             input     0.3146               2.0154
+rf_rst_n                               input     0.2132               2.0154
+scan_in[*]                             input     0.1092 to 0.2132     2.0154
 re_ready, st_valid, st_data[*],        output                         0.7086
-sb_valid, sb_data[*], scan_out[*]
+sb_valid, scan_out[*]
+sb_data[*]                             output                         0.6324 or 0.7086
 ====================================== ========= ==================== =====================
 
 Every input carries an ``sg13g2_antennanp`` on its net beside the port's
