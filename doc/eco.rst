@@ -213,6 +213,11 @@ table), and ``signoff run signoff/cse_eco.toml --release`` gave SIGNOFF
 PASS, 32 checks passed, with ``frozen`` not applicable ("the configuration
 freezes nothing") and every figure equal to run 15's.
 
+Run 19, the build of release 1.1, made the ECO on the clock-gated base.
+The stage read no endpoint under zero slack at 8.138 ns again and copied
+the base through, and ``signoff run signoff/cse_eco.toml --release`` gave
+SIGNOFF PASS with setup +0.757 ns at slow and hold +0.052 ns at fast.
+
 The stage was first tried on the base of sign-off run 10. There too,
 read from a copy of its final views,
 nothing misses at 8.138 ns, and the stage changed nothing. Its final views
