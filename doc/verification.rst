@@ -72,7 +72,7 @@ interface and the packet control section: the RE link parser with its symbol
 counting and RE_COUNT, the registers with their fields and refusals, the
 commands with BUSY and ABORT, the error codes with their details, REG_VALUE,
 RESET_DONE and the packet formats. For the searches it calls the unit models,
-which the unit designers wrote from their own sections:
+which were written together with each unit's RTL, from the same section:
 
 =================== ====================================================== ==================
 Unit                Model                                                  Section
@@ -358,9 +358,9 @@ last line is ``BENCH PASS``. ``+test=NAME`` picks the case folder and
 Weaknesses
 ----------
 
-The unit models are written by the unit designers, so a misreading of the
-specification that a designer carries into both the RTL and the model passes
-this bench. The protocol part of the top-level model is written independently
+The unit models were written together with the units' RTL, from the same
+sections, so a misreading of the specification that is carried into both the
+RTL and the model passes this bench. The protocol part of the top-level model is written independently
 from the interface and covers the RE link, registers, commands and status
 packets. The PSS, SSS and PBCH arithmetic is checked only against the unit
 models.
