@@ -7,6 +7,182 @@ at 8.138 ns (122.88 MHz), made by the timing ECO of *Revision B: the
 122.88 MHz timing ECO*. Each release below names the commit and the runs
 that its figures come from.
 
+Release 1.1
+-----------
+
+Release 1.1 gates the block's clocks and signs off both revisions with
+``--release`` on a new layout. Revision B draws 30.54 mW at the workload
+run (45.2 mW in release 1.0), 0.54 mW over release 1.1's power target
+of 30 mW, and revision A 30.09 mW. Every other bar of release 1.0 holds.
+The RTL, the testbench and the workload run are release 1.0's.
+
+What changed
+~~~~~~~~~~~~
+
+- Synthesis builds each of the seven units on its own, with its clock at a
+  port, and puts a clock gate in front of every group of at least three
+  registers that share an enable. The top is built with the units as black
+  boxes and the netlists are joined. Synthesis infers no gate behind the
+  root clock muxes, which every clock of the block passes, so a build of
+  the whole design gated nothing. 250 gates are inferred, 270 in all, and
+  92.0% of the 9,630 flops sit behind a gate. The block has 41,373 cells
+  after synthesis (49,403 in release 1.0).
+- Scan insertion ties each inferred gate's test enable to ``scan_en``, as
+  the RTL's own gates have it, and the eight chains keep their lengths
+  (1,203 and 1,204 flops).
+- Equivalence is proved in two steps (``make equiv``): each unit, and the
+  top with its units as boxes, against its RTL, then the placed netlist
+  against the joined one. A single job on the whole design found no answer
+  within ten minutes.
+- An SRAM clock branch that has lost a whole stage and still leads too
+  much may end in small buffers, one a round.
+- ``make gating-report`` gives the share of flops behind a gate per unit,
+  and with sign-off's power table the power per unit against an earlier
+  build.
+- Views of both revisions are rebuilt, and sign-off's record holds the new
+  figures.
+
+The build and the verdicts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 19 rebuilt both revisions from a clean checkout of commit 2edaa04
+with ``make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release``.
+Before it, a build of commit cbb24a2 gave the views and the record
+(``--record`` with the checks that own recorded figures), and run 19's
+build gave the same DEF and GDS byte for byte. The machine that ran run 19
+was replaced before the stricter antenna deck, the kit's extra DRC rules
+and the setup paths had been read, so run 20 repeated the same command on
+a clean checkout of commit b2ce5a7 on the new machine. The commits between
+change only documents and pictures; run 20's DEF and GDS are run 19's byte
+for byte, and both runs gave these verdicts (*Runs 19 and 20* in
+``runs/``):
+
+========== ============================================ ===================================================
+Revision   Sign-off run                                 Verdict
+========== ============================================ ===================================================
+A          runs 19a and 20a, ``signoff run              **SIGNOFF PASS**, 32 passed; not applicable:
+           signoff/cse.toml --release``                 frozen (nothing frozen), levels (no hardened block)
+B          runs 19b and 20b, ``signoff run              **SIGNOFF PASS**, 32 passed; not applicable:
+           signoff/cse_eco.toml --release``             frozen (nothing frozen), levels (no hardened block)
+========== ============================================ ===================================================
+
+The last lines of runs 20a and 20b::
+
+    figures: ... synth_cells=41373 ... power_mw=30.085 period_ns=8.421 setup_slack_ns=1.0401 hold_slack_ns=0.05227 ...
+    SIGNOFF PASS cse: 32 passed; not applicable: frozen, levels
+
+    figures: ... synth_cells=41373 ... power_mw=30.543 period_ns=8.138 setup_slack_ns=0.75708 hold_slack_ns=0.05227 ...
+    SIGNOFF PASS cse-eco: 32 passed; not applicable: frozen, levels
+
+The ECO at 8.138 ns again found no endpoint to mend, so revision B is
+revision A's layout timed at 8.138 ns. The own checks of ``make signoff``
+passed on the same build: scan shift through the eight chains,
+four-state runs, the clock figures with every SRAM clock lead in its
+window (0.787 to 0.990 ns at slow), the timing models of both revisions
+(735 arcs at each corner) and, read in run 20, the stricter antenna deck.
+The notes that bound what sign-off checked are the kinds of release
+1.0.1's, listed there with what stands in for each. The rtl check rested
+181 of its 31,318 compare points on random cycles in run 19 and 208 in
+run 20, on the same netlist (206 in release 1.0.1), and the equivalence
+checker's proofs of each unit and of the placed netlist against the joined
+one now stand in for them.
+Run 20c runs the kit's extra DRC rules on the same GDS without
+``--release``; it had no result when this was written.
+
+Figures
+~~~~~~~
+
+From sign-off's reports of runs 19 and 20, which gave the same figures,
+with release 1.0.1 (run 16) beside them. Slack is in ns, at the slow, typical and fast corners.
+
+=============================== =========================== =========================== ==========================
+Figure                          Revision A (8.421 ns)       Revision B (8.138 ns)       Release 1.0.1, A / B
+=============================== =========================== =========================== ==========================
+func setup                      +1.040 / +2.599 / +3.141    +0.757 / +2.316 / +2.858    +1.422 / +1.139 at slow
+func hold                       +0.204 / +0.135 / +0.070    the same                    +0.098 at fast
+shift and capture setup (20 ns) +7.448 / +8.252 / +8.689    the same                    +8.048 at slow
+shift and capture hold          +0.204 / +0.135 / +0.052    the same                    +0.083 at fast
+power, workload                 30.09 mW                    30.54 mW                    44.3 / 45.2 mW
+sequential, clock network       18.39, 8.58 mW              18.64, 8.78 mW              29.6, 11.5 / 30.2, 11.8 mW
+static drop, feed points at     0.569 mV (0.047%)           0.569 mV (0.047%)           0.687 / 0.711 mV
+300 um
+cells                           41,373 synthesized,         the same                    49,403, 59,224
+                                52,445 placed
+clock gates, flops behind one   270, 92.0%                  the same                    21
+core_clk insertion, slow        2.073 to 2.284 ns           the same                    2.518 to 2.663 ns
+(clock check)                   (skew 0.211 ns)
+DRC, LVS                        no marker (590 rules),      the same                    the same
+                                matched
+mutants, main bench             26 of 30 and 17 of 20       the same                    the same
+coverage, main bench            99.46% of lines, 98.66% of  the same                    the same
+                                branches
+=============================== =========================== =========================== ==========================
+
+What was tried for power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 18 made four builds, each judged by sign-off's power check on the
+routed layout:
+
+================================== ============ ============ ===============================
+Build                              Revision A   Revision B   Other bars
+================================== ============ ============ ===============================
+18a, gates from synthesis          32.27 mW     32.79 mW     one unit's equivalence undecided
+18b, a weight on power in          29.81 mW     30.26 mW     an SRAM clock lead 4 ps over
+synthesis                                                    the window, and the same unit
+18c, as 18b with slower clock      28.12 mW     28.53 mW     two SRAM clock leads outside
+edges (0.2 ns)                                               the window
+18d, as 18b, that unit built       30.09 mW     30.54 mW     all held (release 1.1)
+without the weight
+================================== ============ ============ ===============================
+
+The three attempts that reached 30 mW or came near it each broke another
+bar of release 1.0, so release 1.1 is 18d. What limits it, and what would
+move it, is in the integration notes (*Clock gating and power*): the
+registers that the RTL loads in every cycle need enables in the RTL, and
+slower clock edges need the SRAM clock leads set on the routed layout
+rather than on global-route estimates.
+
+Hand-off views and checksums
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstracts, timing models and constraints of both revisions in
+``views/base`` and ``views/eco`` were rebuilt from this layout, and
+sign-off's ``rebuilt`` check found them equal to the build in runs 19
+and 20. ``make release-checksums`` wrote the table below from run 20's
+build, and run 19's build gave the same sums. Revision B's files equal
+revision A's, because the ECO changed nothing.
+
+.. include:: release_checksums.rst
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Revision B draws 30.54 mW, 0.54 mW over release 1.1's target of 30 mW,
+  after the attempts above. The sign-off command judges no power
+  target of the project, so the miss stands here and in the README rather
+  than in ``signoff/pending``, where a row must cover a failing check.
+- The core_clk tree is the tree builder's own. The gates stand where
+  placement put them, none is cloned, and the root clock mux keeps its
+  size only because the repair left it alone in this layout.
+- The rtl check proves all but 181 (run 19) or 208 (run 20) of its
+  31,318 compare points, which rest on 20,000 random cycles
+  (``u_front_end.inner`` and others), so sign-off's check of the final
+  netlist is not a full proof. The equivalence checker proves each unit
+  against its RTL and the placed netlist against the joined one.
+- The block carries no metal fill, and its density is checked only at the
+  chip.
+- The mutant bar is met with no spare (26 of 30 against 26).
+- Two table reads (in the SSS detector and in the PBCH combiner) can index
+  past the end of their tables in cycles whose result is not used.
+- The static drop rests on an assumed chip grid of TopMetal2 straps.
+- The slow and fast SPEF are scaled from the nominal extraction.
+- The unit models that the bench compares with were written together
+  with the units' RTL, from the same sections, so a misreading carried
+  into both would pass the bench.
+- The block is larger than the requirements' estimate of about 32,000
+  cells; the specification's Size section gives the corrected plan.
+
 Release 1.0.1
 -------------
 
@@ -193,12 +369,13 @@ to use them.
 
 The GDS, the DEF, the netlist with and without supply pins and the SPEF at
 each corner are built and not committed. ``make release-checksums`` wrote
-the table from run 16's build, and every sum equals release 1.0's.
+the table from run 16's build (kept as ``release_checksums_1_0_1.rst``), and
+every sum equals release 1.0's.
 Revision B's files equal revision A's, because the ECO changed nothing. The
 slow and fast SPEF are the one nominal extraction with every capacitance
 scaled by 1.12 and 0.88, since the kit's extraction rules are nominal only.
 
-.. include:: release_checksums.rst
+.. include:: release_checksums_1_0_1.rst
 
 What stays open
 ~~~~~~~~~~~~~~~
@@ -221,8 +398,9 @@ What stays open
 - The static drop rests on an assumed chip grid of TopMetal2 straps. At
   twice that pitch the drop was 0.09% (run 13).
 - The slow and fast SPEF are scaled from the nominal extraction.
-- The unit models that the bench compares with were written by the unit
-  designers.
+- The unit models that the bench compares with were written together
+  with the units' RTL, from the same sections, so a misreading carried
+  into both would pass the bench.
 - The block is larger than the requirements' estimate of about 32,000
   cells; the specification's Size section gives the corrected plan.
 - Sign-off's rtl check once failed on the probe's layout on a loaded

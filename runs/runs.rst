@@ -30,6 +30,8 @@ Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Ov
 18b gates with a weight on power, power    not run         not run  not run   routed                     0       2,221,639
 18c slower clock edges, power              +0.871          0        +0.063    routed                     0       2,208,535
 18d release 1.1 candidate, power           +1.040 (+0.757) 0 (0)    +0.052    routed                     0       2,220,595
+19  release 1.1: release runs of A and B   +1.040 (+0.757) 0 (0)    +0.052    routed                     0       2,220,595
+20  release 1.1 rebuilt on a new machine   +1.040 (+0.757) 0 (0)    +0.052    routed                     0       2,220,595
 === ====================================== =============== ======== ========= ========================== ======= ==========
 
 Each run that decided something has its own record: bring-up of the flow
@@ -87,3 +89,11 @@ Run 18 is the power work of release 1.1: three attempts at 30 mW for
 revision B (18a to 18c) and the candidate that holds every other target
 (18d). Its WNS, hold and DRC columns are sign-off's timing checks and the
 router's count, since no whole sign-off was run. It has its own record.
+
+Run 19 is the build of release 1.1, run 18d with its views and sign-off's
+record rebuilt. Both revisions passed with ``--release``. Run 20 built the
+same from a later commit, whose changes were documents only, on a machine
+that replaced run 19's, gave the same DEF and GDS byte for byte and the same
+verdicts, and read what run 19 had left unread: the stricter antenna deck,
+the kit's extra DRC rules and the worst setup paths. The two share one
+record.
