@@ -86,8 +86,9 @@ The notes that bound what sign-off checked are the kinds of release
 run 20, on the same netlist (206 in release 1.0.1), and the equivalence
 checker's proofs of each unit and of the placed netlist against the joined
 one now stand in for them.
-Run 20c runs the kit's extra DRC rules on the same GDS without
-``--release``; it had no result when this was written.
+Run 20c ran the kit's extra DRC rules on the same GDS without
+``--release`` (862 rules, against 590 in a release run) and found no
+marker.
 
 Figures
 ~~~~~~~

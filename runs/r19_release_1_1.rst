@@ -134,13 +134,30 @@ The ten worst hold endpoints of func are the skid buffer's entries from
 ``re_data`` and one SRAM data input (``u_pss_bank2`` ``A_DIN[54]``,
 +0.078 ns).
 
+Continuous integration
+----------------------
+
+``.ci/run`` on another clean checkout of commit b2ce5a7, with an empty
+``HOME``, ran beside run 20's own checks: the unit tests, ``signoff run
+signoff/cse.toml --only lock,design,bench,coverage,mutants`` (5 passed)
+and ``make ci-flow`` with the unit and placed-netlist equivalence proofs,
+the early check and the floorplan check. It ended with ``3 passed, 0
+failed`` and exit 0.
+
 The kit's extra rules
 ---------------------
 
 A release run of over 10,000 cells leaves the kit's extra DRC rules out
 (590 rules ran in each release run). Run 20c ran ``signoff run
 signoff/cse.toml --only drc -j 3 --out build/signoff/cse-drc-extra``
-without ``--release`` on run 20's GDS, beside the own checks. It had no result when this was written.
+without ``--release`` on run 20's GDS, beside the own checks::
+
+    PASS  drc          3 of 3 items passed, 5714 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+It ran 862 KLayout rules and found no marker. The block carries no metal
+fill, and the chip checks density after its own fill.
 
 Worst setup paths
 -----------------
