@@ -54,7 +54,7 @@ was replaced before the stricter antenna deck, the kit's extra DRC rules
 and the setup paths had been read, so run 20 repeated the same command on
 a clean checkout of commit b2ce5a7 on the new machine. The commits between
 change only documents and pictures; run 20's DEF and GDS are run 19's byte
-for byte, and both runs gave these verdicts (*Runs 19 and 20* in
+for byte, and both runs gave these verdicts (*Runs 19 to 21* in
 ``runs/``):
 
 ========== ============================================ ===================================================
@@ -66,7 +66,9 @@ B          runs 19b and 20b, ``signoff run              **SIGNOFF PASS**, 32 pas
            signoff/cse_eco.toml --release``             frozen (nothing frozen), levels (no hardened block)
 ========== ============================================ ===================================================
 
-The last lines of runs 20a and 20b::
+Runs 21a and 21b repeated both release runs on run 20's build with the
+power miss listed in ``signoff/pending`` (below) and gave the same
+verdicts. The last lines of runs 20a and 20b::
 
     figures: ... synth_cells=41373 ... power_mw=30.085 period_ns=8.421 setup_slack_ns=1.0401 hold_slack_ns=0.05227 ...
     SIGNOFF PASS cse: 32 passed; not applicable: frozen, levels
@@ -160,9 +162,11 @@ What stays open
 ~~~~~~~~~~~~~~~
 
 - Revision B draws 30.54 mW, 0.54 mW over release 1.1's target of 30 mW,
-  after the attempts above. The sign-off command judges no power
-  target of the project, so the miss stands here and in the README rather
-  than in ``signoff/pending``, where a row must cover a failing check.
+  after the attempts above. The sign-off command judges no power target
+  of the project, so the miss stands in ``signoff/pending`` as a row of
+  the project's own (``power-target:revision-B``), which names no check,
+  and in the README. Runs 21a and 21b repeated both release runs with
+  that row in place, and both gave SIGNOFF PASS.
 - The core_clk tree is the tree builder's own. The gates stand where
   placement put them, none is cloned, and the root clock mux keeps its
   size only because the repair left it alone in this layout.

@@ -1,5 +1,5 @@
-Runs 19 and 20: the builds of release 1.1 and the release runs of both revisions
-================================================================================
+Runs 19 to 21: the builds of release 1.1 and the release runs of both revisions
+===============================================================================
 
 Release 1.1 is the clock-gated layout of run 18d. Run 19 rebuilt it from a
 clean checkout of commit 2edaa04 and signed off both revisions with
@@ -133,6 +133,28 @@ the same endpoint: the RE skid buffer's first entry from ``re_data[27]``.
 The ten worst hold endpoints of func are the skid buffer's entries from
 ``re_data`` and one SRAM data input (``u_pss_bank2`` ``A_DIN[54]``,
 +0.078 ns).
+
+Runs 21a and 21b: the release runs with the power row pending
+-------------------------------------------------------------
+
+Revision B's power miss is listed in ``signoff/pending`` as a row of the
+project's own, ``power-target:revision-B``, whose key names no
+configuration, so it covers no check. To be sure that the release bars
+take it, runs 21a and 21b repeated ``signoff run signoff/cse.toml -j 6
+--release`` and ``signoff run signoff/cse_eco.toml -j 6 --release`` side
+by side on run 20's build (checkout of commit b2ce5a7) with that row in
+``signoff/pending``. They took 43 minutes and ended::
+
+    figures: ... power_mw=30.085 period_ns=8.421 setup_slack_ns=1.0401 hold_slack_ns=0.05227 ...
+    SIGNOFF PASS cse: 32 passed; not applicable: frozen, levels
+
+    figures: ... power_mw=30.543 period_ns=8.138 setup_slack_ns=0.75708 hold_slack_ns=0.05227 ...
+    SIGNOFF PASS cse-eco: 32 passed; not applicable: frozen, levels
+
+Every figure equals run 20's, and the rtl check again rested 208 compare
+points on random cycles. A row keyed to one of the two configurations
+must name one of its checks, and the run refuses the file otherwise; that
+was seen with ``cse-eco:power_target``.
 
 Continuous integration
 ----------------------

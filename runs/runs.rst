@@ -32,6 +32,7 @@ Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Ov
 18d release 1.1 candidate, power           +1.040 (+0.757) 0 (0)    +0.052    routed                     0       2,220,595
 19  release 1.1: release runs of A and B   +1.040 (+0.757) 0 (0)    +0.052    routed                     0       2,220,595
 20  release 1.1 rebuilt on a new machine   +1.040 (+0.757) 0 (0)    +0.052    routed                     0       2,220,595
+21  release runs with the power row        +1.040 (+0.757) 0 (0)    +0.052    routed                     0       2,220,595
 === ====================================== =============== ======== ========= ========================== ======= ==========
 
 Each run that decided something has its own record: bring-up of the flow
@@ -95,5 +96,6 @@ record rebuilt. Both revisions passed with ``--release``. Run 20 built the
 same from a later commit, whose changes were documents only, on a machine
 that replaced run 19's, gave the same DEF and GDS byte for byte and the same
 verdicts, and read what run 19 had left unread: the stricter antenna deck,
-the kit's extra DRC rules and the worst setup paths. The two share one
-record.
+the kit's extra DRC rules and the worst setup paths. Run 21 repeated both
+release runs on run 20's build with the power miss listed in
+``signoff/pending``, and both passed again. The three share one record.
