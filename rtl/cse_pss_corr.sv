@@ -1,9 +1,11 @@
 // The correlator gives the energies of the three PSS roots for every
 // decimated sample, each the sum of four 16-tap segment magnitudes. The lanes
-// share the 12 (root, segment) units of a sample in rounds of 16 tap cycles,
-// and the delay line is four rotating segments, so that in tap cycle t every
-// segment head shows tap t of its segment. After each round the lane results
-// pass one per cycle through the magnitude stages into the root energies.
+// share the 12 (root, segment) units of a sample in rounds of 16 tap cycles.
+// The delay line of four 16-tap segments stands still between samples, and
+// one head register a segment fetches tap t of its segment one cycle ahead,
+// so that in tap cycle t every head shows tap t. After each round the lane
+// results pass one per cycle through the magnitude stages into the root
+// energies.
 module cse_pss_corr #(
   parameter int CORR_LANES = 4
 ) (
@@ -87,7 +89,7 @@ module cse_pss_corr #(
   logic absolute_valid;
   logic magnitude_valid;
 
-  assign line_enable     = start | rotating | flushing;
+  assign line_enable     = start | flushing;
   assign datapath_enable = start | rotating | product_valid | pass_active | absolute_valid | magnitude_valid;
 
   cse_clock_gate u_line_gate (
@@ -105,25 +107,22 @@ module cse_pss_corr #(
   );
 
   // Delay line
-  // Register k of segment g holds w(16g + k) at rest. Every move shifts the
-  // segments toward register 0, and only the value entering register 15 depends
-  // on whether the line shifts in a sample, rotates or flushes.
+  // Register k of segment g holds w(16g + k). The line moves only when a
+  // sample enters or a flush clears it: every register takes its
+  // successor's value, and register 15 of a segment takes the next
+  // segment's register 0, the incoming sample or zero.
   logic [23:0]     line [4][16];
   logic [23:0]     tail [4];
-  logic [4*24-1:0] heads;
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       if (flushing) begin
         tail[g] = 24'd0;
-      end else if (rotating) begin
-        tail[g] = line[g][0];
       end else if (g == 3) begin
         tail[g] = incoming;
       end else begin
         tail[g] = line[g+1][0];
       end
-      heads[24*g +: 24] = line[g][0];
     end
   end
 
@@ -167,6 +166,24 @@ module cse_pss_corr #(
       product_first <= rotating & (tap == 4'd0);
       product_last  <= rotating & (tap == 4'd15);
       product_round <= tap_round;
+    end
+  end
+
+  // Segment heads
+  // Each head register loads tap fetch_tap of its segment in the cycle
+  // before tap cycle fetch_tap. In the start cycle the line shifts at the
+  // same edge, so tap 0 is then the register that is about to become
+  // register 0.
+  logic [4*24-1:0] heads;
+  logic            head_load;
+
+  assign head_load = start | rotating;
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      for (int g = 0; g < 4; g++) begin
+        heads[24*g +: 24] <= start ? line[g][1] : line[g][fetch_tap];
+      end
     end
   end
 

@@ -102,25 +102,33 @@ with the fastest one.
 Delay line
 ~~~~~~~~~~
 
-The delay line is held as four segments of 16 registers, and each segment
-rotates instead of being read through a multiplexer. At rest, register k of
-segment g holds w(16g + k) and register 0 is the segment's head. Every move
-of the line shifts each segment by one place toward its head. Only the value
-that enters register 15 differs:
+The delay line is held as four segments of 16 registers. Register k of
+segment g holds w(16g + k), and the line stands still between samples. It
+moves one place toward register 0 of each segment only in a shift or a flush
+cycle, and only the value that enters register 15 differs:
 
 ========= ==================================================================
 Move      Register 15 of segment g takes
 ========= ==================================================================
-shift     the head of segment g+1 (the new sample for segment 3)
-rotate    its own head
+shift     register 0 of segment g+1 (the new sample for segment 3)
 flush     zero
 ========= ==================================================================
 
-In tap cycle t of a round the head of segment g shows w(16g + t), and after
-16 rotations every segment is back at rest. A lane therefore reads only
-segment heads, through a multiplexer over the segments that its units use
-(none with four lanes). The line moves only on a shift, a tap cycle or a
-flush, behind a clock gate of its own.
+Each segment has a 24-bit head register, and a lane reads only heads,
+through a multiplexer over the segments that its units use (none with four
+lanes). A head loads tap t of its segment in the cycle before tap cycle t,
+through a 16-to-1 multiplexer on the tap count, so that in tap cycle t of a
+round the head of segment g shows w(16g + t). In the shift cycle the line
+moves at the same edge, so the head then takes register 1, which becomes
+register 0. The heads load in the shift cycle and in the tap cycles.
+
+Release 1.1 rotated each segment by one place in every tap cycle instead,
+so that its register 0 was the head, and its 1,536 line registers loaded in
+about 78% of the cycles at the workload run. The line now loads once a
+sample, and the 96 head registers take the tap cycles. The line registers
+hold other values than release 1.1's in the middle of a sample, so the
+correlator is proved equal to release 1.1's at its outputs
+(``tests/formal/corr``), not register by register.
 
 A new sample is kept in an incoming register. When the line is idle, the
 sample is shifted in and the tap cycles start in the next cycle, so the
@@ -179,8 +187,9 @@ Clock gates
 ~~~~~~~~~~~
 
 The delay line and the datapath each have a clock gate. The line's gate is
-enabled in shift, tap and flush cycles, which are exactly the cycles in which
-it moves. The datapath gate is enabled in the shift cycle (the first
+enabled in shift and flush cycles, which are exactly the cycles in which it
+moves. The head registers load under their own enable, which synthesis turns
+into a gate. The datapath gate is enabled in the shift cycle (the first
 coefficient fetch), the tap cycles, and while a product, a set of results,
 an absolute value or a magnitude is in flight. Registers that must hold a
 value through enabled cycles (results, energies, output) load only under
