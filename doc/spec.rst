@@ -155,7 +155,8 @@ Memories
 
 All eight macros sit behind ``cse_sram_512x64``, which ties the BIST port
 off, ties A_DLY to 1 as the datasheet asks, and registers A_DOUT in a flop
-with no logic in between. The instances are ``u_pss_bank0`` to
+with no logic in between. That flop loads only in the cycle after a read on
+the port and holds the word until the next read returns. The instances are ``u_pss_bank0`` to
 ``u_pss_bank4`` in the accumulator, ``u_sss_bank`` in the SSS detector, and
 ``u_pbch_ring0`` and ``u_pbch_ring1`` in the PBCH combiner.
 

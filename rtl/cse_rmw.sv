@@ -103,9 +103,12 @@ module cse_rmw #(
     end
   end
 
-  // Write data counts only with sram_write, so it loads every cycle.
+  // Write data loads only for a port write, a result or a plain write, and
+  // holds between writes.
   always_ff @(posedge clk) begin
-    sram_wdata <= add_valid ? sum_word : wr_data;
+    if (add_valid | write_take) begin
+      sram_wdata <= add_valid ? sum_word : wr_data;
+    end
   end
 
   // Update pipeline control
@@ -131,19 +134,21 @@ module cse_rmw #(
 
   // Update pipeline data
   // The next update is accepted two cycles later at the earliest, so the
-  // issue registers still hold this one in its wait cycle. The add stage
-  // registers load every cycle and count only with add_valid. The result
-  // word holds until the next result, because it is the forward source.
+  // issue registers still hold this one in its wait cycle, when the add
+  // stage registers load it. The result address and word load with each
+  // result and hold until the next, since the word is the forward source.
   always_ff @(posedge clk) begin
     if (update_take) begin
       issue_addr    <= upd_addr;
       issue_operand <= upd_operand;
       issue_clear   <= upd_clear;
     end
-    add_addr    <= issue_addr;
-    add_operand <= issue_operand;
-    res_addr    <= add_addr;
+    if (wait_valid) begin
+      add_addr    <= issue_addr;
+      add_operand <= issue_operand;
+    end
     if (add_valid) begin
+      res_addr <= add_addr;
       res_word <= sum_word;
     end
   end

@@ -1,4 +1,5 @@
-// Single-port 512x64 SRAM with a registered read port
+// Single-port 512x64 SRAM with a registered read port that holds its word
+// until the next read returns
 module cse_sram_512x64 (
   input  logic        clk,
   input  logic        enable,
@@ -31,9 +32,16 @@ module cse_sram_512x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  // Read data flop right at the macro pins
+  // Read data flop right at the macro pins. It loads only in the cycle
+  // after a read port cycle, when the macro's output holds the word read,
+  // so that it keeps its word between reads and synthesis can gate it.
+  logic read_return;
+
   always_ff @(posedge clk) begin
-    rdata <= macro_dout;
+    read_return <= enable & ~write;
+    if (read_return) begin
+      rdata <= macro_dout;
+    end
   end
 
 endmodule

@@ -165,6 +165,34 @@ of the paths that set the clock. The read-data path through the same logic
 is as long, so the loop gets no special treatment beyond keeping the select
 to an AND-OR of flop-driven selects.
 
+Port and pipeline registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every data register of the engine and of the wrapper loads only when it
+takes a value that is used, and holds otherwise, so that synthesis can put
+its bits behind a clock gate.
+
+================== ============================== ===========================================
+Register           Loads in                       Used with
+================== ============================== ===========================================
+``issue_*``        the cycle an update is taken   the issue and wait cycles
+``add_addr``,      the wait cycle                 the add cycle
+``add_operand``
+``res_addr``,      the add cycle                  ``res_valid``, and the forward
+``res_word``
+``sram_wdata``     a cycle that puts a write on   the write on the port
+                   the port (result or plain)
+wrapper ``rdata``  the cycle after a read on the  the add cycle, or ``rd_data_valid``
+                   port
+================== ============================== ===========================================
+
+Release 1.1 loaded the add-stage registers, ``res_addr``, the write data and
+the wrapper's read data in every cycle. They now keep values that release
+1.1 overwrote with values that nothing read, so the engine and the wrapper
+are proved equal to release 1.1's at their ports (``tests/formal/port``),
+with ``rd_data`` compared under ``rd_data_valid``, ``res_addr`` under
+``res_valid`` and the macro's data input in write cycles.
+
 Plain reads and writes do not forward. A plain read returns the word as
 stored in the bank, and a caller must not issue a plain read or write of a
 word while an update of that word is between acceptance and its write
