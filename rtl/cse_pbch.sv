@@ -123,6 +123,7 @@ module cse_pbch (
   logic        r0_work;
   logic [23:0] half_re;
   logic [23:0] crs_bits_now;
+  logic [31:0] crs_bits_read;
 
   logic        pending_valid;
   logic [9:0]  pending_target;
@@ -562,6 +563,12 @@ module cse_pbch (
   assign r0_work      = r0_valid && !r0_drop && state != S_STOP;
   assign crs_bits_now = sym_core[0] ? crs_bits1 : crs_bits0;
 
+  // A symbol has 12 pilots at each of its two pilot phases, so the pilot
+  // index stays below 12 whenever a pilot is taken. The index has four bits,
+  // and the read pads the sequence to 16 pairs of zeros, so that every index
+  // reads a defined value.
+  assign crs_bits_read = {8'd0, crs_bits_now};
+
   always_ff @(posedge gated_clk) begin
     if (r0_work && !r0_pilot && !r0_odd) begin
       half_re <= r0_y;
@@ -614,7 +621,7 @@ module cse_pbch (
     .clear        (state == S_HEADER && quiet && !header_core[1]),
     .pilot_valid  (r0_work && r0_pilot),
     .pilot_role_b (r0_role_b),
-    .pilot_bits   (crs_bits_now[2*r0_pilot_index +: 2]),
+    .pilot_bits   (crs_bits_read[2*r0_pilot_index +: 2]),
     .pilot_i      (r0_y[23:12]),
     .pilot_q      (r0_y[11:0]),
     .end_core0    (end_core0),

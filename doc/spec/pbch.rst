@@ -107,7 +107,11 @@ without the 1/sqrt(2). c is the length-31 Gold sequence of TS 36.211, 7.2
 
 for slot n_s = 1, with l = 0 in core symbol 0 and l = 1 in core symbol 1.
 So the unit needs c(208) to c(231) for each of the two symbols. It runs the
-generator eight steps a cycle after ``start`` and keeps these 48 bits. For
+generator eight steps a cycle after ``start`` and keeps these 48 bits. The
+pilot count that picks a pair of bits has four bits and stays below 12 for
+every pilot taken. The read pads the symbol's 24 bits with zeros to 16
+pairs, so that a count of 12 to 15 in a cycle without a pilot reads a
+defined value. For
 cell 0 in core symbol 0 (c_init = 15,361), c(208) to c(215) are 1, 1, 1, 0,
 1, 1, 1, 0.
 

@@ -242,6 +242,13 @@ The descrambling signs are applied to the products that form y, which is
 exact because rnd_7 is symmetric. The generated tables give them by FHT
 input address: c0 and c1 for each ``nid2``, and z1 for each k.
 
+Every table of ``cse_sss_tables_pkg`` has a power-of-two number of entries,
+with zeros past the defined ones (``PSS_ROOT`` and the c0 and c1 signs for a
+``nid2`` of 3, the rotation for ``f_index`` 5 to 7, the output word and lane
+for shift 31, D(63)). An index register can then never read past a table's
+end, so the RTL has no unknown value there. The detector never uses such an
+entry.
+
 The transform is a pipeline of five radix-2 stages with delays of 16, 8, 4,
 2 and 1 words (single-path delay feedback). A stage with delay D passes its
 input into its delay line for D steps, and for the next D steps outputs the
