@@ -98,11 +98,15 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set clock_buffer sg13g2_buf_8
+set clock_root_cell sg13g2_mux2_2
 set clock_chain_step 350.0
 # A_CLK must lead each of the macro's input flops by 0.75 to 1.0 ns at
-# slow. The routed leads of the base came out up to 0.11 ns below their
-# global-route estimates, so the tree aims at 0.85 to 1.0 on global routes.
-set sram_clock_aim {0.85 1.0}
+# slow. With its write data behind a gate of their own, the input flops of
+# one macro spread over up to 0.18 ns in the global-route estimates, more
+# than an aim of 0.85 to 1.0 holds, and two macros ended above 1.0. The aim
+# is therefore 0.80 to 1.0. Routed leads came out 0.01 to 0.05 ns below
+# their estimates in the first build of release 1.2 (0.11 ns in release 1.0).
+set sram_clock_aim {0.80 1.0}
 set sram_clock_fine_cell sg13g2_buf_2
 set test_clock_delay_cell sg13g2_dlygate4sd3_1
 set test_clock_fine_cell sg13g2_buf_2

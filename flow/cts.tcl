@@ -104,6 +104,16 @@ foreach iterm [$scan_clock getITerms] {
     set root([[[net_of $mux A0] get1stBTerm] getName]) $mux
 }
 
+# Root muxes keep the RTL's cell. A repair once cut the core root to a
+# mux2_1, which added about 0.5 ns of insertion to the whole tree, so the
+# cell is set here and held with the branches below.
+foreach {clock mux} [array get root] {
+    if {[[$mux getMaster] getName] ne $clock_root_cell} {
+        $mux swapMaster [$db findMaster $clock_root_cell]
+    }
+    puts "clock root: $clock [$mux getName] $clock_root_cell"
+}
+
 # The core root mux sits at the core_clk pin, so that the functional tree
 # starts at the south edge. scan_clk is buffered to it further down.
 set pin_box [[$block findBTerm core_clk] getBBox]
@@ -143,7 +153,7 @@ $trunk_net setSigType CLOCK
 [$trunk findITerm X] connect $trunk_net
 $trunk setLocation {*}[$root(core_clk) getLocation]
 $trunk setPlacementStatus PLACED
-set branch_cells [list $trunk]
+set branch_cells [list $trunk $root(core_clk) $root(rf_clk)]
 
 set copies {}
 dict for {inst source} $sram_source {
