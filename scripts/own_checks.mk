@@ -182,6 +182,20 @@ GATING_BASELINE ?=
 GATING_LIBS     := --lib $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                    --macro-lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 
+# Spread of the flops behind each clock gate with more than
+# SPREAD_MIN_FLOPS flops in a layout: their bounding box, the gate's
+# distance from their centre, and the share of the core that the box covers
+SPREAD_ODB       ?= $(FINAL_DIR)/cse_top.odb
+SPREAD_MIN_FLOPS ?= 32
+
+.PHONY: gate-spread
+gate-spread:
+	@test -f $(SPREAD_ODB) || { echo "gate-spread: no layout at $(SPREAD_ODB)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/gating
+	SPREAD_ODB=$(SPREAD_ODB) SPREAD_MIN_FLOPS=$(SPREAD_MIN_FLOPS) $(PNR_RUN) scripts/clock_gate_spread.tcl \
+	    > $(CHECK_DIR)/gating/spread.log 2>&1 || { tail -n 3 $(CHECK_DIR)/gating/spread.log; exit 1; }
+	@sed -n '/^gate /,/^core /p' $(CHECK_DIR)/gating/spread.log | tee $(CHECK_DIR)/gating/spread.txt
+
 .PHONY: gating-report gating-report-refuses
 
 gating-report:
