@@ -44,7 +44,7 @@ STAGE_TIMING := $(CTS_DIR)/timing.rpt $(CTS_DIR)/repair_timing.rpt \
 MODE_SDC   := constraints/cse_func.sdc constraints/cse_shift.sdc constraints/cse_capture.sdc
 
 .PHONY: all synth floorplan outline place timing equiv early check-floorplan picture ci-flow clean-flow FORCE
-.PHONY: release-checksums setup-paths eco-guard clock-check-eco cts route final gds views views-commit views-eco views-eco-commit stage-timing layout-picture signoff eco eco-equiv
+.PHONY: equiv-base release-checksums setup-paths eco-guard clock-check-eco cts route final gds views views-commit views-eco views-eco-commit stage-timing layout-picture signoff eco eco-equiv
 
 all: place timing
 
@@ -396,6 +396,27 @@ $(EQUIV_DIR)/%/pass: $(NETLIST) $(SOURCES) tools/tools.mk
 	$(call EQUIV_UNIT_RUN,$(@D),$(SYNTH_DIR)/$*/$*.v,$(SOURCES),$*,$(call unit_options,$*),$(SYNTH_DIR)/$*/hints,$(call unit_clocks,$*),$(call unit_held,$*),$(SLOW_LIBS))
 	touch $@
 equiv: $(EQUIV_PASSES)
+
+# The units whose RTL changed after release 1.1, each proved against that
+# release's RTL at its outputs after a reset. Their data registers now hold
+# values that release 1.1 overwrote with unused ones, so registers cannot
+# pair, and the macros' data inputs differ in cycles without a write, which
+# tests/formal/port covers. Exit 0 only if every unit proves.
+BASE_RELEASE ?= 795d3ad
+BASE_UNITS   := cse_pss_corr cse_pss_accum cse_sss cse_pbch
+BASE_DIR     := $(BUILD)/equiv-base
+
+$(BASE_DIR)/sources.txt:
+	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)/rtl
+	git archive $(BASE_RELEASE) rtl design.json | tar -x -C $(BASE_DIR)/rtl
+	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	    $(BASE_DIR)/rtl/design.json $(BASE_DIR)/rtl > $@
+$(BASE_DIR)/%/exit: $(NETLIST) $(BASE_DIR)/sources.txt tools/tools.mk
+	$(call EQUIV_BASE_RUN,$(@D),$(SYNTH_DIR)/$*/$*.v,$(BASE_DIR)/sources.txt,$*,$(call unit_options,$*),test_enable: 0,$(SLOW_LIBS))
+
+equiv-base: $(foreach unit,$(BASE_UNITS),$(BASE_DIR)/$(unit)/exit)
+	@for unit in $(BASE_UNITS); do test "$$(cat $(BASE_DIR)/$$unit/exit)" = 0 || failed=1; done; \
+	if [ -n "$$failed" ]; then echo "equiv-base: not every unit proved against release $(BASE_RELEASE)"; exit 1; fi
 
 # Sign-off's early check of the constraints on the placed layout
 early: $(PLACED_DEF)
