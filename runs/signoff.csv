@@ -2,34 +2,34 @@ name,figure,value
 cse,bench_pbch_fold_cycles,240
 cse,bench_pss_lanes,2
 cse,bench_pss_sample_cycles,96
-cse,cell_area_um2,1.01978e+06
+cse,cell_area_um2,1.04468e+06
 cse,core_area_um2,4.24454e+06
 cse,die_area_um2,4.33614e+06
 cse,excepted_endpoints,106
 cse,exceptions,18
-cse,hold_slack_ns,0.05227
+cse,hold_slack_ns,0.074019
 cse,max_delays_ns,8.421
 cse,period_ns,8.421
-cse,power_mw,30.0852
+cse,power_mw,14.1386
 cse,pss_lane_cycles,192
-cse,setup_slack_ns,1.04008
-cse,synth_cells,41373
-cse,timed_endpoints,63861
-cse,wire_length_um,3.16054e+06
+cse,setup_slack_ns,1.06758
+cse,synth_cells,42322
+cse,timed_endpoints,64650
+cse,wire_length_um,3.32442e+06
 cse-eco,bench_pbch_fold_cycles,240
 cse-eco,bench_pss_lanes,2
 cse-eco,bench_pss_sample_cycles,96
-cse-eco,cell_area_um2,1.01978e+06
+cse-eco,cell_area_um2,1.04468e+06
 cse-eco,core_area_um2,4.24454e+06
 cse-eco,die_area_um2,4.33614e+06
 cse-eco,excepted_endpoints,106
 cse-eco,exceptions,18
-cse-eco,hold_slack_ns,0.05227
+cse-eco,hold_slack_ns,0.074019
 cse-eco,max_delays_ns,8.138
 cse-eco,period_ns,8.138
-cse-eco,power_mw,30.5427
+cse-eco,power_mw,14.3982
 cse-eco,pss_lane_cycles,192
-cse-eco,setup_slack_ns,0.757082
-cse-eco,synth_cells,41373
-cse-eco,timed_endpoints,63861
-cse-eco,wire_length_um,3.16054e+06
+cse-eco,setup_slack_ns,0.784584
+cse-eco,synth_cells,42322
+cse-eco,timed_endpoints,64650
+cse-eco,wire_length_um,3.32442e+06
