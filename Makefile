@@ -418,6 +418,19 @@ equiv-base: $(foreach unit,$(BASE_UNITS),$(BASE_DIR)/$(unit)/exit)
 	@for unit in $(BASE_UNITS); do test "$$(cat $(BASE_DIR)/$$unit/exit)" = 0 || failed=1; done; \
 	if [ -n "$$failed" ]; then echo "equiv-base: not every unit proved against release $(BASE_RELEASE)"; exit 1; fi
 
+# SBY proofs of the changed units against release 1.1 where the equivalence
+# checker cannot compare them, each with a mutant that its proof must fail
+FORMAL_DIRS := tests/formal/port tests/formal/corr
+
+.PHONY: formal
+formal:
+	@failed=""; \
+	for dir in $(FORMAL_DIRS); do \
+	    $(MAKE) --no-print-directory -C $$dir prove mutant || failed="$$failed $$dir"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "formal FAILED:$$failed"; exit 1; fi; \
+	echo "formal PASSED"
+
 # Sign-off's early check of the constraints on the placed layout
 early: $(PLACED_DEF)
 	signoff run signoff/cse.toml -j 4 --early $(PLACED_DEF) --out $(BUILD)/early
@@ -501,4 +514,4 @@ unit:
 signoff-function:
 	signoff run signoff/cse.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci-signoff
 
-ci: unit signoff-function ci-flow
+ci: unit formal signoff-function ci-flow
