@@ -218,6 +218,12 @@ The stage read no endpoint under zero slack at 8.138 ns again and copied
 the base through, and ``signoff run signoff/cse_eco.toml --release`` gave
 SIGNOFF PASS with setup +0.757 ns at slow and hold +0.052 ns at fast.
 
+Runs 22 and 24, the builds of release 1.2, made the ECO on the layout
+with the register enables. The stage again read no endpoint under zero
+slack at 8.138 ns and copied the base through, and revision B was signed
+off with setup +0.785 ns at slow and hold +0.074 ns at fast (runs 23b and
+24b).
+
 The stage was first tried on the base of sign-off run 10. There too,
 read from a copy of its final views,
 nothing misses at 8.138 ns, and the stage changed nothing. Its final views

@@ -58,6 +58,11 @@ needs a new floorplan rather than the old one. The fault
 ``tests/faults/floorplan_utilization.patch`` widens the core to 2,880 um,
 and ``make outline`` then stops at a starting utilization of 45.12%.
 
+The netlists of later releases start on the same outline: 50.33% for
+release 1.1's (775,712 um² of cells) and 50.76% for release 1.2's
+(792,700 um²), both inside the band, by ``make outline`` on each
+release's synthesized netlist.
+
 Macro columns and bands
 ~~~~~~~~~~~~~~~~~~~~~~~
 

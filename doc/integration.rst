@@ -41,9 +41,11 @@ that it crosses. That gives 184 feed points on VDD and 154 on VSS.
 Sign-off's static drop analysis takes exactly these points as its sources
 (``[power]`` in ``signoff/cse.toml``, written by ``flow/feed_points.py``).
 
-In sign-off run 19a (release 1.1, revision A) the workload drew
-30.09 mW, and the worst static drop inside the block was 0.569 mV (0.047% of 1.2 V)
-on the worse rail. Revision B drew 30.54 mW with the same drop (run 19b).
+In sign-off run 25a (release 1.2, revision A) the workload drew
+14.14 mW, and the worst static drop inside the block was 0.420 mV (0.035%
+of 1.2 V) on the worse rail. Revision B drew 14.40 mW with a drop of
+0.435 mV (0.036%, run 25b). Release 1.1 drew 30.09 and 30.54 mW with
+0.569 mV.
 
 The specification allows 3% of static drop per rail for the whole chip.
 The drops of the chip's grid and of the block add, so the chip's own grid
@@ -58,46 +60,49 @@ Clock gating and power
 The block gates its clocks at two levels. The RTL's own 20 gates
 (``cse_clock_gate``) shut whole datapaths, and synthesis puts a gate in
 front of every group of at least three registers that share an enable,
-which brings the total to 270. Three bits is the least group for which a
+which brings the total to 324. Three bits is the least group for which a
 gate (30.8 um²) is smaller than the enable multiplexers that it replaces
 (16.3 um² a bit). Every gate is an ``sg13g2_slgcp_1`` with ``scan_en`` on its
-test enable, so each passes the clock in shift. Of the 9,630 flops, 8,859
-(92.0%) sit behind a gate (``make gating-report`` on the final netlist):
+test enable, so each passes the clock in shift. Since release 1.2 the RTL
+gives an enable to every register that used to load in each cycle of its
+unit: the correlator's delay line loads once a sample, and the words at
+the SRAMs (read data, write data, add-stage operands) load only when their
+value is used. Of the 9,733 flops, 9,381 (96.4%) sit behind a gate
+(``make gating-report`` on the final netlist):
 
-============== ====== ============ ====== ================ ================
-Unit           Flops  Behind a     Share  Revision B,      Revision B,
-                      gate                release 1.0 (mW) release 1.1 (mW)
-============== ====== ============ ====== ================ ================
-u_front_end    427    418          97.9%  0.54             0.35
-u_pss_corr     2,046  2,027        99.1%  16.06            14.86
-u_pss_accum    2,699  2,376        88.0%  3.53             3.56
-u_sss          1,512  1,232        81.5%  5.09             3.19
-u_pbch         2,295  2,295        100%   15.44            6.18
-u_pkt_ctrl     315    278          88.3%  2.00             0.38
-u_sample_cdc   329    232          70.5%  0.76             0.34
-shared tree                                1.66             1.52
-============== ====== ============ ====== ================ ================
+============== ====== ====== ====== ================ ================
+Unit           Flops  Behind Share  Revision B,      Revision B,
+                      a gate        release 1.1 (mW) release 1.2 (mW)
+============== ====== ====== ====== ================ ================
+u_front_end    427    418    97.9%  0.35             0.33
+u_pss_corr     2,142  2,027  94.6%  14.86            4.58
+u_pss_accum    2,704  2,696  99.7%  3.56             1.10
+u_sss          1,513  1,433  94.7%  3.19             2.28
+u_pbch         2,297  2,297  100%   6.18             3.81
+u_pkt_ctrl     315    278    88.3%  0.38             0.40
+u_sample_cdc   329    232    70.5%  0.34             0.32
+shared tree                         1.52             1.41
+============== ====== ====== ====== ================ ================
 
 The power per unit is sign-off's instance table of the workload run at
-8.138 ns (runs 16b and 19b), with each clock buffer counted to the unit
+8.138 ns (runs 19b and 23b), with each clock buffer counted to the unit
 whose flops it drives. In all, sign-off's power check gives:
 
 =================== ==================== ==================== ====================
-Part                Release 1.0, B (mW)  Release 1.1, A (mW)  Release 1.1, B (mW)
+Part                Release 1.1, B (mW)  Release 1.2, A (mW)  Release 1.2, B (mW)
 =================== ==================== ==================== ====================
-sequential          30.19                18.39                18.64
-clock network       11.81                8.58                 8.78
-combinational       1.69                 1.57                 1.57
-macros              1.56                 1.55                 1.56
-total               45.24                30.09                30.54
+sequential          18.64                5.29                 5.38
+clock network       8.78                 5.43                 5.59
+combinational       1.57                 1.89                 1.89
+macros              1.56                 1.52                 1.53
+total               30.54                14.14                14.40
 =================== ==================== ==================== ====================
 
-What is left is mostly registers that the RTL loads in every cycle that
-their unit's own gate is open, so that no enable exists for synthesis to
-gate: the correlator's sample line (``line``, 1,536 flops, clocked in 78%
-of the cycles), and the read data, write data and operands at the SRAMs
-(about 1,200 flops). Revision B misses release 1.1's power target of
-30 mW by 0.54 mW.
+The correlator is the largest share left: its lanes and head registers
+run in every tap cycle (78% of the cycles at the workload run), and the
+16-to-1 tap multiplexers add 0.3 mW of combinational power. The
+correlator's line, the SRAM words and the engines' add stages together
+took about 13 mW in release 1.1 and take under 1 mW now.
 
 The trees that the tree builder made for the gated design:
 
@@ -105,20 +110,33 @@ The trees that the tree builder made for the gated design:
 Clock     Sinks  Buffers Levels Insertion, slow (ns)  Skew, slow    Leaf
                                                       (ns)          buffers
 ========= ====== ======= ====== ===================== ============= =========
-core_clk  9,347  1,810   14     2.073 to 2.284        0.211         1,451
-rf_clk    283    73      7      1.109 to 1.148        0.039         51
+core_clk  9,451  1,906   13     2.223 to 2.462        0.239         1,512
+rf_clk    283    68      6      0.972 to 1.023        0.051         54
 ========= ====== ======= ====== ===================== ============= =========
 
 Insertion and skew are the project's clock check on the routed layout
-(flops only, the SRAMs' early branches aside). Release 1.0's core_clk tree
-had 1,514 buffers in 11 levels and inserted 2.518 to 2.663 ns. The gates
-add levels, but the tree inserts less, because the root clock mux keeps
-the ``sg13g2_mux2_2`` that the RTL gives it. In release 1.0 the repair
-after the tree had cut it to an ``sg13g2_mux2_1``, which drove the tree's
-first buffer through a slow edge and took about 0.5 ns more. The trunk is
-the tree builder's own, and the gates stand where placement put them, by
-their flops. Each SRAM's clock branch still leads the flops that drive the
-macro by 0.75 to 1.0 ns at slow (0.787 to 0.990 ns in run 19).
+(flops only, the SRAMs' early branches aside); at fast, core_clk inserts
+0.965 to 1.072 ns. Release 1.1's core_clk tree had 1,810 buffers in 14
+levels and inserted 2.073 to 2.284 ns, and release 1.0's had 1,514
+buffers and 2.518 to 2.663 ns. The 54 more gates of release 1.2 each get a
+subtree of their own, which adds buffers and about 0.15 ns of insertion.
+The root clock muxes keep the ``sg13g2_mux2_2`` of the RTL: the tree stage
+sets the cell and holds it, since release 1.0's repair once cut the core
+root to an ``sg13g2_mux2_1`` and added about 0.5 ns. Each SRAM's clock
+branch leads the flops that drive the macro by 0.75 to 1.0 ns at slow
+(0.781 to 0.985 ns in run 22b).
+
+The trunk is the tree builder's own, and no gate is cloned. ``make
+gate-spread`` gives, for each gate with more than 32 flops, the box of its
+flops and the gate's distance from their centre. In run 22b no gate's
+flops cover more than 17.1% of the core's area (``u_pss_accum``'s RTL
+gate, 69 flops over 1,223 x 594 um), so none spans a quarter of the core.
+Along one side, 35 of the 67 reach more than a quarter of the core's width
+or height, in long, thin boxes: the 64 data flops of one macro along its
+784 um pin edge, or the flops of a band between two macros. A clone of such a gate would move the split above the gate, so the
+wires out to the far flops would switch in every cycle instead of only in
+the cycles that the gate passes, and the tree already meets its skew and
+the SRAM leads. We therefore clone none.
 
 Port timing
 -----------
@@ -126,20 +144,20 @@ Port timing
 Every port budget of the specification counts from the mean arrival of the
 clock at the block's registers, not from the clock pin. The chip therefore
 times the block's ports with the insertion delay of the block's trees,
-which the timing models below carry. In sign-off run 19a the mean
+which the timing models below carry. In sign-off run 25a the mean
 arrivals were:
 
 ======== ======= ======== ======== ========
 Clock    Mode    Slow     Typical  Fast
 ======== ======= ======== ======== ========
-core_clk func    2.187 ns 1.385 ns 0.926 ns
-rf_clk   func    1.093 ns 0.689 ns 0.459 ns
-scan_clk shift   2.644 ns 1.658 ns 1.109 ns
-scan_clk capture 2.644 ns 1.658 ns 1.109 ns
+core_clk func    2.361 ns 1.496 ns 0.995 ns
+rf_clk   func    0.969 ns 0.610 ns 0.404 ns
+scan_clk shift   2.824 ns 1.773 ns 1.178 ns
+scan_clk capture 2.824 ns 1.773 ns 1.178 ns
 ======== ======= ======== ======== ========
 
 Sign-off's port skew figure (``port_skew_ns``) for the port registers was
-0.090 ns. The sample port needs nothing more, because it is
+0.092 ns. The sample port needs nothing more, because it is
 registered on rf_clk as it enters. ``st_ready`` and ``sb_ready`` pass one
 mux level before their flops, inside the 4.0 ns budget.
 
@@ -228,31 +246,35 @@ gives the diffusion of the cell that drives it. ``flow/abstract_antenna.py``
 works these out from the routed DEF and the cell LEFs, adds any that the
 router's abstract leaves out, and stops on a pin whose net or cells it
 cannot find, or where the abstract states another figure. On the layout
-of release 1.1, with its 83 port diodes, the router's abstract had all 190
-and they agreed:
+of release 1.2, with its 83 port diodes, the router's abstract had all 190
+and they agreed (``antenna.txt`` of ``make views``, run 25):
 
 ====================================== ========= ==================== =====================
 Pins                                   Direction Gate area (um²)      Diffusion area (um²)
 ====================================== ========= ==================== =====================
-re_data[*], re_valid, sb_ready,        input     0.1807               2.0154
-scan_en, test_mode
-smp_i[*], smp_q[*], smp_valid          input     0.1092               2.0154
-core_clk                               input     1.4508               2.0154
-st_ready                               input     0.7254               2.0154
+re_data[*], smp_i[*]                   input     0.1092 or 0.1807     2.0154
+re_valid, sb_ready, scan_en,           input     0.1807               2.0154
+smp_q[*], smp_valid
+core_clk, st_ready                     input     1.4508               2.0154
 rf_clk                                 input     0.2262               2.0154
 scan_clk                               input     0.8346               2.0154
-core_rst_n                             input     0.3146               2.0154
-rf_rst_n                               input     0.2132               2.0154
+core_rst_n                             input     0.2132               2.0154
+rf_rst_n                               input     0.1092               2.0154
 scan_in[*]                             input     0.1092 to 0.2132     2.0154
+test_mode                              input     0.1807               none
 re_ready, st_valid, st_data[*],        output                         0.7086
-sb_valid, scan_out[*]
-sb_data[*]                             output                         0.6324 or 0.7086
+sb_valid, sb_data[*], scan_out[*]
 ====================================== ========= ==================== =====================
 
-Every input carries an ``sg13g2_antennanp`` on its net beside the port's
-first cell, so the chip may reach any input with a wire of any length on
-Metal1 to Metal5 without a diode of its own. An output is protected by the
-drain of its driver, as the table gives it.
+Every input but ``test_mode`` carries an ``sg13g2_antennanp`` on its net
+beside the port's first cell, so the chip may reach those inputs with a
+wire of any length on Metal1 to Metal5 without a diode of its own. In
+release 1.2 the repair after the tree put a slew buffer on ``test_mode``
+after the port diodes were placed, and the diode went to the buffer's side
+of the net (``net12500`` with the rf root mux). The abstract therefore
+gives ``test_mode`` no diffusion, and the chip must protect that pin
+itself, with a diode or a short wire. An output is protected by the drain
+of its driver, as the table gives it.
 
 Exceptions the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -34,6 +34,13 @@ hold-report    ten worst hold endpoints of each mode at the fast corner    ``HOL
 gating-report  share of flops behind a clock gate by unit, and with a      ``GATING_NETLIST``, ``build/cse/final/cse_top.v``;
                power table sign-off's power by unit (a report)             ``GATING_POWER``, none;
                                                                            ``GATING_BASELINE``, none
+gate-spread    per gate with more than 32 flops: their box, the gate's     ``SPREAD_ODB``, ``build/cse/final/cse_top.odb``;
+               distance from their centre and the share of the core        ``SPREAD_MIN_FLOPS``, 32
+               (a report)
+equiv-base     each unit whose RTL changed after release 1.1 against that  ``BASE_RELEASE``, ``795d3ad``
+               release's RTL, with the equivalence checker
+formal         the read-modify-write engine with its SRAM wrapper and the  ``tests/formal/port``, ``tests/formal/corr``
+               correlator against release 1.1 (SBY), with a mutant each
 ============== =========================================================== ====================================
 
 Logs go to ``build/cse/checks/`` (``CHECK_DIR``). Once the layout is

@@ -332,6 +332,46 @@ clock gate stuck at 0, because the flow holds that input at 0 outside scan.
 It proved ``cse_pbch_estimate.sv:74``, ``pilot_valid`` stuck at 1 as a load
 condition (control), equivalent in all three runs named here.
 
+Proofs against release 1.1
+--------------------------
+
+Release 1.2 gave enables to registers that release 1.1 loaded in every
+cycle, and changed no behaviour at the ports, so the locked bench runs
+unchanged. Two SBY proofs in ``tests/formal`` compare the changed RTL with
+release 1.1's, whose copies the folders' ``gen_reference.py`` writes from
+commit 795d3ad (``make formal`` runs both, and a mutant of each that the
+proof must fail):
+
+- ``port``: the read-modify-write engine with its SRAM wrapper, for each
+  word format. Both pairs share one set of inputs and one abstract macro,
+  whose output is a free word in each cycle. The proof asserts that the
+  macro sees the same enable, write, read and address in every cycle and
+  the same data in every write cycle, which makes the shared output sound
+  as long as the macro ignores its data pins without a write. Every output
+  of the engine must be equal, ``rd_data`` under ``rd_data_valid`` and
+  ``res_addr`` under ``res_valid``. It passed by k-induction at depth 10
+  (about 30 s for the three formats), with auxiliary invariants that tie the
+  two pipelines together. A copy whose write data load only for results
+  failed at the data check.
+- ``corr``: the correlator, with CORR_LANES = 2, at its outputs:
+  ``energy_valid`` and ``sample_cycles`` in every cycle and ``energy``
+  under ``energy_valid``. The proof script turns each gated flop into a
+  flop with its gate's enable (``test_enable`` held at 0), and the
+  invariants say that the old line is the new one rotated by the tap count,
+  that the new head registers hold the old heads in every tap cycle, and
+  that every pipeline register that a later result reads is equal. It
+  passed by k-induction in six tasks, each assuming only what the tasks
+  before it proved (105 s with four processes). The solvers could not show
+  that two copies of the lane's product arithmetic agree, so the miter
+  assumes that the product registers are equal one cycle after equal heads
+  and coefficients, and the script checks on the lane's netlist that the
+  products read nothing else. A copy whose heads fetch the current tap
+  instead of the next failed at the head invariants at step 33.
+
+The equivalence checker cannot make either comparison (``make
+equiv-base``): it compares the macros' data pins in every cycle, and it
+found no relation between the two correlators' registers in 719 s.
+
 Regenerating the cases
 ----------------------
 
