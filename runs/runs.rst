@@ -33,6 +33,11 @@ Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Ov
 19  release 1.1: release runs of A and B   +1.040 (+0.757) 0 (0)    +0.052    routed                     0       2,220,595
 20  release 1.1 rebuilt on a new machine   +1.040 (+0.757) 0 (0)    +0.052    routed                     0       2,220,595
 21  release runs with the power row        +1.040 (+0.757) 0 (0)    +0.052    routed                     0       2,220,595
+22a register enables, old SRAM lead aim    +1.081          0        +0.076    routed                     0       not kept 
+22b register enables, release 1.2 layout   +1.086 (+0.811) 0 (0)    +0.072    routed                     0       2,245,503
+23  sign-off of 22b, figures recorded      +1.068 (+0.785) 0 (0)    +0.074    routed                     0       2,245,503
+24  release runs, no lock beside           +1.068 (+0.785) 0 (0)    +0.074    routed                     0       2,245,503
+25  release 1.2: release runs of A and B   +1.068 (+0.785) 0 (0)    +0.074    routed                     0       2,245,503
 === ====================================== =============== ======== ========= ========================== ======= ==========
 
 Each run that decided something has its own record: bring-up of the flow
@@ -99,3 +104,12 @@ verdicts, and read what run 19 had left unread: the stricter antenna deck,
 the kit's extra DRC rules and the worst setup paths. Run 21 repeated both
 release runs on run 20's build with the power miss listed in
 ``signoff/pending``, and both passed again. The three share one record.
+
+Runs 22 to 24 are release 1.2. Run 22 built the layout with the register
+enables, first (22a) with the tree's old aim for the SRAM clock leads, at
+which two macros missed the window after routing, then (22b) with the new
+aim. Run 23 was the whole sign-off of both revisions on run 22b's build,
+which recorded the figures. Runs 24 and 25 are the release runs from
+clean checkouts, 24 from a folder with no locked copy of the limits
+beside it, so that its lock check had nothing to compare, and 25 beside
+it. Runs 22 to 25 share a record.
