@@ -7,6 +7,188 @@ at 8.138 ns (122.88 MHz), made by the timing ECO of *Revision B: the
 122.88 MHz timing ECO*. Each release below names the commit and the runs
 that its figures come from.
 
+Release 1.2
+-----------
+
+Release 1.2 gives enables in the RTL to the registers that release 1.1
+loaded in every cycle of their unit, and signs off both revisions with
+``--release`` on a new layout. Revision B draws 14.40 mW at the workload
+run (release 1.1: 30.54 mW) against release 1.2's aim of 25 mW at most,
+and revision A 14.14 mW. Every other bar of release 1.1 holds. The
+testbench, its cases and the behaviour at the ports are release 1.1's.
+
+What changed
+~~~~~~~~~~~~
+
+- The correlator's delay line stands still between samples, and one head
+  register per segment fetches each tap through a 16-to-1 multiplexer, so
+  the 1,536 line registers load once a sample instead of in 78% of the
+  cycles (*PSS correlator* in the specification).
+- The SRAM wrapper's read register loads only in the cycle after a read,
+  and the read-modify-write engine's write data, add-stage operand and
+  address, and result address load only when their value is used
+  (*Read-modify-write engine*, *Port and pipeline registers*).
+- Every table of the SSS detector has a power-of-two size and the PBCH
+  pilot read takes a padded sequence, so no read of the RTL gives an
+  unknown value, and the unit proofs treat the reference's unknown values
+  as free rather than as don't-care.
+- The tree stage holds each root clock mux at the RTL's ``sg13g2_mux2_2``,
+  and aims the SRAM clock leads at 0.80 to 1.0 ns on global routes (0.85
+  before), because the input flops of one macro now spread further.
+- ``make gate-spread`` reports how far the flops of each clock gate lie
+  apart, ``make equiv-base`` runs the equivalence checker on each changed
+  unit against release 1.1's RTL, and ``make formal`` runs the SBY proofs
+  that stand in where it cannot decide.
+- 96.4% of the 9,733 flops sit behind one of 324 gates (release 1.1: 92.0%
+  of 9,630 behind 270). Synthesis gives 42,322 cells (41,373), and the
+  floorplan stage starts at 50.76% by the plan's definition, inside its
+  band of 50% to 54% on the same outline.
+
+The build and the verdicts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 22 built the layout, and run 23 signed off both revisions without
+``--release`` and recorded the figures (*Runs 22 to 25* in ``runs/``).
+Run 25 rebuilt both from a clean checkout of commit 65f7bba with ``make
+signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release``:
+
+========== ============================================ ===================================================
+Revision   Sign-off run                                 Verdict
+========== ============================================ ===================================================
+A          run 25a, ``signoff run signoff/cse.toml      **SIGNOFF PASS**, 32 passed; not applicable:
+           --release``                                  frozen (nothing frozen), levels (no hardened block)
+B          run 25b, ``signoff run signoff/cse_eco.toml  **SIGNOFF PASS**, 32 passed; not applicable:
+           --release``                                  frozen (nothing frozen), levels (no hardened block)
+========== ============================================ ===================================================
+
+Run 24, the same command from a clean checkout with no locked copy of the
+limits beside it, gave SIGNOFF PASS for both with 31 passed and the lock
+check not applicable. Runs 24 and 25 built the DEF and GDS of run 23 byte
+for byte. The last lines of runs 25a and 25b::
+
+    PASS  rtl          7 of 7 items passed, 2294 s
+            note: not a full proof: 180 of 31630 compare points rest on 20000 random cycles (u_front_end.inner[11], u_front_end.inner[12], u_front_end.inner[13] and 177 more)
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=42322 ... power_mw=14.139 period_ns=8.421 setup_slack_ns=1.0676 hold_slack_ns=0.074019 ...
+    SIGNOFF PASS cse: 32 passed; not applicable: frozen, levels
+
+    figures: ... synth_cells=42322 ... power_mw=14.398 period_ns=8.138 setup_slack_ns=0.78458 hold_slack_ns=0.074019 ...
+    SIGNOFF PASS cse-eco: 32 passed; not applicable: frozen, levels
+
+The ECO at 8.138 ns again found no endpoint to mend, so revision B is
+revision A's layout timed at 8.138 ns. The own checks of ``make signoff``
+passed on both builds: scan shift through the eight chains, four-state
+runs, the clock figures with every SRAM clock lead in its window (0.781 to
+0.985 ns at slow), the timing models of both revisions (735 arcs at each
+corner) and the stricter antenna deck (0 items). The release runs ran the
+release rule set of 590 DRC rules; runs 23a and 23b, without
+``--release``, ran all 862 of the kit's rules and found no marker either.
+
+Power at the workload run (sign-off's power check) and its split, in mW:
+
+=================== ============== ============== ==============
+Part                Release 1.1, B Release 1.2, A Release 1.2, B
+=================== ============== ============== ==============
+sequential          18.64          5.29           5.38
+clock network       8.78           5.43           5.59
+combinational       1.57           1.89           1.89
+macros              1.56           1.52           1.53
+total               30.54          14.14          14.40
+=================== ============== ============== ==============
+
+The integration notes give the power of each unit against release 1.1's
+and the trees. The correlator falls from 14.86 to 4.58 mW, the PBCH
+combiner from 6.18 to 3.81 mW, the PSS accumulator from 3.56 to 1.10 mW
+and the SSS detector from 3.19 to 2.28 mW (revision B).
+
+Figures
+~~~~~~~
+
+From sign-off's reports and the project's checks of run 23, with release
+1.1 beside them. Slack is in ns.
+
+=============================== =========================== =========================== ==========================
+Figure                          Revision A (8.421 ns)       Revision B (8.138 ns)       Release 1.1, A / B
+=============================== =========================== =========================== ==========================
+func setup, slow                +1.068                      +0.785                      +1.040 / +0.757
+func hold, fast                 +0.074                      the same                    +0.070
+shift and capture setup, slow   +7.669                      the same                    +7.448
+shift and capture hold, fast    +0.074                      the same                    +0.052
+power, workload                 14.14 mW                    14.40 mW                    30.09 / 30.54 mW
+static drop, feed points at     0.420 mV (0.035%)           0.435 mV (0.036%)           0.569 mV (0.047%)
+300 um
+cells                           42,322 synthesized,         the same                    41,373, 52,445
+                                53,904 placed
+clock gates, flops behind one   324, 96.4%                  the same                    270, 92.0%
+core_clk insertion, slow        2.223 to 2.462 ns           the same                    2.073 to 2.284 ns
+(clock check)                   (skew 0.239 ns)                                         (skew 0.211 ns)
+SRAM clock lead, slow           0.781 to 0.985 ns           the same                    0.787 to 0.990 ns
+DRC, LVS                        no marker (862 rules        the same                    the same
+                                without ``--release``),
+                                matched
+mutants, main bench             26 of 30 (27 in run 23a),   26 of 30, 17 of 20          26 of 30, 17 of 20
+                                17 of 20
+coverage, main bench            99.46% of lines, 98.67% of  the same                    99.46%, 98.66%
+                                branches
+=============================== =========================== =========================== ==========================
+
+Proofs against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed registers keep values that release 1.1 overwrote with unused
+ones, so no proof can pair registers with release 1.1's. The equivalence
+checker, at the units' outputs after a reset (``make equiv-base``), found
+the write data at the macros' data pins different in cycles without a
+write in cse_pss_accum, cse_sss and cse_pbch (exit 1), and gave no answer
+for cse_pss_corr within 719 s (exit 2). SBY proofs stand in (``make
+formal``): the read-modify-write engine with its SRAM wrapper equals
+release 1.1's for all three word formats wherever a value is used, by
+k-induction. The correlator equals release 1.1's at its outputs with CORR_LANES = 2, by k-induction in six steps of about two minutes in all. That proof assumes that the lanes, which did not change, give equal products one cycle after equal heads and coefficients, because the solvers did not decide the product arithmetic, and a structural check on the lane's netlist backs the assumption. The locked bench passed unchanged.
+
+Hand-off views and checksums
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstracts, timing models and constraints of both revisions in
+``views/base`` and ``views/eco`` were rebuilt from this layout (commit
+e12bbad), and sign-off's ``rebuilt`` check found them equal to the build
+in runs 23 and 24. ``make release-checksums`` wrote the table below from
+run 24's build. Revision B's files equal revision A's, because the ECO
+changed nothing.
+
+.. include:: release_checksums.rst
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The correlator's proof against release 1.1 assumes the lanes' product
+  arithmetic, which the solvers did not decide, covers CORR_LANES = 2 only,
+  and leaves scan mode out.
+- The rtl check rests 180 (runs 23 and 25) or 199 (run 24) of its 31,630
+  compare points on 20,000 random cycles (``u_front_end.inner`` and
+  others), so sign-off's check
+  of the final netlist is not a full proof. The equivalence checker proves
+  each unit against its RTL and the placed netlist against the joined one.
+- ``test_mode`` has no antenna diode on its port net: the repair after the
+  tree buffered that net after the port diodes were placed, and the diode
+  went to the buffer's side. The abstract states no diffusion for the pin,
+  so the chip must protect it (*Hand-off views* in the integration notes).
+  The flow should place the port diodes after that repair.
+- ``u_pss_bank3``'s clock lead of 0.781 ns is the least margin of the
+  block, 0.031 ns above the window.
+- The core_clk trunk is the tree builder's own and no gate is cloned; the
+  integration notes give the report that this rests on.
+- The block carries no metal fill, and its density is checked only at the
+  chip.
+- The mutant bar is met with no spare (26 of 30 against 26 in runs 23b,
+  24 and 25; 27 in run 23a).
+- The static drop rests on an assumed chip grid of TopMetal2 straps.
+- The slow and fast SPEF are scaled from the nominal extraction.
+- The unit models that the bench compares with were written together
+  with the units' RTL, from the same sections, so a misreading carried
+  into both would pass the bench.
+- The block is larger than the requirements' estimate of about 32,000
+  cells; the specification's Size section gives the corrected plan.
+
 Release 1.1
 -----------
 
@@ -156,7 +338,7 @@ and 20. ``make release-checksums`` wrote the table below from run 20's
 build, and run 19's build gave the same sums. Revision B's files equal
 revision A's, because the ECO changed nothing.
 
-.. include:: release_checksums.rst
+.. include:: release_checksums_1_1.rst
 
 What stays open
 ~~~~~~~~~~~~~~~
