@@ -83,6 +83,10 @@ runs, the clock figures with every SRAM clock lead in its window (0.781 to
 corner) and the stricter antenna deck (0 items). The release runs ran the
 release rule set of 590 DRC rules; runs 23a and 23b, without
 ``--release``, ran all 862 of the kit's rules and found no marker either.
+``.ci/run`` with an empty HOME on a clean checkout of commit 5bf8a7c,
+the last commit before the release documents, gave 4 passed, 0 failed
+(unit tests, ``make formal``, sign-off's function checks and the flow
+through placement) in 17 minutes.
 
 Power at the workload run (sign-off's power check) and its split, in mW:
 
