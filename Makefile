@@ -301,14 +301,18 @@ ECO_ROUNDS ?= 3
 # Misses that no round can mend stop the stage, unless this is 1 (the probe)
 ECO_ALLOW_MISSES ?= 0
 ECO_CONFIG ?= signoff/cse_eco.toml
+# The functional edits of revision B, planned by eco/eco.mk; empty for a
+# timing ECO alone
+ECO_PLAN ?= $(BUILD)-revb/eco_plan.tcl
 
 $(FINAL_DIR)/cse_top.odb $(FINAL_DIR)/cse_top.v $(FINAL_DIR)/cse_top.spef: $(FINAL_DEF)
 
 $(ECO_DEF): $(ECO_IN) $(ECO_BASE).def $(ECO_BASE).v $(ECO_BASE).spef flow/eco.tcl flow/load_modes.tcl \
-            flow/config.tcl $(MODE_SDC) constraints/cse_func_eco.sdc
+            flow/config.tcl $(MODE_SDC) constraints/cse_func_eco.sdc $(ECO_PLAN)
 	rm -rf $(ECO_BUILD) && mkdir -p $(ECO_BUILD)
 	STAGE_IN=$(ECO_IN) ECO_DIR=$(ECO_BUILD) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_ROUNDS=$(ECO_ROUNDS) ECO_ALLOW_MISSES=$(ECO_ALLOW_MISSES) $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1
+	    ECO_ROUNDS=$(ECO_ROUNDS) ECO_ALLOW_MISSES=$(ECO_ALLOW_MISSES) ECO_PLAN=$(ECO_PLAN) \
+	    $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1
 $(ECO_FINAL)/cse_top.odb $(ECO_FINAL)/cse_top.v $(ECO_FINAL)/cse_top.spef: $(ECO_DEF)
 
 # An unchanged layout keeps the base's GDS
@@ -319,30 +323,35 @@ $(ECO_GDS): $(ECO_DEF) $(ECO_BASE).gds flow/gds.py
 	    -rd cells="$(PLATFORM)/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM).gds" \
 	    > $(ECO_FINAL)/gds.log 2>&1; fi
 
-# Each round's netlist and the final one against the base netlist, scan
-# ports taken off both. The rounds are known only once the layout is done,
-# so a second make call checks them.
-ECO_EQUIV  := $(ECO_BUILD)/equiv
-ECO_PROVED  = $(patsubst $(ECO_BUILD)/rounds/%.v,$(ECO_EQUIV)/%/pass,$(wildcard $(ECO_BUILD)/rounds/round_*.v)) \
-              $(ECO_EQUIV)/final/pass
+# Each timing round's netlist against the one it started from, scan ports
+# taken off both, registers paired: the base's netlist for a timing ECO,
+# the netlist of the functional edits otherwise. The functional edits
+# themselves are proved against the patched RTL, and must fail against
+# revision A's RTL at the stepping's register alone (eco/proofs.mk). The
+# rounds are known only once the layout is done, so a second make call
+# checks them.
+ECO_EQUIV     := $(ECO_BUILD)/equiv
+ECO_REFERENCE := $(if $(ECO_PLAN),$(ECO_BUILD)/rounds/function.v,$(ECO_BASE).v)
+ECO_PROVED     = $(patsubst $(ECO_BUILD)/rounds/%.v,$(ECO_EQUIV)/%/pass,$(wildcard $(ECO_BUILD)/rounds/round_*.v)) \
+                 $(if $(ECO_PLAN),,$(ECO_EQUIV)/final/pass)
 
 define eco_equiv
 	@mkdir -p $(ECO_BUILD)/equiv-input
-	python3 scripts/strip_ports.py $(ECO_BASE).v $(ECO_BUILD)/equiv-input/base.v 'scan_in' 'scan_out'
+	python3 scripts/strip_ports.py $(ECO_REFERENCE) $(ECO_BUILD)/equiv-input/reference.v 'scan_in' 'scan_out'
 	python3 scripts/strip_ports.py $< $(ECO_BUILD)/equiv-input/$(notdir $(@D)).v 'scan_in' 'scan_out'
-	$(call EQUIV_NETLIST_RUN,$(@D),$(ECO_BUILD)/equiv-input/base.v,$(ECO_BUILD)/equiv-input/$(notdir $(@D)).v,$(SLOW_LIBS))
+	$(call EQUIV_NETLIST_RUN,$(@D),$(ECO_BUILD)/equiv-input/reference.v,$(ECO_BUILD)/equiv-input/$(notdir $(@D)).v,$(SLOW_LIBS))
 	touch $@
 endef
-$(ECO_EQUIV)/round_%/pass: $(ECO_BUILD)/rounds/round_%.v $(ECO_BASE).v scripts/strip_ports.py tools/tools.mk
+$(ECO_EQUIV)/round_%/pass: $(ECO_BUILD)/rounds/round_%.v $(ECO_REFERENCE) scripts/strip_ports.py tools/tools.mk
 	$(eco_equiv)
-$(ECO_EQUIV)/final/pass: $(ECO_FINAL)/cse_top.v $(ECO_BASE).v scripts/strip_ports.py tools/tools.mk
+$(ECO_EQUIV)/final/pass: $(ECO_FINAL)/cse_top.v $(ECO_REFERENCE) scripts/strip_ports.py tools/tools.mk
 	$(eco_equiv)
 
 eco: $(ECO_GDS)
 	$(MAKE) --no-print-directory eco-guard
 	$(MAKE) --no-print-directory eco-equiv
 	cat $(ECO_BUILD)/changes.txt
-eco-equiv: $(ECO_PROVED)
+eco-equiv: $(ECO_PROVED) $(if $(ECO_PLAN),eco-function-proofs)
 
 # An ECO with edits is signed off only with a [frozen] table in ECO_CONFIG,
 # and one without edits only without it.
@@ -369,7 +378,7 @@ eco-probe:
 	@cmp -s $(NETLIST) $(PROBE_BASE)/synth/cse_top.v || cp $(NETLIST) $(PROBE_BASE)/synth/
 	$(MAKE) eco ECO_IN=$(PROBE_BASE)/final/cse_top.odb ECO_BUILD=$(PROBE_BUILD) \
 	    ECO_SETUP_MARGIN=$(PROBE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(PROBE_HOLD_MARGIN) ECO_ALLOW_MISSES=1 \
-	    ECO_CONFIG=signoff/cse_eco_probe.toml
+	    ECO_CONFIG=signoff/cse_eco_probe.toml ECO_PLAN=
 	signoff run signoff/cse_eco_probe.toml --only frozen,equiv,rtl,drc,lvs,antenna,timing -j 4 \
 	    --out build/signoff/cse-eco-probe
 
@@ -481,6 +490,10 @@ release-checksums:
 
 # The project's own checks beside sign-off
 include scripts/own_checks.mk
+
+# Revision B's patched RTL and bench
+include eco/eco.mk
+include eco/bench.mk
 
 # Whole sign-off of both revisions: every stage rebuilt from the sources to
 # the base's GDS and the ECO's, the two sign-off runs side by side, then

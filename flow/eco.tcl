@@ -1,4 +1,5 @@
-# Timing ECO of revision B, core_clk at 8.138 ns, on the routed base
+# ECO of revision B on the routed base: the functional edits of a plan on
+# spare cells, then timing rounds at core_clk 8.138 ns
 
 source flow/load_modes.tcl
 
@@ -102,9 +103,16 @@ report_state $eco_dir/timing_base.rpt "Base at core_clk 8.138 ns, [file tail $ba
 set setup_misses [misses max $setup_floor]
 set hold_misses [misses min $hold_floor]
 
+# Functional edits, planned by scripts/eco_patch_plan.py, or none
+set plan [expr {[info exists ::env(ECO_PLAN)] ? $::env(ECO_PLAN) : ""}]
+set eco_patch_edits {}
+if {$plan ne ""} {
+    source $plan
+}
+
 # Nothing to mend: the base passes through unchanged. A copy keeps its
 # source's date, which make would take for out of date.
-if {![dict size $setup_misses] && ![dict size $hold_misses]} {
+if {![llength $eco_patch_edits] && ![dict size $setup_misses] && ![dict size $hold_misses]} {
     foreach suffix {odb def v spef} {
         file copy -force $base.$suffix $eco_dir/final/cse_top.$suffix
         file mtime $eco_dir/final/cse_top.$suffix [clock seconds]
@@ -444,17 +452,199 @@ proc mend_setup {endpoint scene} {
     return 0
 }
 
+# Functional edits: each planned gate is a free spare of its kind near the
+# drivers of its inputs, taken off its ties and wired in. A gate whose
+# output is 'out' takes over the register's old next-state net from its
+# old driver, whose output is left open.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return $bterm
+    }
+    error "eco: net [$net getName] has no driver"
+}
+
+proc patch_function {} {
+    global block eco_patch_edits changes
+    foreach edit $eco_patch_edits {
+        lassign $edit register_name pin_name old_name gates
+        set register [$block findInst $register_name]
+        if {$register eq "NULL"} {
+            error "eco: no register $register_name"
+        }
+        set sink [$register findITerm $pin_name]
+        set old [$sink getNet]
+        if {$old eq "NULL" || [$old getName] ne $old_name} {
+            error "eco: $register_name/$pin_name is not on net $old_name"
+        }
+        set old_driver [net_driver $old]
+        set made {}
+        foreach gate $gates {
+            lassign $gate kind pins output
+            set points [list [pin_place $sink]]
+            set inputs {}
+            foreach {pin name} $pins {
+                if {[dict exists $made $name]} {
+                    set net [dict get $made $name]
+                } else {
+                    set net [$block findNet $name]
+                    if {$net eq "NULL"} {
+                        error "eco: no net $name for $kind/$pin"
+                    }
+                    lappend points [pin_place [net_driver $net]]
+                }
+                dict set inputs $pin $net
+            }
+            set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+            set spare [take_spare $kind $x $y]
+            if {$spare eq ""} {
+                error "eco: no free $kind for $register_name"
+            }
+            set tie_nets [ties $spare]
+            set wiring {}
+            dict for {pin net} $inputs {
+                rewire [$spare findITerm $pin] $net
+                lappend wiring "$pin [[dict get $tie_nets $pin] getName] -> [$net getName]"
+            }
+            foreach iterm [$spare getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set output_pin $iterm
+                }
+            }
+            if {$output eq "out"} {
+                rewire $old_driver NULL
+                rewire $output_pin $old
+                set target $old
+            } else {
+                set target [odb::dbNet_create $block eco_function_$output]
+                dict set made $output $target
+                rewire $output_pin $target
+            }
+            lappend wiring "[[$output_pin getMTerm] getName] open -> [$target getName]"
+            lassign [$spare getLocation] sx sy
+            lappend changes [list rewired [$spare getName] \
+                [format "%s at (%.1f, %.1f) for %s/%s: %s" $kind [expr {$sx / 1000.0}] [expr {$sy / 1000.0}] \
+                    $register_name $pin_name [join $wiring ", "]]]
+        }
+        lappend changes [list rewired [object_name $old_driver] "output taken off [$old getName], left open"]
+    }
+}
+
+# A port diode that repair left on a buffer's side of its port goes back
+# to the port's own net. The cell stays where it is.
+proc reconnect_port_diodes {} {
+    global block changes held
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set diode [$block findInst port_diode_[regsub -all {\[([0-9]+)\]} [$bterm getName] {_\1}]]
+        if {$diode eq "NULL"} {
+            continue
+        }
+        set pin [$diode findITerm A]
+        set port_net [$bterm getNet]
+        set lost [$pin getNet]
+        if {$lost eq $port_net} {
+            continue
+        }
+        foreach object [list $diode $lost $port_net] {
+            if {$object ne "NULL" && [$object isDoNotTouch]} {
+                $object setDoNotTouch 0
+                lappend held $object
+            }
+        }
+        rewire $pin $port_net
+        lappend changes [list rewired [$diode getName] \
+            "A [expr {$lost eq "NULL" ? "open" : [$lost getName]}] -> [$port_net getName] (port [$bterm getName])"]
+    }
+}
+
 # Routing of the edits
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The touched nets lose their wires and are routed again, then the round's
+# database and netlist are written and extracted. A router or antenna
+# violation stops the stage, because no cell may be added to mend it.
+proc route_round {name} {
+    global touched eco_dir fill_cells rcx_rules rerouted changes
+    dict for {net flag} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $eco_dir/rounds/${name}_drc.rpt -verbose 1
+    set markers 0
+    if {[file exists $eco_dir/rounds/${name}_drc.rpt]} {
+        set channel [open $eco_dir/rounds/${name}_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+    }
+    if {$markers} {
+        error "eco: $name left $markers router violations (rounds/${name}_drc.rpt)"
+    }
+    set antenna_nets [check_antennas -report_file $eco_dir/rounds/${name}_antenna.rpt]
+    if {$antenna_nets} {
+        error "eco: $name left $antenna_nets nets over the antenna rule (rounds/${name}_antenna.rpt)"
+    }
+    filler_placement $fill_cells
+    global_connect
+    incr rerouted [dict size $touched]
+
+    # The round's views come before extraction, which drops the router's
+    # patches.
+    write_db $eco_dir/rounds/$name.odb
+    write_def $eco_dir/rounds/$name.def
+    write_verilog $eco_dir/rounds/$name.v
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $eco_dir/rounds/$name.spef
+    read_parasitics $eco_dir/rounds/$name.spef
+
+    set channel [open $eco_dir/rounds/$name.txt w]
+    foreach change $changes {
+        puts $channel [format "%-8s %-40s %s" {*}$change]
+    }
+    puts $channel "nets rerouted: [lsort [lmap net [dict keys $touched] {$net getName}]]"
+    close $channel
+}
+
 set changed 0
 set rerouted 0
-set routed 0
+set routed ""
+set rounds 0
 set net_count 0
-for {set round 1} {$round <= $max_rounds} {incr round} {
+set function_changes {}
+if {[llength $eco_patch_edits]} {
+    set round 0
+    set touched {}
+    set changes {}
+    set held {}
+    global_route -start_incremental
+    begin_edit
+    patch_function
+    reconnect_port_diodes
+    foreach object $held {
+        $object setDoNotTouch 1
+    }
+    incr changed [llength $changes]
+    set function_changes $changes
+    route_round function
+    set routed function
+    report_state $eco_dir/timing_function.rpt "After the functional edits, core_clk 8.138 ns"
+    set setup_misses [misses max $setup_floor]
+    set hold_misses [misses min $hold_floor]
+}
+
+for {set round 1} {$round <= $max_rounds && ([dict size $setup_misses] || [dict size $hold_misses])} {incr round} {
     set touched {}
     set changes {}
     set done {}
@@ -477,62 +667,42 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         $object setDoNotTouch 1
     }
     if {![llength $changes]} {
-        if {$allow_misses && $routed} {
-            puts "eco: round $round found no spare edit that gains, so round $routed is the last"
+        if {$allow_misses && $routed ne ""} {
+            puts "eco: round $round found no spare edit that gains, so $routed is the last"
             break
         }
         error "eco: round $round found no spare edit that mends any of [dict size $setup_misses] setup and [dict size $hold_misses] hold misses"
     }
-
-    dict for {net flag} $touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $eco_dir/rounds/round_${round}_drc.rpt -verbose 1
-    check_antennas -report_file $eco_dir/rounds/round_${round}_antenna.rpt
-    filler_placement $fill_cells
-    global_connect
-    incr rerouted [dict size $touched]
-
-    # The round's views come before extraction, which drops the router's
-    # patches.
-    write_db $eco_dir/rounds/round_$round.odb
-    write_def $eco_dir/rounds/round_$round.def
-    write_verilog $eco_dir/rounds/round_$round.v
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $eco_dir/rounds/round_$round.spef
-    read_parasitics $eco_dir/rounds/round_$round.spef
-
-    set channel [open $eco_dir/rounds/round_$round.txt w]
-    puts $channel "Round $round: [dict size $setup_misses] setup and [dict size $hold_misses] hold misses"
-    foreach change $changes {
-        puts $channel [format "%-8s %-40s %s" {*}$change]
-    }
-    puts $channel "nets rerouted: [lsort [lmap net [dict keys $touched] {$net getName}]]"
-    close $channel
-    set routed $round
+    set changes [linsert $changes 0 [list round $round "[dict size $setup_misses] setup and [dict size $hold_misses] hold misses"]]
+    route_round round_$round
+    set routed round_$round
+    set rounds $round
 
     report_state $eco_dir/timing_round_$round.rpt "Round $round at core_clk 8.138 ns"
     set setup_misses [misses max $setup_floor]
     set hold_misses [misses min $hold_floor]
-    if {![dict size $setup_misses] && ![dict size $hold_misses]} {
-        break
-    }
 }
 set left [expr {[dict size $setup_misses] + [dict size $hold_misses]}]
 if {$left && !$allow_misses} {
-    error "eco: [dict size $setup_misses] setup and [dict size $hold_misses] hold misses left after $routed rounds"
+    error "eco: [dict size $setup_misses] setup and [dict size $hold_misses] hold misses left after $rounds timing rounds"
 }
 
 foreach suffix {odb def v spef} {
-    file copy -force $eco_dir/rounds/round_$routed.$suffix $eco_dir/final/cse_top.$suffix
+    file copy -force $eco_dir/rounds/$routed.$suffix $eco_dir/final/cse_top.$suffix
 }
 set channel [open $eco_dir/changes.txt w]
-puts $channel "Timing ECO of cse_top at core_clk 8.138 ns on $base.odb"
-puts $channel "$routed rounds, listed in rounds/round_N.txt, every edit on placed spares in metal only."
+if {[llength $eco_patch_edits]} {
+    puts $channel "ECO of cse_top on $base.odb: the functional edits of [file tail $plan], then timing at core_clk 8.138 ns"
+    puts $channel "Functional edits (rounds/function.txt), on placed spares and in metal only:"
+    foreach change $function_changes {
+        puts $channel [format "  %-40s %s" [lindex $change 1] [lindex $change 2]]
+    }
+} else {
+    puts $channel "Timing ECO of cse_top at core_clk 8.138 ns on $base.odb"
+}
+puts $channel "$rounds timing rounds, listed in rounds/round_N.txt, every edit on placed spares in metal only."
 puts $channel "cells added 0, resized 0, rewired $changed, moved 0, nets rerouted $rerouted"
+puts $channel "free spares left: [join [lmap master [lsort [dict keys $spares]] {format "%s %d" $master [llength [dict get $spares $master]]}] ", "]"
 if {$left} {
     puts $channel "Still under the margins, kept because ECO_ALLOW_MISSES is set:"
     foreach {kind found} [list setup $setup_misses hold $hold_misses] {
@@ -542,4 +712,4 @@ if {$left} {
     }
 }
 close $channel
-puts "eco: $changed cells rewired and $rerouted nets rerouted in $routed rounds, $left misses left"
+puts "eco: $changed cells rewired and $rerouted nets rerouted, $rounds timing rounds, $left misses left"

@@ -1,26 +1,31 @@
-# Figurine-CSE revision B: the timing ECO of the routed base at 122.88 MHz
+# Figurine-CSE revision B: the stepping field and test_mode's port diode
+# made from the routed base's spare cells in metal only, signed off at
+# 122.88 MHz
 include = "signoff/cse.limits.toml"
 name = "cse-eco"
-design = "design.json"
+design = "$revb/design.json"
 
-# The ECO's outputs, and the signed-off base it starts from. -D base=...
-# points both the start and the synthesized netlist at another copy.
+# The ECO's outputs, the signed-off base it starts from, and the patched
+# RTL and bench with their synthesis (eco/eco.mk). -D base=... points the
+# start at another copy of the base.
 [vars]
 base = "build/cse"
 eco = "build/cse-eco"
+revb = "build/cse-revb"
 
 [files]
-synth = "$base/synth/cse_top.v"
+synth = "$revb/synth/cse_top.v"
 def = "$eco/final/cse_top.def"
 gds = "$eco/final/cse_top.gds"
 
-# No [frozen] table: the ECO at 8.138 ns found no endpoint to mend, so
-# revision B is revision A's routed layout, timed and signed off at
-# 8.138 ns, and its change list (build/cse-eco/changes.txt) records no edit.
-# make eco stops while its change list and this table disagree. An ECO
-# with edits needs the table back, with start = "$base/final/cse_top.def"
-# and keep = ["clock_tree", "logic", "base_layers", "pins", "pin_order",
-# "outline"].
+# A metal-only change of the base's routed layout: no cell added, removed,
+# moved or resized, the tree and the pins untouched. logic and netlist are
+# not kept, because the function changes by design (CAPABILITY's stepping
+# field), which equiv and rtl judge against the patched RTL instead.
+[frozen]
+start = "$base/final/cse_top.def"
+keep = ["clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "revision B is a metal-only stepping of revision A's routed database"
 
 [[goal]]
 figure = "period_ns"
