@@ -465,7 +465,7 @@ ci-flow:
 	$(MAKE) early
 
 clean-flow:
-	rm -rf $(BUILD) $(BUILD)-eco
+	rm -rf $(BUILD) $(BUILD)-eco $(BUILD)-revb
 
 # The ten worst setup endpoints of each mode at slow, with their paths,
 # from the layout, parasitics and constraints of a sign-off run
@@ -497,8 +497,9 @@ include eco/bench.mk
 
 # Whole sign-off of both revisions: every stage rebuilt from the sources to
 # the base's GDS and the ECO's, the two sign-off runs side by side, then
-# the project's own checks of both and the fast corner's hold endpoints of
-# the base on sign-off's own parasitics. All always run, and any failing
+# the project's own checks of both, the stepping field read by the patched
+# bench from both revisions' RTL and routed netlists, and the fast corner's
+# hold endpoints of the base on sign-off's own parasitics. All always run, and any failing
 # fails the target.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
@@ -514,6 +515,9 @@ signoff:
 	$(MAKE) own-checks CLOCK_SPEF=$(FINAL_DIR)/cse_top.spef CLOCK_DEF=$(FINAL_DEF) CLOCK_ODB=$(FINAL_DIR)/cse_top.odb || status=1; \
 	$(MAKE) model-check-eco || status=1; \
 	$(MAKE) clock-check-eco || status=1; \
+	$(MAKE) scan-check SCAN_NETLIST=$(ECO_FINAL)/cse_top.v CHECK_DIR=$(ECO_BUILD)/checks || status=1; \
+	$(MAKE) antenna-check ANTENNA_GDS=$(ECO_GDS) CHECK_DIR=$(ECO_BUILD)/checks || status=1; \
+	$(MAKE) stepping-bench stepping-netlist || status=1; \
 	$(MAKE) hold-report HOLD_SPEF=build/signoff/cse/parasitics/fast_1p32V_m40C.spef || status=1; \
 	exit $$status
 
