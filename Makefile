@@ -531,4 +531,4 @@ unit:
 signoff-function:
 	signoff run signoff/cse.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci-signoff
 
-ci: unit formal signoff-function ci-flow
+ci: unit formal stepping-bench signoff-function ci-flow

@@ -42,7 +42,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 # writes them from the routed DEF. The workload runs core_clk at the
 # revision's period.
 [power]
-workload = "test=workload +period_ns=8.138"
+workload = "test=workload,stepping=1 +period_ns=8.138"
 sources.VDD = [
     ["TopMetal1", 66.78, 150.00], ["TopMetal1", 142.38, 150.00], ["TopMetal1", 217.98, 150.00], ["TopMetal1", 293.58, 150.00], ["TopMetal1", 369.18, 150.00], ["TopMetal1", 444.78, 150.00], ["TopMetal1", 520.38, 150.00], ["TopMetal1", 595.98, 150.00], ["TopMetal1", 671.58, 150.00], ["TopMetal1", 747.18, 150.00], ["TopMetal1", 822.78, 150.00], ["TopMetal1", 898.38, 150.00], ["TopMetal1", 973.98, 150.00], ["TopMetal1", 1049.58, 150.00], ["TopMetal1", 1125.18, 150.00], ["TopMetal1", 1200.78, 150.00], ["TopMetal1", 1276.38, 150.00], ["TopMetal1", 1351.98, 150.00], ["TopMetal1", 1427.58, 150.00], ["TopMetal1", 1503.18, 150.00], ["TopMetal1", 1578.78, 150.00], ["TopMetal1", 1654.38, 150.00], ["TopMetal1", 1729.98, 150.00], ["TopMetal1", 1805.58, 150.00], ["TopMetal1", 1881.18, 150.00], ["TopMetal1", 1956.78, 150.00], ["TopMetal1", 2032.38, 150.00], ["TopMetal1", 2107.98, 150.00], ["TopMetal1", 2183.58, 150.00], ["TopMetal1", 2259.18, 150.00], ["TopMetal1", 2334.78, 150.00], ["TopMetal1", 2410.38, 150.00], ["TopMetal1", 2485.98, 150.00],
     ["TopMetal1", 66.78, 450.00], ["TopMetal1", 142.38, 450.00], ["TopMetal1", 217.98, 450.00], ["TopMetal1", 293.58, 450.00], ["TopMetal1", 369.18, 450.00], ["TopMetal1", 444.78, 450.00], ["TopMetal1", 520.38, 450.00], ["TopMetal1", 595.98, 450.00], ["TopMetal1", 671.58, 450.00], ["TopMetal1", 747.18, 450.00], ["TopMetal1", 822.78, 450.00], ["TopMetal1", 898.38, 450.00], ["TopMetal1", 973.98, 450.00], ["TopMetal1", 1049.58, 450.00], ["TopMetal1", 1125.18, 450.00], ["TopMetal1", 1200.78, 450.00], ["TopMetal1", 1276.38, 450.00], ["TopMetal1", 1351.98, 450.00], ["TopMetal1", 1427.58, 450.00], ["TopMetal1", 1503.18, 450.00], ["TopMetal1", 1578.78, 450.00], ["TopMetal1", 1654.38, 450.00], ["TopMetal1", 1729.98, 450.00], ["TopMetal1", 1805.58, 450.00], ["TopMetal1", 1881.18, 450.00], ["TopMetal1", 1956.78, 450.00], ["TopMetal1", 2032.38, 450.00], ["TopMetal1", 2107.98, 450.00], ["TopMetal1", 2183.58, 450.00], ["TopMetal1", 2259.18, 450.00], ["TopMetal1", 2334.78, 450.00], ["TopMetal1", 2410.38, 450.00], ["TopMetal1", 2485.98, 450.00],
