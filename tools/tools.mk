@@ -46,40 +46,6 @@ define EQUIV_UNIT_RUN
 	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1
 endef
 
-# Equivalence of one synthesized unit with the RTL of an earlier release, at
-# its outputs after a reset, registers free. Unknown values of the earlier
-# RTL (its reads past the end of tables) may take any value. The checker's
-# exit code goes to $(1)/exit, and the target that calls this judges it.
-#   $(1) work folder, $(2) netlist, $(3) source list, $(4) top module,
-#   $(5) more options of the reference, $(6) held inputs, $(7) Liberty files
-define EQUIV_BASE_RUN
-	rm -rf $(1) && mkdir -p $(1)/golden $(1)/candidate
-	cp $(2) $(1)/candidate/$(4).v
-	$(SYNTH) ref --top $(4) $(foreach lib,$(7),--lib $(lib)) $(5) \
-	    --findings $(1)/golden/findings.txt -o $(1)/golden/$(4).v $$(cat $(3)) > $(1)/ref.log 2>&1
-	{ echo "input_paths:"; \
-	  echo "  - ['golden/$(4).v', 'golden/$(4).v.boxes']"; \
-	  echo "  - ['candidate/$(4).v', 'golden/$(4).v.boxes']"; \
-	  echo "verilog_design1_top: '$(4)'"; \
-	  echo "verilog_design2_top: '$(4)'"; \
-	  echo "liberty_files: [$(subst ' ','$(comma) ',$(foreach lib,$(7),'$(lib)'))]"; \
-	  echo "mode: replace"; \
-	  echo "reset: {rst_n: 0}"; \
-	  echo "reset_cycles: 2"; \
-	  echo "golden_x: dont_care"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [clk]"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {$(6)}"; \
-	  echo "clock_gates: as_enables"; \
-	  echo "threads: 2"; \
-	  echo "budget_wall_s: 900"; \
-	  echo "report_json: 'report.json'"; } > $(1)/job.yaml
-	cd $$(realpath $(1)) && { $(EQUIV) --config job.yaml > eqcheck.log 2>&1; echo $$? > exit; }
-	@echo "$(4): exit $$(cat $(1)/exit), $$(grep -m1 -o 'Verdict: .*' $(1)/eqcheck.log | cut -c10-160)"; \
-	grep -m1 -o 'Found difference for PO: [^ ]*' $(1)/eqcheck.log || true
-endef
-
 # Equivalence of two netlists of the block, both with the scan ports
 # already taken off. Flops and the clock tree are frozen in an ECO, so by
 # default registers must pair one to one. Against the synthesized netlist
