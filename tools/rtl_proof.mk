@@ -49,3 +49,27 @@ define RTL_PROOF_RUN
 	    echo $$? > exit; }
 	@echo "$(2): exit $$(cat $(1)/exit), $$(grep -m1 -o 'Verdict: .*' $(1)/eqcheck.log | cut -c10-200)"
 endef
+
+# Two routed netlists of the block, scan ports already taken off, with
+# registers paired by name, for a comparison that must find differences.
+# The exit code goes to $(1)/exit for the calling target to judge with the
+# report.
+#   $(1) work folder, $(2) golden netlist, $(3) candidate netlist,
+#   $(4) Liberty files
+define NETLIST_PAIRED_RUN
+	rm -rf $(1) && mkdir -p $(1)/golden $(1)/candidate
+	cp $(2) $(1)/golden/cse_top.v
+	cp $(3) $(1)/candidate/cse_top.v
+	{ echo "input_paths: ['golden/cse_top.v', 'candidate/cse_top.v']"; \
+	  echo "verilog_design1_top: 'cse_top'"; \
+	  echo "verilog_design2_top: 'cse_top'"; \
+	  echo "liberty_files: [$(subst ' ','$(comma) ',$(foreach lib,$(4),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: [core_clk, rf_clk, scan_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; } > $(1)/job.yaml
+	cd $$(realpath $(1)) && { $(EQUIV) --config job.yaml > eqcheck.log 2>&1; echo $$? > exit; }
+endef
