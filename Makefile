@@ -43,7 +43,7 @@ STAGE_TIMING := $(CTS_DIR)/timing.rpt $(CTS_DIR)/repair_timing.rpt \
                 $(ROUTE_DIR)/timing_8.421.rpt $(ROUTE_DIR)/timing_8.138.rpt
 MODE_SDC   := constraints/cse_func.sdc constraints/cse_shift.sdc constraints/cse_capture.sdc
 
-.PHONY: all synth floorplan outline place timing equiv early check-floorplan picture ci-flow clean-flow FORCE
+.PHONY: all synth floorplan outline place timing equiv equiv-units early check-floorplan picture ci-flow clean-flow FORCE
 .PHONY: equiv-base release-checksums setup-paths eco-guard clock-check-eco cts route final gds views views-commit views-eco views-eco-commit stage-timing layout-picture signoff eco eco-equiv
 
 all: place timing
@@ -405,23 +405,28 @@ $(EQUIV_DIR)/%/pass: $(NETLIST) $(SOURCES) tools/tools.mk
 	$(call EQUIV_UNIT_RUN,$(@D),$(SYNTH_DIR)/$*/$*.v,$(SOURCES),$*,$(call unit_options,$*),$(SYNTH_DIR)/$*/hints,$(call unit_clocks,$*),$(call unit_held,$*),$(SLOW_LIBS))
 	touch $@
 equiv: $(EQUIV_PASSES)
+equiv-units: $(filter-out $(EQUIV_DIR)/placed/pass,$(EQUIV_PASSES))
 
 # The units whose RTL changed after release 1.1, each proved against that
 # release's RTL at its outputs after a reset. Their data registers now hold
 # values that release 1.1 overwrote with unused ones, so registers cannot
-# pair, and the macros' data inputs differ in cycles without a write, which
-# tests/formal/port covers. Exit 0 only if every unit proves.
+# pair. The macros' data inputs differ too, but only in cycles without a
+# write, so both designs are checked with each macro's A_DIN gated by its
+# write strobe. Exit 0 only if every unit proves.
+include tools/equiv_masked.mk
+
 BASE_RELEASE ?= 795d3ad
 BASE_UNITS   := cse_pss_corr cse_pss_accum cse_sss cse_pbch
 BASE_DIR     := $(BUILD)/equiv-base
+BASE_BUDGET  ?= 900
 
 $(BASE_DIR)/sources.txt:
 	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)/rtl
 	git archive $(BASE_RELEASE) rtl design.json | tar -x -C $(BASE_DIR)/rtl
 	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
 	    $(BASE_DIR)/rtl/design.json $(BASE_DIR)/rtl > $@
-$(BASE_DIR)/%/exit: $(NETLIST) $(BASE_DIR)/sources.txt tools/tools.mk
-	$(call EQUIV_BASE_RUN,$(@D),$(SYNTH_DIR)/$*/$*.v,$(BASE_DIR)/sources.txt,$*,$(call unit_options,$*),test_enable: 0,$(SLOW_LIBS))
+$(BASE_DIR)/%/exit: $(NETLIST) $(BASE_DIR)/sources.txt tools/tools.mk tools/equiv_masked.mk scripts/mask_macro_data.py
+	$(call EQUIV_MASKED_RUN,$(@D),$(SYNTH_DIR)/$*/$*.v,$(BASE_DIR)/sources.txt,$*,$(call unit_options,$*),test_enable: 0,$(SLOW_LIBS),$(SRAM),$(BASE_BUDGET))
 
 equiv-base: $(foreach unit,$(BASE_UNITS),$(BASE_DIR)/$(unit)/exit)
 	@for unit in $(BASE_UNITS); do test "$$(cat $(BASE_DIR)/$$unit/exit)" = 0 || failed=1; done; \
@@ -494,6 +499,7 @@ include scripts/own_checks.mk
 # Revision B's patched RTL and bench
 include eco/eco.mk
 include eco/bench.mk
+include eco/proofs.mk
 
 # Whole sign-off of both revisions: every stage rebuilt from the sources to
 # the base's GDS and the ECO's, the two sign-off runs side by side, then

@@ -167,8 +167,8 @@ command = "make xcheck-rtl"
 says = "xcheck on the rtl FAILED"
 
 [[fault]]
-name = "eco_edits_unfrozen"
-build = "python3 tests/faults/eco_changes_edit.py build/cse-eco/changes.txt"
+name = "eco_changes_flipped"
+build = "python3 tests/faults/eco_changes_flip.py build/cse-eco/changes.txt"
 command = "make eco-guard"
 says = "eco-guard FAILED"
 needs = ["build/cse-eco/changes.txt"]
