@@ -27,9 +27,9 @@ cse-eco,exceptions,18
 cse-eco,hold_slack_ns,0.074019
 cse-eco,max_delays_ns,8.138
 cse-eco,period_ns,8.138
-cse-eco,power_mw,14.3982
+cse-eco,power_mw,14.3983
 cse-eco,pss_lane_cycles,192
-cse-eco,setup_slack_ns,0.784584
-cse-eco,synth_cells,42322
+cse-eco,setup_slack_ns,0.784565
+cse-eco,synth_cells,42329
 cse-eco,timed_endpoints,64650
-cse-eco,wire_length_um,3.32442e+06
+cse-eco,wire_length_um,3.32491e+06
