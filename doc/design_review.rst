@@ -6,7 +6,8 @@ requirements and the plan alone, by working concrete cases through it. Every
 finding below holds a failing case, and the plan and this specification carry
 the fix. The last column names the test or run that shows it. Findings R1 to
 R12 come from the first review and S1 to S6 from the second. V1 to V8 come
-from the review of the first full pass, on the layout of sign-off run 10.
+from the review of the first full pass, on the layout of sign-off run 10,
+and Y1 to Y3 from the review of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -212,4 +213,29 @@ from the review of the first full pass, on the layout of sign-off run 10.
      - Fixed. With spares and diodes the hold aim of 0.1 ns left +0.084 ns,
        so repair now aims at 0.12 ns.
      - the hold report of run 11 (ten worst endpoints per mode at fast)
-
+   * - Y1
+     - Firmware cannot tell the two revisions apart: READ of CAPABILITY
+       returns 0x000002 on both, so nothing says whether core_clk may rise
+       to 122.88 MHz.
+     - high
+     - Fixed in revision B. CAPABILITY bits 7 to 4 carry the stepping, 0 on
+       revision A and 1 on revision B, made from one spare gate in metal
+       only (*Revision B: the 122.88 MHz stepping*).
+     - ``make stepping-bench`` and ``make stepping-netlist``; sign-off's
+       bench with ``+stepping=1`` on revision B
+   * - Y2
+     - ``test_mode``'s port diode sits on a buffer's output, so the
+       abstract gives the pin no diffusion.
+     - medium
+     - Fixed in revision B by reconnecting the diode to the port's net in
+       metal only. Revision A keeps it as released, and the base flow's
+       order stays for the next base.
+     - revision B's abstract (``ANTENNADIFFAREA`` 2.0154 on ``test_mode``),
+       the stricter antenna deck on revision B's GDS
+   * - Y3
+     - ``make equiv-base`` compares the SRAM data pins in cycles without a
+       write and reports three correct units as different.
+     - low
+     - Both sides pass through the same gating of ``A_DIN`` by the write
+       strobe. ``cse_pss_accum`` now proves, three units stay undecided.
+     - ``make equiv-base``; the SBY proofs of ``make formal``

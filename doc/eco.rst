@@ -1,21 +1,155 @@
-Revision B: the 122.88 MHz timing ECO
-=====================================
+Revision B: the 122.88 MHz stepping
+===================================
 
-Revision B is the routed block of revision A clocked at 8.138 ns
-(122.88 MHz, 64 times the 1.92 Msps sample rate, from the baseband PLL)
-instead of 8.421 ns. We make it by a timing ECO on the final database of
-the signed-off base. The RTL, the constraints of revision A and every base
-script stay as they are, so ``make`` still rebuilds revision A. Synthesis
-and the repair after the clock tree already aim at 8.138 ns, so the ECO
-only has to mend what routing and extraction moved.
+Revision B is the second stepping of the block. It is revision A's routed
+database, changed in metal only and clocked at 8.138 ns (122.88 MHz, 64
+times the 1.92 Msps sample rate, from the baseband PLL) instead of
+8.421 ns. The RTL, the constraints of revision A, the locked bench and case
+files and every base script stay as they are, so ``make`` still rebuilds
+revision A byte for byte. Synthesis and the repair after the clock tree
+already aim at 8.138 ns, so the timing part of the ECO only has to mend
+what routing and extraction moved, and on the current base it finds
+nothing to mend.
 
-The ECO freezes the clock tree and every flop. It may change at most 2% of
-the instances, and each round must stay equivalent to the base. All edits
-are made in metal only, because the sign-off configuration keeps the base
-layers frozen. They rewire the spare cells that the base flow places
-during placement (``spare_c<col>_r<row>_<kind>``, 76 clusters of nine
-gates, a flop and four tie cells on the rebuilt base), with every input
-tied low and the outputs open.
+Since release 1.3 revision B also differs in function and in one antenna
+diode:
+
+- CAPABILITY (address 0x10) reads 0x000012 instead of 0x000002. Bits 7 to
+  4 carry the stepping, 1 on revision B and 0 on revision A, so firmware
+  can tell the two apart before it raises core_clk to 122.88 MHz. RESET_DONE
+  is unchanged.
+- ``port_diode_test_mode`` sits on the ``test_mode`` port's net again. In
+  the base the repair after the clock tree buffered that net after the
+  port diodes were placed, and the diode ended on the buffer's output
+  (``net12500``). Revision B's abstract therefore gives ``test_mode`` the
+  diode's diffusion, and the chip needs no diode of its own on that pin.
+
+Both come from cells that the base already carries: one spare
+``sg13g2_o21ai_1`` and the port diode itself. The ECO freezes the clock
+tree and every flop, adds, removes, moves and resizes no cell, and may
+change at most 2% of the instances. The spare cells come from the 76
+clusters that the base flow places during placement
+(``spare_c<col>_r<row>_<kind>``, nine gates, a flop and four tie cells
+each), with every input tied low and the outputs open.
+
+The functional ECO
+------------------
+
+The change of function is written as patches to copies of the sources.
+``eco/rtl_stepping.patch`` gives ``cse_pkt_ctrl`` a stepping of 1 in the
+CAPABILITY read value, and ``eco/tb_stepping.patch`` makes the bench check
+bits 7 to 4 of every CAPABILITY value that it reads against a
+``+stepping=N`` plusarg (0 when absent), and RESET_DONE's bits 23 to 4
+against 0. The bench patch was written from the interface document alone,
+apart from the RTL patch and the ECO edits. ``eco/eco.mk`` copies ``rtl/``
+and ``tb/`` to ``build/cse-revb/src/``, applies both patches, writes a
+design description (``build/cse-revb/design.json``) whose bench runs carry
+``+stepping=1``, and synthesizes the patched RTL exactly as revision A's
+(``build/cse-revb/synth/``). Only ``cse_pkt_ctrl``'s netlist differs from
+revision A's.
+
+Planning the gates
+..................
+
+No tool computes a functional patch here, so ``scripts/eco_patch_plan.py``
+finds one. It simulates the routed base netlist and the patched synthesis
+of ``cse_pkt_ctrl`` on the same 65,536 random register states, with the
+unit's inputs taken from the nets that the synthesized top connects to
+them. For the register that the patch changes
+(``u_pkt_ctrl/u_status.reg_value[4]``, named in ``eco/eco.mk``) it then
+searches for the smallest network of spare kinds (``inv_1``, ``nand2_1``,
+``nor2_1``, ``a21oi_1``, ``o21ai_1``, one gate and then two) whose inputs
+are existing nets of the unit and whose output equals the new next state on
+every pattern. The simulation only chooses the nets. The equivalence
+checker proves the result afterwards.
+
+One gate is enough. With ``a_k`` the bits of the READ address,
+``_0132_`` is ``!a4``, ``_0929_`` is the inverted term of the read value's
+bit 1 that already holds the decode of address 0x10, and ``_0955_`` is the
+old next state inverted. The spare's output is
+``!((!a4 | _0929_) & _0955_)``, which is the old value or "address is
+0x10". It drives the old next-state net ``u_pkt_ctrl/_0956_``, whose old
+driver (the inverter ``u_pkt_ctrl/_2062_``) keeps its input and leaves its
+output open.
+
+The planner also reports three registers whose next state differs on
+random states (``u_status.st_data[17]`` to ``[19]``, in about 4.7% of
+them) and leaves them alone. They read ``candidate[payload_index]``, which
+the RTL leaves unknown for indices 12 to 15, and the two syntheses chose
+different values there. The design never reaches those states, and
+sign-off's ``equiv`` check of revision A's layout against the patched
+synthesis found ``reg_value[4]`` the only differing register.
+
+The edits
+.........
+
+``flow/eco.tcl`` sources the plan before any timing round. It finds the
+register and the nets by name and checks that the register's pin is on
+the planned net, takes the nearest free spare of the planned kind within
+250 um of the middle of its input drivers and the register, lifts the
+dont_touch of the spare and its tie net, and rewires it. It then looks for
+every input port's diode (``port_diode_<port>``) and puts any that is not
+on its port's net back on it. The touched nets lose their wires, and an
+incremental global route and detailed route follow. A router violation or
+an antenna violation stops the stage, because no cell may be added to mend
+it. The round's database, DEF and netlist go to ``rounds/function.*``.
+
+=========================== =================== ===================================== ==========================
+Cell                        Pin                 Before                                After
+=========================== =================== ===================================== ==========================
+``spare_c06_r03_o21ai_1``   A1                  ``spare_c06_r03_lo_1`` (tie)          ``u_pkt_ctrl/_0132_``
+(at 1266.7, 665.3 um)       A2                  ``spare_c06_r03_lo_1`` (tie)          ``u_pkt_ctrl/_0929_``
+\                           B1                  ``spare_c06_r03_lo_1`` (tie)          ``u_pkt_ctrl/_0955_``
+\                           Y                   open                                  ``u_pkt_ctrl/_0956_``
+``u_pkt_ctrl/_2062_``       Y                   ``u_pkt_ctrl/_0956_``                 open
+``port_diode_test_mode``    A                   ``net12500``                          ``test_mode``
+=========================== =================== ===================================== ==========================
+
+Seven nets were rerouted: the five nets above, the spare's tie net and
+``net12500``. The router reported 0 violations and the antenna check 0
+nets. At 8.138 ns no endpoint missed after the edits, so no timing round
+ran (``timing_function.rpt``).
+
+Proofs
+......
+
+``make eco`` ends with ``make eco-function-proofs``, which runs what the
+equivalence checker can decide:
+
+=========================================================== ===================================== =========
+Comparison                                                  Result                                Time
+=========================================================== ===================================== =========
+each unit of the patched synthesis, and its top with the    equivalent, all eight                 1 to 2 min
+units as black boxes, against the patched RTL
+revision B's routed netlist against revision A's, registers different at ``reg_value[4]`` alone   3 s
+paired (``eco-netlist-diff``)
+revision B's routed netlist against revision A's whole RTL  different at ``reg_value[4]`` alone,  113 s
+(``rtl-proof-b-vs-a``)                                      seen at ``st_data[4]``
+=========================================================== ===================================== =========
+
+``scripts/proof_points.py`` passes a comparison that must differ only with
+the checker's exit code 1, a verdict of not equivalent, no point left
+undecided and exactly the expected register in the diagnosis. It failed
+when given the report of an equal pair, of an undecided run, or a wrong
+register.
+
+The step between the routed netlist and the patched synthesis is the one
+the checker could not decide. Revision B's routed netlist against the
+patched RTL as a whole (``make rtl-proof-b``) and against the patched
+synthesis with registers free (``make eco-routed-proof``) both ended with
+no relation found between the registers, and so did revision A's routed
+netlist against its own RTL (``make rtl-proof-a``). Sign-off's ``equiv``
+check makes that comparison, revision B's final netlist against the
+patched synthesis register by register, and its ``rtl`` check compares the
+final netlist with the patched RTL. Both passed (*Results*). The same
+``equiv`` check on revision A's layout against the patched synthesis
+failed at ``u_pkt_ctrl.u_status.reg_value[4]`` alone, 1 of 9,755
+registers.
+
+The patched bench gives the last check (``make stepping-bench`` and ``make
+stepping-netlist``): revision B's RTL and routed netlist pass the
+registers test with ``+stepping=1`` and fail it with ``+stepping=0`` on
+the stepping check, and revision A's the other way round.
 
 How the stage works
 -------------------
@@ -28,14 +162,19 @@ fast ones, because the kit ships only nominal extraction rules and
 sign-off spreads them so. It then times func, shift and capture at both
 corners and writes ``timing_base.rpt``.
 
+With a plan (``ECO_PLAN``, ``build/cse-revb/eco_plan.tcl`` by default),
+the stage first makes the functional edits of *The functional ECO* above,
+routes them and times the result (``timing_function.rpt``).
+
 An endpoint misses when its setup or hold slack, in any scene, is under
 the margin (``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN``, both 0 by
-default). If nothing misses, the stage copies the base's database, DEF,
-netlist, SPEF and GDS into ``build/cse-eco/final/`` unchanged and writes a
-change list that says so. This is the normal case, and it is what the
-signed-off base gives at 8.138 ns (see Results below).
+default). If nothing misses and there is no plan, the stage copies the
+base's database, DEF, netlist, SPEF and GDS into ``build/cse-eco/final/``
+unchanged and writes a change list that says so. That is what releases 1.0
+to 1.2 shipped as revision B. With a plan and no miss, the layout of the
+functional edits is final.
 
-Otherwise the stage mends in rounds, at most ``ECO_ROUNDS`` (3). A round
+Otherwise the stage mends in timing rounds, at most ``ECO_ROUNDS`` (3). A round
 opens an incremental global route and edits the design. Each edit is timed
 at once, with estimated wires on the nets it changed, and is taken back
 unless it lowers the total shortfall (the sum over all missing endpoints of
@@ -83,20 +222,23 @@ list those cells under ``except`` in ``[frozen]``, with the reason.
 Equivalence
 ...........
 
-After the layout, ``make eco`` proves each round's netlist and the final
-netlist equivalent to the base's final netlist. Both sides have the scan
-ports taken off, as in ``make equiv``, and ``scan_en`` is held at 0. Since
-the ECO leaves every flop alone, registers must pair one to one by name.
-The base netlist itself is proved against the RTL by sign-off's ``rtl``
-check, so each round is tied to the frozen RTL through it, and a whole run
-of the ECO's sign-off configuration checks the final netlist against the
-RTL again.
+After the layout, ``make eco`` proves each timing round's netlist
+equivalent to the netlist it started from: the base's final netlist for a
+timing ECO alone, the netlist of the functional edits otherwise. Both sides
+have the scan ports taken off, as in ``make equiv``, and ``scan_en`` is
+held at 0. Since the ECO leaves every flop alone, registers must pair one
+to one by name. The functional edits are proved against the patched RTL,
+and must fail against revision A's RTL at ``reg_value[4]`` alone
+(``make eco-function-proofs``). Without a plan, the final netlist is proved
+against the base's, whose own proof against the RTL is sign-off's ``rtl``
+check.
 
 Running it
 ----------
 
 ``make eco`` runs the stage on ``build/cse/final/cse_top.odb``, building
-the base first if needed. Another copy of the base is given by its
+the base first if needed, and before it the patched sources, their
+synthesis and the plan (``make revb-plan``). Another copy of the base is given by its
 database, for example::
 
     make eco ECO_IN=/path/to/final/cse_top.odb
@@ -113,6 +255,8 @@ Variable             Meaning (default)
 ``ECO_ROUNDS``       most rounds (3)
 ``ECO_CONFIG``       sign-off configuration that ``eco-guard`` holds the change
                      list against (``signoff/cse_eco.toml``)
+``ECO_PLAN``         plan of functional edits (``build/cse-revb/eco_plan.tcl``);
+                     empty for a timing ECO alone, as in the probe
 ==================== ============================================================
 
 ``make eco-equiv`` repeats only the equivalence proofs. The outputs, under
@@ -121,9 +265,13 @@ Variable             Meaning (default)
 ======================== ==========================================================
 File                     Contents
 ======================== ==========================================================
-``changes.txt``          the change list, with cells added, resized, rewired and
-                         moved, and nets rerouted
+``changes.txt``          the change list: each functional edit, then the counts of
+                         cells added, resized, rewired and moved, and of nets
+                         rerouted, and the free spares left by kind
 ``timing_base.rpt``      the base at 8.138 ns, every scene, with the worst paths
+``timing_function.rpt``  the same after the functional edits
+``rounds/function.*``    the functional edits' database, DEF, netlist, SPEF, DRC
+                         and antenna reports, and their edits and rerouted nets
 ``timing_round_N.rpt``   the same after round N
 ``rounds/round_N.txt``   round N's edits and rerouted nets
 ``rounds/round_N.*``     round N's database, DEF, netlist, SPEF, DRC and antenna
@@ -133,6 +281,11 @@ File                     Contents
 ``eco.log``              the layout tool's log
 ======================== ==========================================================
 
+The patched sources, their synthesis, the plan (``eco_plan.tcl`` and
+``eco_plan.log``) and the proofs of ``make eco-function-proofs``
+(``equiv/``) lie under ``build/cse-revb/``, and the whole-block proofs
+under ``build/rtl-proof/``.
+
 Sign-off configuration
 ----------------------
 
@@ -140,9 +293,13 @@ Sign-off configuration
 as the base and takes its macros, power sources, modes, port and clock
 entries, crossings, allowed latches, inserted scan ports, faults and extra
 bench runs from ``signoff/cse.toml``. Its layout files point at
-``build/cse-eco/final/``, and the synthesized netlist stays the base's. The
-func mode sets ``cse_core_period`` to 8.138 ns through the mode's
-variables. Its own goal is ``period_ns`` at most 8.138.
+``build/cse-eco/final/``. Its design description is the patched one
+(``build/cse-revb/design.json``), so the bench, coverage, mutants and
+``rtl`` checks read the patched RTL and bench, and its synthesized netlist
+is the patched synthesis, which ``equiv`` compares register by register.
+The workload for power is the bench run ``test=workload,stepping=1`` at
+8.138 ns. The func mode sets ``cse_core_period`` to 8.138 ns through the
+mode's variables. Its own goal is ``period_ns`` at most 8.138.
 
 The locked limits require a core_clk setup uncertainty of at least
 0.253 ns, which is 3% of 8.421 ns. At 8.138 ns the functional constraints
@@ -150,33 +307,30 @@ would give 0.245 ns and fail that limit, so the func mode also reads
 ``constraints/cse_func_eco.sdc``, which sets 0.253 ns. The stage reads the
 same file.
 
-Revision B is revision A's routed layout, timed and signed off at
-8.138 ns, because the ECO at that period finds no endpoint to mend. Its
-configuration therefore has no ``[frozen]`` table. A frozen comparison of a
-layout with itself can show nothing, and sign-off refuses it. The record
-of the unchanged layout is the change list (``changes.txt``, with every
-count at 0) and the release checksums, which give revision B's DEF and GDS
-equal to revision A's.
-
-An ECO that does edit must be judged frozen against the base. ``make eco``
-therefore ends with ``make eco-guard`` (``scripts/eco_guard.py``), which
-reads the change list and the configuration named by ``ECO_CONFIG``
+An ECO that edits must be judged frozen against the base, and one that
+does not edit can't be, because a frozen comparison of a layout with
+itself shows nothing and sign-off refuses it. ``make eco`` therefore ends
+with ``make eco-guard`` (``scripts/eco_guard.py``), which reads the change
+list and the configuration named by ``ECO_CONFIG``
 (``signoff/cse_eco.toml``). It stops with an error when the change list
 holds an edit and the configuration has no ``[frozen]`` table, and when a
 change list without edits meets a configuration that has one. The fault
-``eco_edits_unfrozen`` of the configuration plants an edit in a built
-change list and sees the guard fail.
+``eco_changes_flipped`` of the configuration turns a built change list
+around (edits to none, or none to some) and sees the guard fail. Until
+release 1.2 it was ``eco_edits_unfrozen``, which only planted edits, and
+the first whole run of release 1.3 saw it pass the guard once revision B
+had edits and a ``[frozen]`` table. Releases 1.0.1 to 1.2 shipped
+revision B without edits and without the table. Release 1.3 has both.
 
-The ``[frozen]`` table of an ECO with edits starts from the base's final
-DEF (``build/cse/final/cse_top.def``), because OpenROAD, which sign-off
-runs, cannot read the layout tool's database. It keeps:
+The ``[frozen]`` table starts from the base's final DEF
+(``build/cse/final/cse_top.def``), because OpenROAD, which sign-off runs,
+cannot read the layout tool's database. It keeps:
 
 =============== ==============================================================
 Key             Held unchanged since the base
 =============== ==============================================================
 ``clock_tree``  the tree's cells, their places and their sinks
-``logic``       the logic, up to sizes, buffers and swaps of like pins, with
-                every register under its name
+``placement``   every cell of the base where it stands, none removed
 ``base_layers`` the same cells in the same places, fill included, so the
                 change is in metal only
 ``pins``        the shapes of the block's pins
@@ -184,8 +338,10 @@ Key             Held unchanged since the base
 ``outline``     the die and the core
 =============== ==============================================================
 
-``-D base=DIR`` and ``-D eco=DIR`` point the configuration at other copies
-of the base and of the ECO's output.
+``logic`` and ``netlist`` are not kept, because the function changes by
+design. ``equiv`` and ``rtl`` judge the new function against the patched
+RTL instead. ``-D base=DIR`` and ``-D eco=DIR`` point the configuration at
+other copies of the base and of the ECO's output.
 
 Results
 -------

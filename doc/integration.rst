@@ -261,20 +261,24 @@ scan_clk                               input     0.8346               2.0154
 core_rst_n                             input     0.2132               2.0154
 rf_rst_n                               input     0.1092               2.0154
 scan_in[*]                             input     0.1092 to 0.2132     2.0154
-test_mode                              input     0.1807               none
+test_mode, revision A                  input     0.1807               none
+test_mode, revision B                  input     0.1807               2.0154
 re_ready, st_valid, st_data[*],        output                         0.7086
 sb_valid, sb_data[*], scan_out[*]
 ====================================== ========= ==================== =====================
 
-Every input but ``test_mode`` carries an ``sg13g2_antennanp`` on its net
-beside the port's first cell, so the chip may reach those inputs with a
-wire of any length on Metal1 to Metal5 without a diode of its own. In
-release 1.2 the repair after the tree put a slew buffer on ``test_mode``
-after the port diodes were placed, and the diode went to the buffer's side
-of the net (``net12500`` with the rf root mux). The abstract therefore
-gives ``test_mode`` no diffusion, and the chip must protect that pin
-itself, with a diode or a short wire. An output is protected by the drain
-of its driver, as the table gives it.
+Every input carries an ``sg13g2_antennanp`` on its net beside the port's
+first cell, so the chip may reach it with a wire of any length on Metal1 to
+Metal5 without a diode of its own, with one exception. In revision A the
+repair after the tree put a slew buffer on ``test_mode`` after the port
+diodes were placed, and the diode went to the buffer's side of the net
+(``net12500`` with the rf root mux). Revision A's abstract therefore gives
+``test_mode`` no diffusion, and a chip that uses revision A must protect
+that pin itself, with a diode or a short wire. Revision B puts the diode
+back on the port's net in metal only (*Revision B: the 122.88 MHz
+stepping*), and its abstract gives ``test_mode`` the diode's 2.0154 um²
+(``views/eco/cse_top.lef``). An output is protected by the drain of its
+driver, as the table gives it.
 
 Exceptions the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,24 +309,31 @@ The test modes have no path exception.
 Revisions
 ---------
 
-Two revisions of the block are delivered from the same routed database.
-Revision A runs core_clk at 8.421 ns (118.75 MHz, from the application
-PLL divided by four). Revision B runs it at 8.138 ns (122.88 MHz, from the
-baseband PLL) and is made by the timing ECO of *Revision B: the 122.88 MHz
-timing ECO*. rf_clk (32.552 ns) and scan_clk (20 ns) are the same in both.
+Two revisions of the block are delivered. Revision A runs core_clk at
+8.421 ns (118.75 MHz, from the application PLL divided by four). Revision B
+runs it at 8.138 ns (122.88 MHz, from the baseband PLL) and is revision A's
+routed database changed in metal only (*Revision B: the 122.88 MHz
+stepping*). rf_clk (32.552 ns) and scan_clk (20 ns) are the same in both.
 
-========== ============ =============== ==================================== =====================
-Revision   core_clk     Setup margin    Views                                Sign-off configuration
-========== ============ =============== ==================================== =====================
-A          8.421 ns     3% uncertainty  ``views/base/``                      ``signoff/cse.toml``
-B          8.138 ns     0.253 ns        ``views/eco/``                       ``signoff/cse_eco.toml``
-========== ============ =============== ==================================== =====================
+========== ============ =============== ========== =================== ==================== =====================
+Revision   core_clk     Setup margin    Stepping   test_mode diode     Views                Sign-off configuration
+========== ============ =============== ========== =================== ==================== =====================
+A          8.421 ns     3% uncertainty  0          none, chip's own    ``views/base/``      ``signoff/cse.toml``
+B          8.138 ns     0.253 ns        1          on the port's net   ``views/eco/``       ``signoff/cse_eco.toml``
+========== ============ =============== ========== =================== ==================== =====================
 
-The ECO at 8.138 ns found no endpoint to mend, so revision B's layout,
-GDS, netlist and parasitics equal revision A's. Only the constraints as
-timed differ, and the timing models differ by the period alone. Revision
-B keeps core_clk's setup uncertainty at 0.253 ns, the figure of revision
-A, which is more than 3% of its own period.
+The modem boots the block at 118.75 MHz, which both revisions meet, and
+reads CAPABILITY (address 0x10) before it raises core_clk. Bits 7 to 4
+give the stepping, so a READ returns 0x000002 on revision A and 0x000012
+on revision B (with CORR_LANES = 2). Only revision B may run at
+122.88 MHz. RESET_DONE is the same on both.
+
+Revision B's cells, places and pins are revision A's. One spare gate and
+the ``test_mode`` diode are wired differently, and seven nets are routed
+differently, so its netlist, parasitics and timing models differ slightly
+from revision A's. Revision B keeps core_clk's setup uncertainty at
+0.253 ns, the figure of revision A, which is more than 3% of its own
+period.
 
 Metal fill and density
 ----------------------
@@ -339,7 +350,9 @@ Spare cells and later changes
 The block carries 76 clusters of spare cells on a grid of 13 x 9 points
 (194.1 x 186.9 um), each with an ``inv_1``, ``inv_4``, ``buf_1``,
 ``buf_4``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``,
-a ``dfrbp_1`` and four ``tielo`` cells. Their names start with ``spare_``
+a ``dfrbp_1`` and four ``tielo`` cells. Revision B uses one of them
+(``spare_c06_r03_o21ai_1``), so 75 ``o21ai_1`` and 76 of every other kind
+are left for a later change, 759 gates and flops in all. Their names start with ``spare_``
 and give the grid place (``spare_c03_r05_nand2_1``). Every input is tied
 low and every output is open. A later fix in metal only rewires the
 nearest cluster. The spare flop sits in reset and is in no scan chain, so

@@ -38,7 +38,12 @@ gate-spread    per gate with more than 32 flops: their box, the gate's     ``SPR
                distance from their centre and the share of the core        ``SPREAD_MIN_FLOPS``, 32
                (a report)
 equiv-base     each unit whose RTL changed after release 1.1 against that  ``BASE_RELEASE``, ``795d3ad``
-               release's RTL, with the equivalence checker
+               release's RTL, with the equivalence checker, each macro's
+               A_DIN gated by its write strobe on both sides
+stepping-bench revision B's patched bench on both revisions' RTL, each     ``REVB_DESIGN``,
+               with its own stepping and the other's                       ``build/cse-revb/design.json``
+stepping-      the same on both revisions' routed netlists                 ``STEPPING_A_NETLIST``,
+netlist                                                                    ``STEPPING_B_NETLIST``
 formal         the read-modify-write engine with its SRAM wrapper and the  ``tests/formal/port``, ``tests/formal/corr``
                correlator against release 1.1 (SBY), with a mutant each
 ============== =========================================================== ====================================
@@ -48,11 +53,15 @@ routed, the scan check runs on the final netlist
 (``SCAN_NETLIST=build/cse/final/cse_top.v``) and the clock check on the
 final DEF with its extracted parasitics.
 
-Revision B has two of them again on the ECO's routed layout:
-``make model-check-eco`` compares its timing models, and ``make
-clock-check-eco`` gives its clock figures and the lead of each SRAM's clock
-at slow and fast, with logs in ``build/cse-eco/checks/``. ``make signoff``
-runs both after the own checks of revision A.
+Revision B has four of them again on the ECO's routed layout: ``make
+model-check-eco`` compares its timing models, ``make clock-check-eco``
+gives its clock figures and the lead of each SRAM's clock at slow and
+fast, and ``make signoff`` runs the scan shift on its routed netlist and
+the stricter antenna deck on its GDS, with logs in
+``build/cse-eco/checks/``. ``make signoff`` runs these after the own
+checks of revision A, and then both stepping checks. The stepping checks
+are described in the verification document (*The stepping field of
+revision B*).
 
 Scan shift
 ----------

@@ -368,9 +368,47 @@ proof must fail):
   products read nothing else. A copy whose heads fetch the current tap
   instead of the next failed at the head invariants at step 33.
 
-The equivalence checker cannot make either comparison (``make
-equiv-base``): it compares the macros' data pins in every cycle, and it
-found no relation between the two correlators' registers in 719 s.
+``make equiv-base`` runs the equivalence checker on the four changed units
+against release 1.1. Since release 1.3 both sides pass through the same
+gating of each macro's ``A_DIN`` by the condition under which the macro
+stores the bit (``A_MEN``, ``A_WEN``, ``A_BM`` and ``A_BIST_EN``), so the
+held write data no longer count as a difference. The read-modify-write
+units of the PSS accumulator then prove equivalent (458 s). The SSS
+detector, the PBCH combiner and the correlator end undecided, with no
+relation found between the write data or the line registers in up to
+2,700 s each, so the target still fails, and the two SBY proofs above
+stand for those parts. A copy of the accumulator's netlist with two write
+data bits swapped at a macro was found different in 5 s.
+
+The stepping field of revision B
+--------------------------------
+
+Revision B's bench is the bench above with ``eco/tb_stepping.patch``
+applied, written from the interface document's CAPABILITY row. It reads
+``+stepping=N`` (0 when absent), checks bits 7 to 4 of each CAPABILITY value
+against it, and requires bits 23 to 4 of RESET_DONE to be 0, which the case
+files leave open. The registers, ready and workload runs read CAPABILITY,
+seven reads in all. Sign-off runs the patched bench for revision B with
+``+stepping=1`` on every run.
+
+``make stepping-bench`` runs the registers test four times on the RTL, and
+``make stepping-netlist`` four times on the routed netlists. A run with the
+revision's own stepping must pass, and one with the other stepping must
+stop on the stepping check itself, by its message:
+
+==================================== =========== =====================================
+Design                               +stepping   Outcome
+==================================== =========== =====================================
+revision A RTL, routed netlist       0           pass
+revision A RTL, routed netlist       1           fail: CAPABILITY stepping is 0
+revision B RTL, routed netlist       1           pass
+revision B RTL, routed netlist       0           fail: CAPABILITY stepping is 1
+==================================== =========== =====================================
+
+The patched bench with ``+stepping=0`` passed all twelve runs on revision
+A's RTL with logs equal, line for line, to the locked bench's. The unit
+test of the packet controller (``tests/unit/pkt_ctrl``) expects
+CAPABILITY to equal the lane count and runs on revision A's RTL only.
 
 Regenerating the cases
 ----------------------
