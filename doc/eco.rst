@@ -114,16 +114,16 @@ Proofs
 ......
 
 ``make eco`` ends with ``make eco-function-proofs``, which runs what the
-equivalence checker can decide:
+equivalence checker can decide (times of run 27):
 
 =========================================================== ===================================== =========
 Comparison                                                  Result                                Time
 =========================================================== ===================================== =========
-each unit of the patched synthesis, and its top with the    equivalent, all eight                 1 to 2 min
+each unit of the patched synthesis, and its top with the    equivalent, all eight                 40 s
 units as black boxes, against the patched RTL
 revision B's routed netlist against revision A's, registers different at ``reg_value[4]`` alone   3 s
 paired (``eco-netlist-diff``)
-revision B's routed netlist against revision A's whole RTL  different at ``reg_value[4]`` alone,  113 s
+revision B's routed netlist against revision A's whole RTL  different at ``reg_value[4]`` alone,  122 s
 (``rtl-proof-b-vs-a``)                                      seen at ``st_data[4]``
 =========================================================== ===================================== =========
 
@@ -379,6 +379,20 @@ with the register enables. The stage again read no endpoint under zero
 slack at 8.138 ns and copied the base through, and revision B was signed
 off with setup +0.785 ns at slow and hold +0.074 ns at fast (runs 23b and
 24b).
+
+Runs 26 and 27, the builds of release 1.3, made the functional ECO on the
+same base (*Runs 26 and 27* in ``runs/``). The stage took the one spare,
+reconnected the diode and rerouted seven nets with no router or antenna
+violation, and read the same worst slack as on the base: func setup
++0.637 ns at slow and hold +0.051 ns at fast. Sign-off's ``frozen`` check
+passed 6 of 6 with no cell added, removed, resized or moved and 7 nets
+rerouted. Revision B was signed off with setup +0.785 ns at slow and hold
++0.074 ns at fast in func, and +7.662 ns and +0.074 ns in shift and
+capture, which lost 7 ps of setup to the longer ``test_mode`` net. It draws
+14.398 mW at the workload run, as in release 1.2. Run 27 repeated the
+ECO from a clean checkout with the same DEF and GDS, and ``signoff run
+signoff/cse_eco.toml --release`` gave SIGNOFF PASS with 33 checks passed,
+``frozen`` among them.
 
 The stage was first tried on the base of sign-off run 10. There too,
 read from a copy of its final views,

@@ -3,9 +3,182 @@ Figurine-CSE release notes
 
 The block ``cse_top`` is delivered in two revisions from one routed
 database: revision A with core_clk at 8.421 ns (118.75 MHz) and revision B
-at 8.138 ns (122.88 MHz), made by the timing ECO of *Revision B: the
-122.88 MHz timing ECO*. Each release below names the commit and the runs
-that its figures come from.
+at 8.138 ns (122.88 MHz), made by the ECO of *Revision B: the 122.88 MHz
+stepping*. Each release below names the commit and the runs that its
+figures come from.
+
+
+Release 1.3
+-----------
+
+Release 1.3 makes revision B the next stepping of the block: a metal-only
+change of revision A's routed database, built from cells that the base
+already carries. CAPABILITY (address 0x10) now reads 0x000012 on revision
+B, so firmware can tell the steppings apart before it raises core_clk to
+122.88 MHz, and ``test_mode``'s port diode sits on the port's net again,
+so revision B's abstract gives that pin a diffusion. Revision A is release
+1.2's, byte for byte.
+
+What changed
+~~~~~~~~~~~~
+
+- CAPABILITY bits 7 to 4 carry the stepping: 0 on revision A, 1 on
+  revision B (interface document, *Read-only registers*). RESET_DONE is
+  unchanged. The RTL and bench changes are patches in ``eco/`` that make
+  applies to copies in ``build/cse-revb/``, so ``rtl/``, ``tb/`` and the
+  case files stay as revision A and the locked bench have them.
+- The ECO stage takes one spare ``sg13g2_o21ai_1``
+  (``spare_c06_r03_o21ai_1``) off its ties and wires it as the new next
+  state of ``u_pkt_ctrl/u_status.reg_value[4]``, from three existing nets
+  that ``scripts/eco_patch_plan.py`` found by simulation. It puts
+  ``port_diode_test_mode`` back on the ``test_mode`` net, and routes the
+  seven touched nets incrementally. No cell is added, removed, moved or
+  resized, and no timing round was needed at 8.138 ns.
+- Revision B's configuration has its ``[frozen]`` table again (clock tree,
+  placement, base layers, pins, pin order and outline, from revision A's
+  final DEF), reads the patched design description, bench and synthesis,
+  and takes the bench run ``test=workload,stepping=1`` as its workload.
+  Its fault ``eco_changes_flipped`` replaces ``eco_edits_unfrozen``.
+- ``make eco`` ends with ``make eco-function-proofs``, and ``make
+  signoff`` also runs the scan shift and the stricter antenna deck on
+  revision B's layout and the stepping checks on both revisions. CI runs
+  ``make stepping-bench``.
+- ``make equiv-base`` gates each macro's ``A_DIN`` by its write strobe on
+  both sides. ``cse_pss_accum`` now proves against release 1.1.
+- Revision B uses 1 of the 760 spare gates and flops. 75 ``o21ai_1`` and 76
+  of each other kind are left.
+
+The build and the verdicts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 26 made the ECO and signed off revision B without ``--release``, and
+recorded its figures (*Runs 26 and 27* in ``runs/``). Run 27 rebuilt both
+revisions from a clean checkout of commit 5c52660, beside the locked
+limits, with ``make signoff SIGNOFF_FLAGS=--release
+ECO_SIGNOFF_FLAGS=--release``:
+
+========== ============================================ ===================================================
+Revision   Sign-off run                                 Verdict
+========== ============================================ ===================================================
+A          run 27a, ``signoff run signoff/cse.toml      **SIGNOFF PASS**, 32 passed; not applicable:
+           --release``                                  frozen (nothing frozen), levels (no hardened block)
+B          run 27b, ``signoff run signoff/cse_eco.toml  **SIGNOFF PASS**, 33 passed, ``frozen`` among them;
+           --release``                                  not applicable: levels (no hardened block)
+========== ============================================ ===================================================
+
+Run 27 built revision A's DEF and GDS of release 1.2 byte for byte
+(ae53bd53… and a46aa0da…), and revision B's DEF and GDS of run 26
+(60154cd8… and 5c90401a…). The last lines of runs 27a and 27b::
+
+    PASS  rtl          7 of 7 items passed, 2170 s
+            note: not a full proof: 180 of 31630 compare points rest on 20000 random cycles (u_front_end.inner[11], u_front_end.inner[12], u_front_end.inner[13] and 177 more)
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... synth_cells=42322 ... power_mw=14.139 period_ns=8.421 setup_slack_ns=1.0676 hold_slack_ns=0.074019 ...
+    SIGNOFF PASS cse: 32 passed; not applicable: frozen, levels
+
+    PASS  frozen       6 of 6 items passed, 468 s
+    PASS  rtl          7 of 7 items passed, 2206 s
+            note: not a full proof: 198 of 31630 compare points rest on 20000 random cycles (u_front_end.inner[10], u_front_end.inner[11], u_front_end.inner[12] and 195 more)
+    figures: ... synth_cells=42329 ... power_mw=14.398 period_ns=8.138 setup_slack_ns=0.78456 hold_slack_ns=0.074019 ...
+    SIGNOFF PASS cse-eco: 33 passed; not applicable: levels
+
+Revision B's ``rtl`` and ``bench`` checks read the patched RTL and bench,
+and its ``equiv`` check the patched synthesis. The own checks of ``make signoff`` passed on both revisions: scan shift
+through the eight chains, four-state runs, the clock figures with every
+SRAM clock lead in its window (0.781 to 0.985 ns at slow), the timing
+models (735 arcs at each corner), the stricter antenna deck (0 items), and
+the stepping checks on both revisions' RTL and routed netlists. The release runs ran the
+release rule set. Run 26b, without ``--release``, ran the kit's
+extra rules on revision B and found no marker, as run 23a did on revision
+A's same layout.
+
+Frozen check and change list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================ ============================================================
+Figure                           Revision B against revision A's final DEF
+================================ ============================================================
+cells added, removed             0, 0
+cells resized, moved             0, 0
+nets rerouted                    7 (``u_pkt_ctrl/_0132_``, ``_0929_``, ``_0955_``,
+                                 ``_0956_``, ``spare_c06_r03_lo_1``, ``test_mode``,
+                                 ``net12500``)
+cells rewired                    3 (the spare, the old driver ``u_pkt_ctrl/_2062_``, whose
+                                 output is left open, and ``port_diode_test_mode``)
+kept                             clock tree, placement, base layers, pins, pin order, outline
+================================ ============================================================
+
+Figures
+~~~~~~~
+
+From sign-off's reports of run 27 and the project's checks. Slack is in ns.
+
+=============================== =========================== =========================== ==========================
+Figure                          Revision A (8.421 ns)       Revision B (8.138 ns)       Release 1.2, A / B
+=============================== =========================== =========================== ==========================
+func setup, slow                +1.068                      +0.785                      +1.068 / +0.785
+func hold, fast                 +0.074                      +0.074                      +0.074 / +0.074
+shift and capture setup, slow   +7.669                      +7.662                      +7.669 / +7.669
+shift and capture hold, fast    +0.074                      +0.074                      +0.074 / +0.074
+power, workload                 14.14 mW                    14.40 mW                    14.14 / 14.40 mW
+static drop, feed points at     0.420 mV (0.035%)           0.435 mV (0.036%)           the same
+300 um
+CAPABILITY                      0x000002                    0x000012                    0x000002 / 0x000002
+test_mode diffusion (abstract)  none                        2.0154 um²                  none / none
+cells, synthesized              42,322                      42,329 (patched synthesis)  42,322
+mutants, main bench             26 of 30, 17 of 20          26 of 30, 17 of 20 (27 of   26 of 30, 17 of 20
+                                                            30 in run 26b)
+coverage, main bench            99.46% of lines, 98.67% of  the same                    the same
+                                branches
+=============================== =========================== =========================== ==========================
+
+Power split at the workload run, in mW (run 27):
+
+=================== ============== ==============
+Part                Revision A     Revision B
+=================== ============== ==============
+sequential          5.29           5.38
+clock network       5.43           5.60
+combinational       1.89           1.89
+macros              1.52           1.53
+total               14.14          14.40
+=================== ============== ==============
+
+Proofs
+~~~~~~
+
+``make eco-function-proofs`` passed in run 27: the eight units of the
+patched synthesis against the patched RTL, and revision B's routed
+netlist against revision A's netlist (registers paired) and against
+revision A's whole RTL, both different at ``u_pkt_ctrl/u_status.reg_value[4]``
+alone. The patched bench passes on each revision with its own stepping and
+stops on the stepping check with the other's, on the RTL and on the routed
+netlists. The equivalence checker did not decide revision B's routed
+netlist against the patched RTL or the patched synthesis over the whole
+block, so that step rests on sign-off's ``equiv`` and ``rtl`` checks.
+``make equiv-base`` now proves ``cse_pss_accum`` against release 1.1 and
+leaves three units undecided.
+
+Checksums
+~~~~~~~~~
+
+Revision A's seven files have the sizes and checksums of release 1.2's
+table (``release_checksums_1_2.rst``) line for line.
+
+.. include:: release_checksums.rst
+
+Open
+~~~~
+
+- The equivalence checker proves revision B's function unit by unit and
+  finds the one difference from revision A, but not revision B's routed
+  netlist against the patched synthesis (sign-off's ``equiv`` does).
+- ``make equiv-base`` fails: ``cse_sss``, ``cse_pbch`` and
+  ``cse_pss_corr`` stay undecided at 2,700 s against release 1.1.
+- Revision A keeps ``test_mode`` without a port diode, and the base flow
+  still places the port diodes before the repair that buffers ports. That
+  order changes in the next base, not in a stepping.
+- Everything else open in release 1.2 stays open (below).
 
 Release 1.2
 -----------
@@ -159,7 +332,7 @@ in runs 23 and 24. ``make release-checksums`` wrote the table below from
 run 24's build. Revision B's files equal revision A's, because the ECO
 changed nothing.
 
-.. include:: release_checksums.rst
+.. include:: release_checksums_1_2.rst
 
 What stays open
 ~~~~~~~~~~~~~~~

@@ -38,6 +38,9 @@ Run Stage reached                          WNS (ns)        TNS (ns) Hold (ns) Ov
 23  sign-off of 22b, figures recorded      +1.068 (+0.785) 0 (0)    +0.074    routed                     0       2,245,503
 24  release runs, no lock beside           +1.068 (+0.785) 0 (0)    +0.074    routed                     0       2,245,503
 25  release 1.2: release runs of A and B   +1.068 (+0.785) 0 (0)    +0.074    routed                     0       2,245,503
+26a stepping ECO of B, partial sign-off    (+0.785)        (0)      +0.074    routed                     0       2,245,503
+26b whole sign-off of B, figures recorded  (+0.785)        (0)      +0.074    routed                     0       2,245,503
+27  release 1.3: release runs of A and B   +1.068 (+0.785) 0 (0)    +0.074    routed                     0       2,245,503
 === ====================================== =============== ======== ========= ========================== ======= ==========
 
 Each run that decided something has its own record: bring-up of the flow
@@ -113,3 +116,10 @@ which recorded the figures. Runs 24 and 25 are the release runs from
 clean checkouts, 24 from a folder with no locked copy of the limits
 beside it, so that its lock check had nothing to compare, and 25 beside
 it. Runs 22 to 25 share a record.
+
+Runs 26 and 27 are release 1.3. Run 26 made revision B a metal-only
+stepping of run 22b's layout, with the stepping field and ``test_mode``'s
+diode, and signed it off in parts (26a, 26c) and as a whole with
+``--record`` (26b). Run 27 is the release runs of both revisions from a
+clean checkout beside the locked limits. Revision A's row is the layout of
+runs 22b to 25, rebuilt byte for byte. They share a record.
