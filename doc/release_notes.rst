@@ -90,7 +90,10 @@ models (735 arcs at each corner), the stricter antenna deck (0 items), and
 the stepping checks on both revisions' RTL and routed netlists. The release runs ran the
 release rule set. Run 26b, without ``--release``, ran the kit's
 extra rules on revision B and found no marker, as run 23a did on revision
-A's same layout.
+A's same layout. ``.ci/run`` with an empty HOME on a clean checkout of
+commit d1ae058, the release commit, gave 5 passed, 0 failed (unit tests,
+``make formal``, ``make stepping-bench``, sign-off's function checks and
+the flow through placement) in 17 minutes.
 
 Frozen check and change list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
