@@ -4,6 +4,13 @@ include tools/tools.mk
 
 BUILD      ?= build/cse
 DESIGN     ?= design.json
+# The implementation whose layout settings the flow reads (flow/impl):
+# cse for revision A, whose metal-only stepping is revision B, and
+# cse_compact for the compact derivative. Sign-off reads the configuration
+# of the same name.
+FLOW_IMPL  ?= cse
+export FLOW_IMPL
+SIGNOFF_CONFIG := signoff/$(FLOW_IMPL).toml
 # Two correlator lanes come nearest the planned 32,000 cells.
 # The RTL's default must match, since sign-off elaborates the RTL with it.
 CORR_LANES ?= 2
@@ -44,7 +51,7 @@ STAGE_TIMING := $(CTS_DIR)/timing.rpt $(CTS_DIR)/repair_timing.rpt \
 MODE_SDC   := constraints/cse_func.sdc constraints/cse_shift.sdc constraints/cse_capture.sdc
 
 .PHONY: all synth floorplan outline place timing equiv equiv-units early check-floorplan picture ci-flow clean-flow FORCE
-.PHONY: equiv-base release-checksums setup-paths eco-guard clock-check-eco cts route final gds views views-commit views-eco views-eco-commit stage-timing layout-picture signoff eco eco-equiv
+.PHONY: equiv-base release-checksums release-compare setup-paths eco-guard clock-check-eco cts route final gds views views-commit views-eco views-eco-commit stage-timing layout-picture signoff eco eco-equiv
 
 all: place timing
 
@@ -125,7 +132,7 @@ $(STITCH): $(STAMPS)/stitch
 	@mkdir -p $(PLACE_DIR)
 	STAGE_IN=$(GPLACE) STAGE_OUT=$@ SCAN_REPORT=$(CHAINS) $(PNR_RUN) flow/scan_stitch.tcl > $(FLOW_DIR)/5_stitch.log 2>&1
 
-$(STAMPS)/place: $(STITCH) flow/place.tcl flow/spares.tcl flow/load.tcl flow/config.tcl constraints/cse_func.sdc FORCE
+$(STAMPS)/place: $(STITCH) flow/place.tcl flow/spares.tcl flow/spares_bands.tcl flow/reset_tree.tcl flow/load.tcl flow/config.tcl constraints/cse_func.sdc FORCE
 	$(call stamp)
 $(PLACED): $(STAMPS)/place
 	STAGE_IN=$(STITCH) STAGE_OUT=$@ DEF_OUT=$(PLACED_DEF) NETLIST_OUT=$(PLACED_V) \
@@ -174,6 +181,16 @@ $(ROUTED): $(STAMPS)/route
 
 cts: $(CTS)
 route: $(ROUTED)
+
+# Global route alone on the repaired tree, to judge a floorplan before the
+# detailed route. Not a stage: it always runs, into a database of its own.
+GROUTED := $(FLOW_DIR)/9_global_route.odb
+.PHONY: global-route
+global-route: $(REPAIRED)
+	@mkdir -p $(ROUTE_DIR)
+	STAGE_IN=$(REPAIRED) STAGE_OUT=$(GROUTED) CONGESTION_OUT=$(ROUTE_DIR)/global_congestion.rpt GLOBAL_ROUTE_ONLY=1 \
+	    DRC_OUT=/dev/null ANTENNA_OUT=/dev/null $(PNR_RUN) flow/route.tcl > $(FLOW_DIR)/9_global_route.log 2>&1
+	grep -E 'GRT-9010|global route|^worst|^tns' $(FLOW_DIR)/9_global_route.log
 
 # Timing after the tree, in every mode at both corners
 $(CTS_DIR)/timing.rpt: $(CTS) flow/report_stage.tcl flow/load_modes.tcl $(MODE_SDC)
@@ -447,11 +464,11 @@ formal:
 
 # Sign-off's early check of the constraints on the placed layout
 early: $(PLACED_DEF)
-	signoff run signoff/cse.toml -j 4 --early $(PLACED_DEF) --out $(BUILD)/early
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_DEF) --out $(BUILD)/early
 
 # Floorplan and scan targets of the plan
 check-floorplan: $(PLACED_DEF) $(CHAINS)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAINS) --config flow/config.tcl --netlist $(NETLIST) \
+	python3 scripts/check_floorplan.py --impl $(FLOW_IMPL) --def $(PLACED_DEF) --chains $(CHAINS) --config flow/config.tcl --netlist $(NETLIST) \
 	    --lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(SRAM).lef
 
 # Pictures of the placed and the routed layout
@@ -493,6 +510,17 @@ release-checksums:
 	    B=$(ECO_FINAL),$(ECO_BUILD)/views > doc/release_checksums.rst.part
 	mv doc/release_checksums.rst.part doc/release_checksums.rst
 
+# Revisions A and B rebuilt byte for byte: the files of release 1.3 that
+# RELEASE_FILES matches (a pattern of their paths), each against its
+# released checksum. CI compares revision A's placed layout, and the whole
+# sign-off both revisions' routed DEF and GDS.
+RELEASE_SUMS  := release/1.3.sha256
+RELEASE_FILES ?= /place/
+release-compare:
+	@lines=$$(grep -E '$(RELEASE_FILES)' $(RELEASE_SUMS)); \
+	test -n "$$lines" || { echo "release-compare FAILED: no file of $(RELEASE_SUMS) matches $(RELEASE_FILES)"; exit 1; }; \
+	echo "$$lines" | sha256sum --strict -c - || { echo "release-compare FAILED: not release 1.3's"; exit 1; }
+
 # The project's own checks beside sign-off
 include scripts/own_checks.mk
 
@@ -500,6 +528,22 @@ include scripts/own_checks.mk
 include eco/eco.mk
 include eco/bench.mk
 include eco/proofs.mk
+
+# The compact derivative: revision B's patched RTL, synthesized in its own
+# build folder, on the outline and floorplan of flow/impl/cse_compact.tcl.
+# compact-TARGET makes TARGET of this Makefile for it, for example
+# compact-place, compact-gds, compact-views or compact-check-floorplan.
+COMPACT_BUILD  := build/cse_compact
+COMPACT_DESIGN := $(COMPACT_BUILD)-revb/design.json
+COMPACT_VARS   := BUILD=$(COMPACT_BUILD) FLOW_IMPL=cse_compact DESIGN=$(COMPACT_DESIGN) \
+                  VIEW_PERIOD=8.138 VIEW_COMMITTED=views/compact
+
+.PHONY: compact-src
+compact-src:
+	$(MAKE) --no-print-directory revb-src BUILD=$(COMPACT_BUILD) FLOW_IMPL=cse_compact
+
+compact-%: compact-src
+	$(MAKE) --no-print-directory $* $(COMPACT_VARS)
 
 # Whole sign-off of both revisions: every stage rebuilt from the sources to
 # the base's GDS and the ECO's, the two sign-off runs side by side, then

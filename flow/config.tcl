@@ -22,30 +22,18 @@ set row_height 3.78
 set site_width 0.48
 set flow_threads 4
 
-# Floorplan. The outline is the one of 52% starting utilization at RTL
-# freeze, 1.5:1, with a keep-out of a third of the core height.
-set core_width 2523.36
-set core_height 1682.10
-set keepout 563.22
-set utilization_band {0.50 0.54}
-set core_margin_x 10.08
-set core_margin_y 11.34
+# Floorplan, shared by every implementation: the macro, the gaps between
+# macros, the band floor, the keep-out layers and the pin layers. The
+# outline, the macro columns and the pins are each implementation's own.
 set macro_width 784.48
 set macro_height 191.34
 set column_gap 10.0
 set pair_gap 10.0
 set band_min 90.0
-set macro_halo_x 10.0
-set macro_halo_y 20.0
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set signal_layers Metal2-Metal5
 set pin_layer_south Metal2
 set pin_layer_west Metal3
-
-# Pin stretches, as shares of the core width from its west edge
-set status_pins {0.25 0.38}
-set link_pins {0.44 0.56}
-set softbit_start 0.60
 
 # Power grid
 set rail_width 0.44
@@ -123,3 +111,10 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# The implementation's own settings, read last so that they decide: the
+# outline, keep-out and utilization band, the macro columns and pins, the
+# spare layout, the order of the port diodes and the reset distribution.
+# FLOW_IMPL names the file under flow/impl, revision A's (cse) by default.
+set flow_impl [expr {[info exists ::env(FLOW_IMPL)] && $::env(FLOW_IMPL) ne "" ? $::env(FLOW_IMPL) : "cse"}]
+source [file join [file dirname [info script]] impl $flow_impl.tcl]

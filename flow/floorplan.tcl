@@ -45,8 +45,8 @@ set core_lx $core_margin_x
 set core_ly $core_margin_y
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
-set die_ux [expr {$core_ux + $core_margin_x}]
-set die_uy [expr {$core_uy + $core_margin_y}]
+set die_ux [expr {$core_ux + $core_margin_east}]
+set die_uy [expr {$core_uy + $core_margin_north}]
 set usable [expr {$core_width * $core_height - $keepout * $keepout}]
 set start_utilization [expr {($cell_area + $macro_area) / $usable}]
 puts [format "floorplan: starting utilization %.2f%% of %.0f um2" [expr {100.0 * $start_utilization}] $usable]
@@ -59,40 +59,66 @@ initialize_floorplan -site $site \
     -die_area [list 0 0 $die_ux $die_uy] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy]
 
-# Bands. A column holds two facing pairs, each pair sharing one band, below
-# the keep-out in the east and below the north edge in the west.
-set column_room [expr {$core_height - $keepout}]
-set band [expr {($column_room - 4 * $macro_height - $pair_gap - $column_gap) / 2.0}]
-set band [snap $band $row_height]
-set column_height [expr {4 * $macro_height + 2 * $band + $pair_gap + $column_gap}]
-if {$band < $band_min || $column_height > $column_room + 1e-6} {
-    error "bands of [format %.1f $band] um do not fit: column [format %.1f $column_height] um in [format %.1f $column_room] um"
-}
-
-# Macro columns, from the top down: pins face south (R0) above each band
-# and north (MX) below it.
-set column_order {
-    west {u_pss_bank0 R0 u_pss_bank1 MX u_pss_bank2 R0 u_pss_bank3 MX}
-    east {u_pss_bank4 R0 u_sss_bank MX u_pbch_ring0 R0 u_pbch_ring1 MX}
-}
+# Macro columns. Each is filled from its top down with macros, bands and
+# gaps, as the implementation lists them. The west column starts below the
+# north edge and ends above the west pins' own stretch, the east column
+# starts below the keep-out. A band is the same width under either rule:
+# shared gives every band the width that fills the east column, own gives
+# each column the width that fills it.
 set column_x(west) $core_lx
 set column_x(east) [expr {$core_lx + [snap [expr {$core_width - $macro_width}] $site_width]}]
 set column_top(west) [expr {$core_uy - $column_gap}]
 set column_top(east) [expr {$core_uy - $keepout - $column_gap}]
+set column_room(west) [expr {$core_height - $west_pin_room - $column_gap}]
+set column_room(east) [expr {$core_height - $keepout - $column_gap}]
+
+proc column_parts {order} {
+    set macros 0
+    set bands 0
+    set gaps 0
+    foreach item $order {
+        switch -- $item {
+            band { incr bands }
+            gap { incr gaps }
+            R0 - MX {}
+            default { incr macros }
+        }
+    }
+    list $macros $bands $gaps
+}
+proc column_band {column} {
+    global macro_columns column_room macro_height pair_gap row_height
+    lassign [column_parts [dict get $macro_columns $column]] count bands gaps
+    snap [expr {($column_room($column) - $count * $macro_height - $gaps * $pair_gap) / $bands}] $row_height
+}
+dict for {column order} $macro_columns {
+    set band($column) [column_band [expr {$band_rule eq "shared" ? "east" : $column}]]
+    lassign [column_parts $order] count bands gaps
+    set used [expr {$count * $macro_height + $bands * $band($column) + $gaps * $pair_gap}]
+    if {$band($column) < $band_min || $used > $column_room($column) + 1e-6} {
+        error "$column column: bands of [format %.1f $band($column)] um do not fit, [format %.1f $used] um in [format %.1f $column_room($column)] um"
+    }
+    set column_used($column) $used
+}
 
 foreach inst $macros {
     regexp {(u_pss_bank\d|u_sss_bank|u_pbch_ring\d)} [$inst getName] -> wrapper
     set macro_of($wrapper) [$inst getName]
 }
-dict for {column order} $column_order {
+dict for {column order} $macro_columns {
     set top $column_top($column)
-    set slot 0
-    foreach {wrapper orient} $order {
-        set y [expr {$top - $macro_height}]
-        place_macro -macro_name $macro_of($wrapper) -location [list $column_x($column) $y] \
-            -orientation $orient -exact
-        set top [expr {$y - ($slot % 2 == 0 ? $band : $pair_gap)}]
-        incr slot
+    foreach item $order {
+        switch -- $item {
+            band { set top [expr {$top - $band($column)}] }
+            gap { set top [expr {$top - $pair_gap}] }
+            R0 - MX { place_macro -macro_name $macro_of($wrapper) -location [list $column_x($column) $y] \
+                          -orientation $item -exact }
+            default {
+                set wrapper $item
+                set y [expr {$top - $macro_height}]
+                set top $y
+            }
+        }
     }
 }
 foreach inst $macros {
@@ -131,12 +157,12 @@ foreach row [$block getRows] {
     }
 }
 
-# Tracks on the cells' grid
-make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+# Tracks on the cells' grid, which starts at the core's corner
+set track_x_offset [expr {(round($core_lx * $dbu) % round(0.48 * $dbu)) / double($dbu)}]
+set track_y_offset [expr {(round($core_ly * $dbu) % round(0.42 * $dbu)) / double($dbu)}]
+foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $name -x_offset $track_x_offset -x_pitch 0.48 -y_offset $track_y_offset -y_pitch 0.42
+}
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $signal_layers
@@ -145,12 +171,12 @@ set_routing_layers -signal $signal_layers
 # and the lowest stretch kept for the scan ports that scan insertion adds.
 # South: status, then the RE link with core_clk, then the soft bits, which
 # end short of the east column.
-set west_low [expr {$core_ly + 20.0 + $scan_port_stretch}]
-set west_split [expr {$core_ly + 0.5 * $keepout}]
-set west_high [expr {$core_ly + $keepout - 20.0}]
-set_io_pin_constraint -region left:$west_split-$west_high \
+proc west {heights} {
+    join $heights -
+}
+set_io_pin_constraint -region left:[west $west_sample_pins] \
     -pin_names {rf_clk rf_rst_n smp_valid smp_i[*] smp_q[*]}
-set_io_pin_constraint -region left:$west_low-[expr {$west_split - 10.0}] \
+set_io_pin_constraint -region left:[west $west_test_pins] \
     -pin_names {scan_clk test_mode scan_en}
 
 proc south {share} {
@@ -167,7 +193,10 @@ set_io_pin_constraint -region bottom:[south $softbit_start]-$softbit_end \
 place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_south
 
 # Record of the derivation
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, keep-out %.2f um, band %.2f um, column %.2f of %.2f um" \
-    $cell_area $macro_area $core_width $core_height $keepout $band $column_height $column_room]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, keep-out %.2f um" \
+    $cell_area $macro_area $core_width $core_height $keepout]
+dict for {column order} $macro_columns {
+    puts [format "floorplan: %s column, bands %.2f um, %.2f of %.2f um" $column $band($column) $column_used($column) $column_room($column)]
+}
 
 write_db $::env(STAGE_OUT)

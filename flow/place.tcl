@@ -6,6 +6,12 @@ set cse_core_period 8.138
 read_sdc constraints/cse_func.sdc
 set_dont_use $dont_use_cells
 
+# The synchronized resets' own buffer trees, where the implementation plans
+# them. Placement then moves their buffers, and repair leaves them alone.
+if {$reset_tree eq "planned"} {
+    source flow/reset_tree.tcl
+}
+
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
 # Repair. scan_en and test_mode are held by case analysis here, and their

@@ -23,31 +23,44 @@ buffer_ports
 
 # The chip reaches our inputs with long wires on any of Metal1 to Metal5,
 # so each input's first cell gets a diode beside it on the port's net.
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set diodes 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT"} {
-        continue
+# With port_diode_order after_repair, the diodes go in once repair has
+# buffered the ports held by case analysis too, so that each sits on its
+# port's own net; before_repair is release 1.3's order.
+proc place_port_diodes {} {
+    global antenna_diode
+    set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster $antenna_diode]
+    set diodes 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set net [$bterm getNet]
+        set loads [$net getITerms]
+        if {[llength $loads] == 0} {
+            error "input [$bterm getName] drives no cell"
+        }
+        set first [[lindex $loads 0] getInst]
+        set name port_diode_[regsub -all {\[([0-9]+)\]} [$bterm getName] {_\1}]
+        set diode [odb::dbInst_create $block $diode_master $name]
+        [$diode findITerm A] connect $net
+        lassign [$first getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        $diode setDoNotTouch 1
+        incr diodes
     }
-    set net [$bterm getNet]
-    set loads [$net getITerms]
-    if {[llength $loads] == 0} {
-        error "input [$bterm getName] drives no cell"
-    }
-    set first [[lindex $loads 0] getInst]
-    set name port_diode_[regsub -all {\[([0-9]+)\]} [$bterm getName] {_\1}]
-    set diode [odb::dbInst_create $block $diode_master $name]
-    [$diode findITerm A] connect $net
-    lassign [$first getLocation] x y
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    $diode setDoNotTouch 1
-    incr diodes
+    puts "port diodes: $diodes"
 }
-puts "port diodes: $diodes"
+if {$port_diode_order eq "before_repair"} {
+    place_port_diodes
+}
 
 repair_design -case_ports
+
+if {$port_diode_order eq "after_repair"} {
+    place_port_diodes
+}
 
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin

@@ -38,6 +38,12 @@ repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
 check_placement -verbose
 
+# A trial of the floorplan ends here, before the long detailed route
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
+    write_db $::env(STAGE_OUT)
+    exit
+}
+
 # Fill before detailed routing, so that the router sees every cell
 filler_placement $fill_cells
 global_connect

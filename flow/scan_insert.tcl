@@ -63,7 +63,7 @@ puts "scan: $opened clock gates take scan_en as their test enable"
 
 # Scan ports, on the lowest stretch of the west edge
 set core [$block getCoreArea]
-set y [expr {[$core yMin] / double($dbu) + 20.0}]
+set y [expr {[$core yMin] / double($dbu) + $scan_port_start}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach {base direction} {scan_in INPUT scan_out OUTPUT} {
         set name "$base\[$chain\]"

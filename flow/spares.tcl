@@ -61,27 +61,32 @@ proc cluster_is_free {x y} {
     return 1
 }
 
-# The coarsest square grid, at 1.5:1 like the core, that still gives the
-# wanted count
-set columns 4
-while 1 {
-    set rows [expr {max(2, int(round($columns / 1.5)))}]
-    set pitch_x [expr {($core_ux - $core_lx) / double($columns)}]
-    set pitch_y [expr {($core_uy - $core_ly) / double($rows)}]
-    set sites {}
-    for {set column 0} {$column < $columns} {incr column} {
-        for {set row 0} {$row < $rows} {incr row} {
-            set x [expr {$core_lx + ($column + 0.5) * $pitch_x - 0.5 * $cluster_width}]
-            set y [expr {$core_ly + floor((($row + 0.5) * $pitch_y) / $row_height) * $row_height}]
-            if {[cluster_is_free $x $y]} {
-                lappend sites [list $column $row $x $y]
+if {$spare_layout eq "grid"} {
+    # The coarsest square grid, at 1.5:1 like the core, that still gives the
+    # wanted count
+    set columns 4
+    while 1 {
+        set rows [expr {max(2, int(round($columns / 1.5)))}]
+        set pitch_x [expr {($core_ux - $core_lx) / double($columns)}]
+        set pitch_y [expr {($core_uy - $core_ly) / double($rows)}]
+        set sites {}
+        for {set column 0} {$column < $columns} {incr column} {
+            for {set row 0} {$row < $rows} {incr row} {
+                set x [expr {$core_lx + ($column + 0.5) * $pitch_x - 0.5 * $cluster_width}]
+                set y [expr {$core_ly + floor((($row + 0.5) * $pitch_y) / $row_height) * $row_height}]
+                if {[cluster_is_free $x $y]} {
+                    lappend sites [list $column $row $x $y]
+                }
             }
         }
+        if {[llength $sites] >= $wanted} {
+            break
+        }
+        incr columns
     }
-    if {[llength $sites] >= $wanted} {
-        break
-    }
-    incr columns
+    set spare_layout_text "on a $columns x $rows grid"
+} else {
+    source flow/spares_bands.tcl
 }
 
 # Clusters
@@ -127,6 +132,6 @@ foreach site $sites {
     }
 }
 
-puts [format "spares: %d clusters on a %d x %d grid, %d cells, %.0f um2 for %.0f um2 of cells (%.2f%%)" \
-    [llength $sites] $columns $rows $made [expr {[llength $sites] * $cluster_area}] $cell_area \
+puts [format "spares: %d clusters, %s, %d cells, %.0f um2 for %.0f um2 of cells (%.2f%%)" \
+    [llength $sites] $spare_layout_text $made [expr {[llength $sites] * $cluster_area}] $cell_area \
     [expr {100.0 * [llength $sites] * $cluster_area / $cell_area}]]
