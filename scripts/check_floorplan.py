@@ -2,23 +2,63 @@
 """Hold the placed layout and the flow's settings to the floorplan and scan rules of the plan."""
 
 import argparse
+import os
 import re
 import subprocess
 import sys
 
 ASPECT = 1.5
-OUTLINE = (2523.36, 1682.10)
-KEEPOUT = 563.22
-UTILIZATION_BAND = (0.50, 0.54)
-KEEPOUT_SHARE = 1.0 / 3.0
 CHAINS = 8
+BAND_MIN = 90.0
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 KEEPOUT_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
-COLUMNS = {
-    "west": [("u_pss_bank0", "N"), ("u_pss_bank1", "FS"), ("u_pss_bank2", "N"), ("u_pss_bank3", "FS")],
-    "east": [("u_pss_bank4", "N"), ("u_sss_bank", "FS"), ("u_pbch_ring0", "N"), ("u_pbch_ring1", "FS")],
+REACH_STEP = 5.0
+
+# Plans by implementation. Each column lists its macros from the top down,
+# with the orientation that turns the pins toward the band and what lies
+# below the macro: a band, a plain gap or nothing.
+PLANS = {
+    "cse": {
+        "source": "as at RTL freeze",
+        "outline": (2523.36, 1682.10),
+        "die": None,
+        "keepout": 563.22,
+        "keepout_share": 1.0 / 3.0,
+        "utilization_band": (0.50, 0.54),
+        "columns": {
+            "west": [("u_pss_bank0", "N", "band"), ("u_pss_bank1", "FS", "gap"),
+                     ("u_pss_bank2", "N", "band"), ("u_pss_bank3", "FS", None)],
+            "east": [("u_pss_bank4", "N", "band"), ("u_sss_bank", "FS", "gap"),
+                     ("u_pbch_ring0", "N", "band"), ("u_pbch_ring1", "FS", None)],
+        },
+        "equal_bands": ("west", "east"),
+        "column_share": 2.0 / 3.0,
+        "west_ports": None,
+        "settings": {},
+        "spare_reach": None,
+    },
+    "cse_compact": {
+        "source": "as in the compact plan",
+        "outline": (2256.96, 1504.44),
+        "die": (2267.04, 1515.78),
+        "keepout": 563.22,
+        "keepout_share": None,
+        "utilization_band": (0.63, 0.67),
+        "columns": {
+            "west": [("u_pss_bank0", "N", "band"), ("u_pss_bank1", "FS", "gap"),
+                     ("u_pss_bank2", "N", "band"), ("u_pss_bank3", "FS", "gap"),
+                     ("u_pss_bank4", "N", "band")],
+            "east": [("u_sss_bank", "N", "band"), ("u_pbch_ring0", "N", "band"),
+                     ("u_pbch_ring1", "FS", None)],
+        },
+        "equal_bands": ("west",),
+        "column_share": None,
+        "west_ports": (46, 2.52),
+        "settings": {"utilization_band": "0.63 0.67", "spare_layout": "bands", "spare_reach": "250"},
+        "spare_reach": 250.0,
+    },
 }
 WEST_PORTS = r"rf_clk|rf_rst_n|smp_.*|scan_clk|test_mode|scan_en|scan_in.*|scan_out.*"
 STATUS_PORTS = r"st_.*"
@@ -37,9 +77,12 @@ class Failures:
             self.count += 1
 
 
-def tcl_settings(path):
-    script = f"source {{{path}}}\nforeach name [lsort [info globals]] {{ if {{![array exists ::$name]}} {{ puts \"$name\\t[set ::$name]\" }} }}\n"
-    text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
+def tcl_settings(path, implementation):
+    """The flow's settings as the named implementation reads them."""
+    listing = "foreach name [lsort [info globals]] { if {![array exists ::$name]} { puts \"$name\\t[string map {\\n { }} [set ::$name]]\" } }\n"
+    script = f"source {{{path}}}\n" + listing
+    environment = dict(os.environ, FLOW_IMPL=implementation)
+    text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True, env=environment).stdout
     return dict(line.split("\t", 1) for line in text.splitlines() if "\t" in line)
 
 
@@ -76,7 +119,7 @@ def unescape(name):
 
 def read_def(path):
     """The parts of a DEF that the rules need, in microns."""
-    design = {"components": {}, "pins": {}, "blockages": [], "special": [], "nets": {}, "routed_layers": set()}
+    design = {"components": {}, "pins": {}, "blockages": [], "special": [], "nets": {}, "routed_layers": set(), "rows": []}
     section = None
     statement = []
     for line in open(path):
@@ -88,6 +131,11 @@ def read_def(path):
                 design["dbu"] = float(words[3])
             elif words[0] == "DIEAREA":
                 design["die"] = [float(w) for w in words if re.fullmatch(r"-?\d+", w)]
+            elif words[0] == "ROW":
+                x, y = float(words[3]), float(words[4])
+                count = int(words[words.index("DO") + 1]) if "DO" in words else 1
+                step = float(words[words.index("STEP") + 1]) if "STEP" in words else 0.0
+                design["rows"].append((x, y, x + count * step))
             elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
                 section = words[0]
             continue
@@ -101,6 +149,7 @@ def read_def(path):
         statement = []
     scale = 1.0 / design["dbu"]
     design["die"] = [value * scale for value in design["die"]]
+    design["rows"] = [tuple(value * scale for value in row) for row in design["rows"]]
     for component in design["components"].values():
         component["at"] = tuple(value * scale for value in component["at"])
     for pin in design["pins"].values():
@@ -157,10 +206,14 @@ def handle(design, section, words):
                 point = (float(x) if x != "*" else last[0], float(y) if y != "*" else last[1])
                 points.append(point)
                 last = point
+            # Special wires end flush at their points, as the database reads
+            # them, and take the width across their run only.
             half = width / 2
             for start, end in zip(points, points[1:]):
-                design["special"].append((layer, (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
-                                                  max(start[0], end[0]) + half, max(start[1], end[1]) + half)))
+                across_x = half if start[0] == end[0] else 0.0
+                across_y = half if start[1] == end[1] else 0.0
+                design["special"].append((layer, (min(start[0], end[0]) - across_x, min(start[1], end[1]) - across_y,
+                                                  max(start[0], end[0]) + across_x, max(start[1], end[1]) + across_y)))
     elif section == "NETS" and words[0] == "-":
         text = " ".join(words)
         net = unescape(words[1])
@@ -211,8 +264,65 @@ def netlist_area(path, masters):
     return area(top[0])
 
 
+def same_values(found, wanted):
+    """Settings equal word by word, numbers by value."""
+    found, wanted = found.split(), wanted.split()
+    if len(found) != len(wanted):
+        return False
+    for a, b in zip(found, wanted):
+        try:
+            if abs(float(a) - float(b)) > 1e-9:
+                return False
+        except ValueError:
+            if a != b:
+                return False
+    return True
+
+
+def spare_clusters(components, masters, prefix, kinds):
+    """Boxes of the spare cells by cluster, for the clusters that hold every kind, and the count of the others."""
+    by_cluster = {}
+    for name, comp in components.items():
+        match = re.fullmatch(re.escape(prefix) + r"(c\d+_r\d+)_(\w+)", name)
+        if not match or comp["master"] != "sg13g2_" + match.group(2) or comp["master"] not in masters:
+            continue
+        width, height = masters[comp["master"]]["size"]
+        x, y = comp["at"]
+        by_cluster.setdefault(match.group(1), {})[match.group(2)] = (x, y, x + width, y + height)
+    whole = [[cells[kind] for kind in kinds] for cells in by_cluster.values() if set(kinds) <= cells.keys()]
+    return whole, len(by_cluster) - len(whole)
+
+
+def spare_reach(rows, row_height, clusters):
+    """The row point farthest from its nearest whole cluster, and that distance.
+
+    A point's distance to a cluster is the Manhattan distance to the farthest
+    of its kinds. Along one row it is max(A, B - x, x - C), so each cluster
+    reduces to three numbers per row.
+    """
+    worst, worst_point = -1.0, None
+    for lx, ly, ux in rows:
+        y = ly + 0.5 * row_height
+        terms = []
+        for boxes in clusters:
+            dy = [max(0.0, box[1] - y, y - box[3]) for box in boxes]
+            terms.append((max(dy), max(d + box[0] for d, box in zip(dy, boxes)), min(box[2] - d for d, box in zip(dy, boxes))))
+        terms.sort()
+        steps = int((ux - lx) / REACH_STEP)
+        for x in [lx + k * REACH_STEP for k in range(steps + 1)] + [ux]:
+            best = float("inf")
+            for a, b, c in terms:
+                if a >= best:
+                    break
+                best = min(best, max(a, b - x, x - c))
+            if best > worst:
+                worst, worst_point = best, (x, y)
+    return worst, worst_point
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--impl", required=True, choices=sorted(PLANS), help="the implementation whose plan applies")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--config", required=True)
@@ -220,8 +330,11 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     options = parser.parse_args()
 
+    plan = PLANS[options.impl]
     result = Failures()
-    settings = tcl_settings(options.config)
+    settings = tcl_settings(options.config, options.impl)
+    if settings.get("flow_impl") != options.impl:
+        sys.exit(f"FAILED: the settings read are those of {settings.get('flow_impl')}, not {options.impl}")
     masters = read_lef(options.lef)
     design = read_def(options.def_file)
     components = design["components"]
@@ -230,12 +343,16 @@ def main():
     # Settings of the flow
     low, high = settings["signal_layers"].split("-")
     outline = (float(settings["core_width"]), float(settings["core_height"]))
-    result.check(outline == OUTLINE and float(settings["keepout"]) == KEEPOUT,
-                 f"flow settings: core {outline[0]:.2f} x {outline[1]:.2f} um and keep-out {float(settings['keepout']):.2f} um as at RTL freeze")
+    result.check(outline == plan["outline"] and float(settings["keepout"]) == plan["keepout"],
+                 f"flow settings: core {outline[0]:.2f} x {outline[1]:.2f} um and keep-out {float(settings['keepout']):.2f} um {plan['source']}")
     result.check(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS and int(settings["scan_chains"]) == CHAINS,
                  f"flow settings: signal layers {settings['signal_layers']}, {settings['scan_chains']} scan chains")
     result.check(settings["pin_layer_south"] in SIGNAL_LAYERS and settings["pin_layer_west"] in SIGNAL_LAYERS,
                  f"flow settings: pins on {settings['pin_layer_south']} and {settings['pin_layer_west']}")
+    if plan["settings"]:
+        found = {name: settings.get(name, "none") for name in plan["settings"]}
+        same = all(same_values(found[name], value) for name, value in plan["settings"].items())
+        result.check(same, "flow settings: " + ", ".join(f"{name} {value}" for name, value in found.items()) + f" {plan['source']}")
 
     # Outline
     sram_comps = {name: comp for name, comp in components.items() if comp["master"] == SRAM}
@@ -245,17 +362,24 @@ def main():
     core_ly = min(rows_y + [comp["at"][1] for comp in sram_comps.values()])
     placement = [box for layer, box in design["blockages"] if layer == "PLACEMENT"]
     die = design["die"]
-    margin_x, margin_y = float(settings["core_margin_x"]), float(settings["core_margin_y"])
-    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+    margins = [float(settings[name]) for name in ("core_margin_x", "core_margin_y", "core_margin_east", "core_margin_north")]
+    core = (die[0] + margins[0], die[1] + margins[1], die[2] - margins[2], die[3] - margins[3])
     width, height = core[2] - core[0], core[3] - core[1]
+    if plan["die"]:
+        die_size = (die[2] - die[0], die[3] - die[1])
+        result.check(all(abs(a - b) < 0.005 for a, b in zip(die_size, plan["die"])),
+                     f"die {die_size[0]:.2f} x {die_size[1]:.2f} um, core margins {margins[0]:.2f} west, {margins[2]:.2f} east, "
+                     f"{margins[1]:.2f} south and {margins[3]:.2f} north")
     result.check(core[0] <= core_lx + 1e-3 and core[1] <= core_ly + 1e-3, "cells and macros lie inside the core")
     result.check(abs(width / height - ASPECT) < 0.01, f"core {width:.2f} x {height:.2f} um, {width / height:.3f}:1 wide")
-    keepout = (core[2] - KEEPOUT_SHARE * height, core[3] - KEEPOUT_SHARE * height, core[2], core[3])
+    side = plan["keepout_share"] * height if plan["keepout_share"] else plan["keepout"]
+    keepout = (core[2] - side, core[3] - side, core[2], core[3])
     keepout_area = (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
     usable = width * height - keepout_area
     start_cells, start_macros = netlist_area(options.netlist, masters)
     start = (start_cells + start_macros) / usable
-    result.check(UTILIZATION_BAND[0] <= start <= UTILIZATION_BAND[1],
+    band_low, band_high = plan["utilization_band"]
+    result.check(band_low <= start <= band_high,
                  f"starting utilization {100 * start:.1f}% (synthesized cells {start_cells:.0f} um2 and macros {start_macros:.0f} um2 over the core less the keep-out)")
     placed_cells = sum(masters[comp["master"]]["size"][0] * masters[comp["master"]]["size"][1] for comp in cells)
     macro_area = sum(masters[SRAM]["size"][0] * masters[SRAM]["size"][1] for _ in sram_comps)
@@ -281,8 +405,9 @@ def main():
             wrapper_of[match.group(1)] = name
     result.check(len(sram_comps) == 8 and len(wrapper_of) == 8, f"eight SRAMs found by master and wrapper ({len(wrapper_of)})")
     macro_w, macro_h = masters[SRAM]["size"]
-    for column, order in COLUMNS.items():
-        placed = [(wrapper, orient, sram_comps.get(wrapper_of.get(wrapper))) for wrapper, orient in order]
+    column_bands = {}
+    for column, order in plan["columns"].items():
+        placed = [(wrapper, orient, sram_comps.get(wrapper_of.get(wrapper))) for wrapper, orient, _ in order]
         if any(comp is None for _, _, comp in placed):
             result.check(False, f"{column} column: every macro present")
             continue
@@ -293,17 +418,30 @@ def main():
         result.check(tops == sorted(tops, reverse=True), f"{column} column: {', '.join(w for w, _, _ in placed)} from the top down")
         for wrapper, orient, comp in placed:
             result.check(comp["orient"] == orient, f"{column} column: {wrapper} is {comp['orient']}, pins toward its band ({orient})")
-        bands = [placed[0][2]["at"][1] - tops[1], placed[2][2]["at"][1] - tops[3]]
-        span = tops[0] - placed[3][2]["at"][1]
-        ceiling = core[3] - (KEEPOUT_SHARE * height if column == "east" else 0)
-        result.check(min(bands) >= float(settings["band_min"]) and abs(bands[0] - bands[1]) < 0.01,
-                     f"{column} column: bands of {bands[0]:.2f} and {bands[1]:.2f} um")
-        result.check(span <= 2 * height / 3 + 0.01 and tops[0] <= ceiling + 0.01 and placed[3][2]["at"][1] >= core[1] - 0.01,
-                     f"{column} column: {span:.2f} um within 2H/3 = {2 * height / 3:.2f} um, below the {'keep-out' if column == 'east' else 'north edge'}")
+        bands = [placed[index][2]["at"][1] - tops[index + 1] for index, (_, _, below) in enumerate(order[:-1]) if below == "band"]
+        column_bands[column] = bands
+        equal = column in plan["equal_bands"]
+        result.check(bool(bands) and min(bands) >= BAND_MIN and (not equal or max(bands) - min(bands) < 0.01),
+                     f"{column} column: bands of {' and '.join(f'{band:.2f}' for band in bands)} um" +
+                     ("" if equal else f", each at least {BAND_MIN:.0f} um"))
+        bottom = placed[-1][2]["at"][1]
+        span = tops[0] - bottom
+        ceiling = keepout[1] if column == "east" else core[3]
+        edge = "keep-out" if column == "east" else "north edge"
+        if plan["column_share"]:
+            limit = plan["column_share"] * height
+            result.check(span <= limit + 0.01 and tops[0] <= ceiling + 0.01 and bottom >= core[1] - 0.01,
+                         f"{column} column: {span:.2f} um within 2H/3 = {limit:.2f} um, below the {edge}")
+        else:
+            result.check(tops[0] <= ceiling + 0.01 and bottom >= core[1] - 0.01,
+                         f"{column} column: {span:.2f} um from {tops[0]:.2f} down to {bottom:.2f} um, below the {edge}")
 
     # Pins
-    west_column_bottom = sram_comps[wrapper_of["u_pss_bank3"]]["at"][1]
-    east_column_left = sram_comps[wrapper_of["u_pbch_ring1"]]["at"][0]
+    lowest_west, _, lowest_below = plan["columns"]["west"][-1]
+    west_ceiling = sram_comps[wrapper_of[lowest_west]]["at"][1]
+    if lowest_below == "band":
+        west_ceiling -= max(column_bands.get("west") or [float("inf")])
+    east_column_left = sram_comps[wrapper_of[plan["columns"]["east"][-1][0]]]["at"][0]
     signal_pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
 
     def where(pin):
@@ -321,17 +459,24 @@ def main():
                 wrong.append(name)
         return names, wrong
 
-    groups = [("sample and test ports", WEST_PORTS, "west", die[1], west_column_bottom),
+    groups = [("sample and test ports", WEST_PORTS, "west", die[1], west_ceiling),
               ("status link", STATUS_PORTS, "south", die[0], die[0] + (die[2] - die[0]) / 2),
               ("RE link and core_clk", LINK_PORTS, "south", die[0] + 0.35 * (die[2] - die[0]), die[0] + 0.65 * (die[2] - die[0])),
               ("soft-bit link", SOFTBIT_PORTS, "south", die[0] + (die[2] - die[0]) / 2, east_column_left)]
     spans = {}
     for label, pattern, side, low, high in groups:
         names, wrong = on_side(pattern, side, low, high)
-        result.check(names and not wrong, f"pins: {len(names)} of the {label} on the {side} edge, {low:.0f} to {high:.0f} um" +
+        place = f"{low:.0f} to {high:.0f} um" + (f", below {lowest_west}'s band" if side == "west" and lowest_below == "band" else "")
+        result.check(names and not wrong, f"pins: {len(names)} of the {label} on the {side} edge, {place}" +
                      (f", misplaced: {', '.join(sorted(wrong)[:4])}" if wrong else ""))
         coordinate = 0 if side == "south" else 1
         spans[label] = [where(signal_pins[name])[coordinate] for name in names]
+    if plan["west_ports"]:
+        count, pitch = plan["west_ports"]
+        stretch = west_ceiling - core[1]
+        result.check(len(spans["sample and test ports"]) == count and stretch >= count * pitch,
+                     f"pins: west pin stretch of {stretch:.2f} um from the core's south edge to {lowest_west}'s band, "
+                     f"at least {count} x {pitch:.2f} = {count * pitch:.2f} um for the {len(spans['sample and test ports'])} west ports")
     if all(spans.get(label) for label in ("status link", "RE link and core_clk", "soft-bit link")):
         result.check(max(spans["status link"]) < min(spans["RE link and core_clk"]) and max(spans["RE link and core_clk"]) < min(spans["soft-bit link"]),
                      "pins: status, RE link and soft-bit link from west to east")
@@ -343,6 +488,22 @@ def main():
     special_layers = {layer for layer, _ in design["special"]}
     result.check(special_layers <= SUPPLY_LAYERS, f"power grid on {', '.join(sorted(special_layers))}")
     result.check(design["routed_layers"] <= set(SIGNAL_LAYERS), "signal wiring, if any, on Metal1 to Metal5")
+
+    # Spare reach
+    kinds = settings["spare_cluster"].split()[0::2]
+    clusters, partial = spare_clusters(components, masters, settings["spare_prefix"], kinds)
+    worst, point = spare_reach(design["rows"], row, clusters)
+    sampling = (f"row centre lines every {REACH_STEP:.0f} um and row ends, {len(clusters)} whole clusters of {len(kinds)} kinds, "
+                f"{partial} partial")
+    if not design["rows"]:
+        result.check(False, "spare reach: no rows in the DEF")
+    elif plan["spare_reach"]:
+        reach = plan["spare_reach"]
+        result.check(worst <= reach, f"spare reach: every row point within {reach:.0f} um (Manhattan) of every kind of one whole "
+                     f"spare cluster, worst {worst:.1f} um at ({point[0]:.1f}, {point[1]:.2f}); {sampling}")
+    else:
+        print(f"INFO  spare reach: worst row point {worst:.1f} um (Manhattan) from every kind of its nearest whole spare cluster, "
+              f"at ({point[0]:.1f}, {point[1]:.2f}); {sampling}. Not a rule of {options.impl}, whose spares stand on a grid")
 
     # Scan chains
     chains = {}

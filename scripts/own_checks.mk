@@ -31,7 +31,7 @@ KIT_MODELS  := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: own-checks scan-check xcheck xcheck-rtl xcheck-netlist clock-check model-check antenna-check hold-report
+.PHONY: own-checks scan-check xcheck xcheck-rtl xcheck-netlist clock-check model-check antenna-check diode-check reset-report hold-report
 
 # Every check runs, and any failure fails the whole
 own-checks:
@@ -152,6 +152,37 @@ antenna-check:
 	fi; \
 	python3 scripts/antenna_table.py --deck $(ANTENNA_DECKS)/antenna.drc --report $$report --table $(CHECK_DIR)/antenna/antenna.txt \
 	    || { echo "antenna-check FAILED ($(CHECK_DIR)/antenna/antenna.txt)"; exit 1; }
+
+# A diode on each input port's own net
+DIODE_DEF ?= $(FINAL_DEF)
+
+diode-check:
+	@python3 scripts/check_port_diodes.py $(DIODE_DEF) || { echo "diode-check FAILED ($(DIODE_DEF))"; exit 1; }
+
+# Depth, insertion delay and recovery and removal slack of the synchronized
+# resets at slow and fast. Both corners read the routed folder's nominal
+# parasitics, as clock-check does.
+RESET_ODB    ?= $(FINAL_DIR)/cse_top.odb
+RESET_SPEF   ?= $(FINAL_DIR)/cse_top.spef
+RESET_PERIOD ?= 8.138
+
+reset-report:
+	@for file in $(RESET_ODB) $(RESET_SPEF); do \
+	    test -f $$file || { echo "reset-report FAILED: no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(CHECK_DIR)/reset
+	@rm -f $(CHECK_DIR)/reset/figures.txt
+	@failed=""; \
+	for corner in slow fast; do \
+	    RESET_CORNER=$$corner RESET_ODB=$(RESET_ODB) RESET_SPEF=$(RESET_SPEF) RESET_PERIOD=$(RESET_PERIOD) \
+	        timeout $(CHECK_TIMEOUT) $(PNR_RUN) scripts/reset_figures.tcl > $(CHECK_DIR)/reset/$$corner.log 2>&1 \
+	        && grep -q "^$$corner " $(CHECK_DIR)/reset/$$corner.log || failed="$$failed $$corner"; \
+	    grep -E '^Error|\[ERROR' $(CHECK_DIR)/reset/$$corner.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "reset-report FAILED:$$failed ($(CHECK_DIR)/reset)"; exit 1; fi; \
+	{ grep -E '^(# |corner )' $(CHECK_DIR)/reset/slow.log; \
+	  grep -hE '^(slow|fast) ' $(CHECK_DIR)/reset/slow.log $(CHECK_DIR)/reset/fast.log; } > $(CHECK_DIR)/reset/figures.txt; \
+	cat $(CHECK_DIR)/reset/figures.txt
 
 # Ten worst hold endpoints of each mode at the fast corner, one session a mode
 hold-report:
