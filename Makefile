@@ -472,19 +472,32 @@ check-floorplan: $(PLACED_DEF) $(CHAINS)
 	    --lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(SRAM).lef
 
 # Pictures of the placed and the routed layout
-picture: doc/layout_placed.png
-doc/layout_placed.png: $(PLACED_DEF) flow/picture.tcl
+PLACED_PICTURE ?= doc/layout_placed.png
+LAYOUT_PICTURE ?= doc/layout.png
+picture: $(PLACED_PICTURE)
+$(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(PLACED_DEF) PICTURE_OUT=$@ PICTURE_WIDTH=800 openroad -no_init -no_splash -exit flow/picture.tcl
-layout-picture: doc/layout.png
-doc/layout.png: $(FINAL_DEF) flow/picture.tcl
+layout-picture: $(LAYOUT_PICTURE)
+$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(FINAL_DEF) PICTURE_OUT=$@ PICTURE_WIDTH=600 openroad -no_init -no_splash -exit flow/picture.tcl
 
+# Revision A's flow and checks beside the compact's placement, its floorplan
+# check and sign-off's early check. Revision A's placed DEF must be release
+# 1.3's.
+.PHONY: ci-flow-a ci-flow-compact
 ci-flow:
+	$(MAKE) -j2 -O ci-flow-a ci-flow-compact
+ci-flow-a:
 	$(MAKE) place
+	$(MAKE) release-compare RELEASE_FILES=build/cse/place/
 	$(MAKE) timing
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
 	$(MAKE) early
+ci-flow-compact:
+	$(MAKE) compact-place
+	$(MAKE) compact-check-floorplan
+	$(MAKE) compact-early
 
 clean-flow:
 	rm -rf $(BUILD) $(BUILD)-eco $(BUILD)-revb
@@ -536,7 +549,8 @@ include eco/proofs.mk
 COMPACT_BUILD  := build/cse_compact
 COMPACT_DESIGN := $(COMPACT_BUILD)-revb/design.json
 COMPACT_VARS   := BUILD=$(COMPACT_BUILD) FLOW_IMPL=cse_compact DESIGN=$(COMPACT_DESIGN) \
-                  VIEW_PERIOD=8.138 VIEW_COMMITTED=views/compact
+                  VIEW_PERIOD=8.138 VIEW_COMMITTED=views/compact \
+                  PLACED_PICTURE=doc/layout_compact_placed.png LAYOUT_PICTURE=doc/layout_compact.png
 
 .PHONY: compact-src
 compact-src:
@@ -545,30 +559,67 @@ compact-src:
 compact-%: compact-src
 	$(MAKE) --no-print-directory $* $(COMPACT_VARS)
 
-# Whole sign-off of both revisions: every stage rebuilt from the sources to
-# the base's GDS and the ECO's, the two sign-off runs side by side, then
-# the project's own checks of both, the stepping field read by the patched
-# bench from both revisions' RTL and routed netlists, and the fast corner's
-# hold endpoints of the base on sign-off's own parasitics. All always run, and any failing
-# fails the target.
+# Whole sign-off of the three implementations: every stage rebuilt from the
+# sources to revision A's GDS, then revision B's ECO and the compact
+# derivative side by side, the three sign-off runs side by side, and then
+# beside each other the project's own checks of each: revision A's with its
+# fast-corner hold endpoints on sign-off's parasitics, revision B's, and
+# the compact's with its port diodes and reset trees. The stepping field is
+# read by the patched bench from the RTL and all three routed netlists, and
+# revisions A and B must be release 1.3's DEF and GDS byte for byte. All
+# always run, and any failing fails the target.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
+COMPACT_SIGNOFF_FLAGS ?=
+COMPACT_FINAL := $(COMPACT_BUILD)/final
+
+.PHONY: signoff-build-eco signoff-build-compact own-checks-a own-checks-b own-checks-compact stepping-netlist-compact
+signoff-build-eco:
+	$(MAKE) eco views-eco
+signoff-build-compact:
+	$(MAKE) compact-gds compact-views compact-stage-timing
+
+own-checks-a:
+	$(MAKE) own-checks CLOCK_SPEF=$(FINAL_DIR)/cse_top.spef CLOCK_DEF=$(FINAL_DEF) CLOCK_ODB=$(FINAL_DIR)/cse_top.odb
+	$(MAKE) hold-report HOLD_SPEF=build/signoff/cse/parasitics/fast_1p32V_m40C.spef
+	$(MAKE) reset-report
+own-checks-b:
+	$(MAKE) model-check-eco
+	$(MAKE) clock-check-eco
+	$(MAKE) scan-check SCAN_NETLIST=$(ECO_FINAL)/cse_top.v CHECK_DIR=$(ECO_BUILD)/checks
+	$(MAKE) antenna-check ANTENNA_GDS=$(ECO_GDS) CHECK_DIR=$(ECO_BUILD)/checks
+	$(MAKE) diode-check DIODE_DEF=$(ECO_DEF)
+own-checks-compact:
+	$(MAKE) compact-own-checks CLOCK_SPEF=$(COMPACT_FINAL)/cse_top.spef CLOCK_DEF=$(COMPACT_FINAL)/cse_top.def \
+	    CLOCK_ODB=$(COMPACT_FINAL)/cse_top.odb SCAN_NETLIST=$(COMPACT_FINAL)/cse_top.v
+	$(MAKE) compact-diode-check
+	$(MAKE) compact-reset-report
+
+# The compact's routed netlist reads stepping 1, as revision B's does
+stepping-netlist-compact:
+	$(MAKE) stepping-netlist-b STEPPING_B_NETLIST=$(COMPACT_FINAL)/cse_top.v STEPPING_DIR=build/stepping-compact
 
 signoff:
 	$(MAKE) clean-flow
+	$(MAKE) clean-flow BUILD=$(COMPACT_BUILD)
 	$(MAKE) gds views stage-timing
-	$(MAKE) eco views-eco
-	signoff run signoff/cse.toml -j 6 --out build/signoff/cse $(SIGNOFF_FLAGS) > build/signoff-cse.log 2>&1 & base=$$!; \
-	signoff run signoff/cse_eco.toml -j 6 --out build/signoff/cse-eco $(ECO_SIGNOFF_FLAGS) > build/signoff-cse-eco.log 2>&1; \
-	status=$$?; wait $$base || status=1; \
-	tail -n 3 build/signoff-cse.log build/signoff-cse-eco.log; \
-	$(MAKE) own-checks CLOCK_SPEF=$(FINAL_DIR)/cse_top.spef CLOCK_DEF=$(FINAL_DEF) CLOCK_ODB=$(FINAL_DIR)/cse_top.odb || status=1; \
-	$(MAKE) model-check-eco || status=1; \
-	$(MAKE) clock-check-eco || status=1; \
-	$(MAKE) scan-check SCAN_NETLIST=$(ECO_FINAL)/cse_top.v CHECK_DIR=$(ECO_BUILD)/checks || status=1; \
-	$(MAKE) antenna-check ANTENNA_GDS=$(ECO_GDS) CHECK_DIR=$(ECO_BUILD)/checks || status=1; \
-	$(MAKE) stepping-bench stepping-netlist || status=1; \
-	$(MAKE) hold-report HOLD_SPEF=build/signoff/cse/parasitics/fast_1p32V_m40C.spef || status=1; \
+	$(MAKE) -j2 signoff-build-eco signoff-build-compact
+	mkdir -p build/checks
+	signoff run signoff/cse.toml -j 5 --out build/signoff/cse $(SIGNOFF_FLAGS) > build/signoff-cse.log 2>&1 & base=$$!; \
+	signoff run signoff/cse_eco.toml -j 5 --out build/signoff/cse-eco $(ECO_SIGNOFF_FLAGS) > build/signoff-cse-eco.log 2>&1 & eco=$$!; \
+	signoff run signoff/cse_compact.toml -j 5 --out build/signoff/cse_compact $(COMPACT_SIGNOFF_FLAGS) > build/signoff-cse_compact.log 2>&1; \
+	status=$$?; wait $$base || status=1; wait $$eco || status=1; \
+	tail -n 3 build/signoff-cse.log build/signoff-cse-eco.log build/signoff-cse_compact.log; \
+	for group in a b compact; do \
+	    { $(MAKE) own-checks-$$group > build/checks/own-checks-$$group.log 2>&1; echo $$? > build/checks/own-checks-$$group.exit; } & \
+	done; \
+	wait; \
+	for group in a b compact; do \
+	    cat build/checks/own-checks-$$group.log; \
+	    test "$$(cat build/checks/own-checks-$$group.exit)" = 0 || { echo "own checks of $$group FAILED"; status=1; }; \
+	done; \
+	$(MAKE) stepping-bench stepping-netlist stepping-netlist-compact || status=1; \
+	$(MAKE) release-compare RELEASE_FILES=/final/ || status=1; \
 	exit $$status
 
 # Continuous integration: unit tests, the sign-off command's function checks,

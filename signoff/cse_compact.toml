@@ -2,12 +2,18 @@
 # outline, built for core_clk at 122.88 MHz from the first placement
 include = "signoff/cse_compact.limits.toml"
 name = "cse_compact"
-design = "build/cse_compact-revb/design.json"
+design = "$revb/design.json"
+
+# The build and the patched RTL and bench (make compact-src); -D build=...
+# and -D revb=... judge another build of the same settings
+[vars]
+build = "build/cse_compact"
+revb = "build/cse_compact-revb"
 
 [files]
-synth = "build/cse_compact/synth/cse_top.v"
-def = "build/cse_compact/final/cse_top.def"
-gds = "build/cse_compact/final/cse_top.gds"
+synth = "$build/synth/cse_top.v"
+def = "$build/final/cse_top.def"
+gds = "$build/final/cse_top.gds"
 
 # The kit's SRAM Liberty gives A_DOUT the 0.064 pF that the macro drives.
 [[macro]]
@@ -161,12 +167,12 @@ needs = ["build/cse_compact/synth/cse_top.v"]
 # Hand-off views, committed and confirmed against a fresh build
 [[rebuilt]]
 committed = "views/compact/cse_top.lef"
-built = "build/cse_compact/views/cse_top.lef"
+built = "$build/views/cse_top.lef"
 
 [[rebuilt]]
 committed = "views/compact/cse_top_*.lib"
-built = "build/cse_compact/views/cse_top_*.lib"
+built = "$build/views/cse_top_*.lib"
 
 [[rebuilt]]
 committed = "views/compact/cse_top.sdc"
-built = "build/cse_compact/views/cse_top.sdc"
+built = "$build/views/cse_top.sdc"
