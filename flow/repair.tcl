@@ -56,7 +56,7 @@ if {$port_diode_order eq "before_repair"} {
     place_port_diodes
 }
 
-repair_design -case_ports
+repair_design -case_ports {*}$repair_design_options
 
 if {$port_diode_order eq "after_repair"} {
     place_port_diodes

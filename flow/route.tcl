@@ -22,8 +22,24 @@ report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
 
-# Hold again on the global routes. Placement estimates left the long scan
-# input wires short of hold at the fast corner.
+# Slew and capacitance again on the global routes, where the implementation
+# asks for it, and setup after them, then hold. Placement estimates left the long scan input
+# wires short of hold at the fast corner.
+if {$route_repair_design} {
+    # scan_en is a constant in every mode, so repair would take its tree
+    # for constant nets and leave it alone. Sign-off still holds its pins to
+    # the slew limit in every mode, so the repair runs with scan_en free.
+    foreach mode {func shift capture} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    repair_design -case_ports {*}$repair_design_options
+    foreach {mode value} {func 0 shift 1 capture 0} {
+        set_mode $mode
+        set_case_analysis $value [get_ports scan_en]
+    }
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+}
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

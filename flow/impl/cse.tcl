@@ -51,3 +51,7 @@ set port_diode_order before_repair
 # The synchronized resets reach their flops through the repair step's
 # buffering, as released
 set reset_tree none
+
+# Design repair with the library's own limits, on placement estimates only
+set repair_design_options {}
+set route_repair_design 0

@@ -62,3 +62,16 @@ set reset_tree_roots {u_core_reset_sync u_rf_reset_sync}
 set reset_tree_fanout 8
 set reset_tree_leaf_buffer sg13g2_buf_4
 set reset_tree_buffer sg13g2_buf_8
+
+# A_CLK leads on global routes. The first compact build's routed leads came
+# out 0.03 to 0.11 ns below their estimates (bank 4 fell to 0.739 ns), more
+# than revision A's 0.01 to 0.05, because the west banks' clock branches
+# run past the crowded band mouths. The aim is raised to match.
+set sram_clock_aim {0.84 1.02}
+
+# Design repair with margins, and once more on the global routes. In the
+# first compact build eleven result words of the PSS engines, which detour
+# round the west column, reached 369 fF at sign-off's slow corner against
+# the library's 300 fF, where placement estimates had them below it.
+set repair_design_options {-cap_margin 20 -slew_margin 20}
+set route_repair_design 1
