@@ -50,7 +50,7 @@ STAGE_TIMING := $(CTS_DIR)/timing.rpt $(CTS_DIR)/repair_timing.rpt \
                 $(ROUTE_DIR)/timing_8.421.rpt $(ROUTE_DIR)/timing_8.138.rpt
 MODE_SDC   := constraints/cse_func.sdc constraints/cse_shift.sdc constraints/cse_capture.sdc
 
-.PHONY: all synth floorplan outline place timing equiv equiv-units early check-floorplan picture ci-flow clean-flow FORCE
+.PHONY: all synth floorplan outline place timing equiv equiv-units early check-floorplan check-floorplan-as-built picture ci-flow clean-flow FORCE
 .PHONY: equiv-base release-checksums release-compare setup-paths eco-guard clock-check-eco cts route final gds views views-commit views-eco views-eco-commit stage-timing layout-picture signoff eco eco-equiv
 
 all: place timing
@@ -466,10 +466,18 @@ formal:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_DEF) --out $(BUILD)/early
 
-# Floorplan and scan targets of the plan
-check-floorplan: $(PLACED_DEF) $(CHAINS)
+# Floorplan and scan targets of the plan. check-floorplan-as-built checks
+# the placed files as they stand and remakes nothing, for a fault that
+# damages the placed DEF in a copy of the build.
+define check_floorplan
 	python3 scripts/check_floorplan.py --impl $(FLOW_IMPL) --def $(PLACED_DEF) --chains $(CHAINS) --config flow/config.tcl --netlist $(NETLIST) \
 	    --lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/$(SRAM).lef
+endef
+check-floorplan: $(PLACED_DEF) $(CHAINS)
+	$(check_floorplan)
+check-floorplan-as-built:
+	@for file in $(PLACED_DEF) $(CHAINS) $(NETLIST); do test -f $$file || { echo "check-floorplan FAILED: no $$file"; exit 1; }; done
+	$(check_floorplan)
 
 # Pictures of the placed and the routed layout
 PLACED_PICTURE ?= doc/layout_placed.png

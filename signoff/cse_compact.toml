@@ -134,7 +134,7 @@ needs = ["build/cse_compact/synth/cse_top.v"]
 [[fault]]
 name = "spare_grid_missing_band"
 build = "python3 tests/faults/spare_grid_missing_band.py build/cse_compact/place/cse_top.def"
-command = "make compact-check-floorplan"
+command = "make compact-check-floorplan-as-built"
 says = "FAIL  spare reach"
 needs = ["build/cse_compact/place/cse_top.def", "build/cse_compact/place/scan_chains.txt", "build/cse_compact/synth/cse_top.v"]
 
