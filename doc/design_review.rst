@@ -7,7 +7,8 @@ finding below holds a failing case, and the plan and this specification carry
 the fix. The last column names the test or run that shows it. Findings R1 to
 R12 come from the first review and S1 to S6 from the second. V1 to V8 come
 from the review of the first full pass, on the layout of sign-off run 10,
-and Y1 to Y3 from the review of release 1.2.
+Y1 to Y3 from the review of release 1.2, and D1 to D4 and Z1 from the
+review of the compact derivative's plan and of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +240,61 @@ and Y1 to Y3 from the review of release 1.2.
      - Both sides pass through the same gating of ``A_DIN`` by the write
        strobe. ``cse_pss_accum`` now proves, three units stay undecided.
      - ``make equiv-base``; the SBY proofs of ``make formal``
+   * - D1
+     - With five macros in the west column and bands of about 170 um, the
+       column takes 1,497.0 um of the 1,504.44 um core, and only 7.4 um are
+       left for the 46 west pins and the front end behind them.
+     - medium
+     - The west pin stretch S is a term of the column budget: b is at most
+       (517.74 - S) / 3. The derivative reserves 150 um, and its bands come
+       to 120.96 um with S = 154.86 um.
+     - ``make compact-check-floorplan`` (46 west ports below bank 4's band,
+       stretch at least 115.92 um) and the global routes of run 28 with the
+       pins in place
+   * - D2
+     - Revision A's spare rule gives a 15 x 10 grid on the derivative whose
+       rows miss band 2, so banks 2 and 3 have no spare within about 510 um.
+     - medium
+     - Clusters along every band and a grid over the central region
+       (``flow/spares_bands.tcl``). The floorplan check holds every row
+       point within 250 um of a whole cluster.
+     - the spare-reach rule of ``make compact-check-floorplan`` (worst
+       220.2 um), which fails at 666.3 um with band 2's clusters taken out
+       (fault ``spare_grid_missing_band``)
+   * - D3
+     - Read as revision A's netlist, the derivative's CAPABILITY reads
+       0x000002 without an ECO, so the stepping test and equivalence with
+       the patched RTL fail at ``reg_value[4]``.
+     - medium
+     - The derivative synthesizes the patched RTL copy, the netlist of
+       revision B's proofs, and its outline check uses that netlist's area
+       (792,735 um² of cells, 64.76%).
+     - ``make stepping-netlist-compact`` (stepping 1 passes, 0 fails);
+       sign-off's equiv and rtl checks of ``cse_compact`` against the
+       patched RTL
+   * - D4
+     - The floorplan stage stops outside 50% to 54%, its band rule assumes
+       two four-macro columns, and the outline, halos and spares sit in the
+       shared configuration, so editing them changes the inputs of revision
+       A's byte-for-byte rebuild.
+     - medium
+     - The flow reads a configuration per implementation
+       (``flow/impl/cse.tcl``, ``flow/impl/cse_compact.tcl``). Revision A's
+       values are unchanged, and ``make release-compare`` checks its built
+       files against release 1.3's checksums.
+     - ``make ci-flow`` (revision A's placed DEF), ``make signoff``
+       (revision A's and B's routed DEF and GDS)
+   * - Z1
+     - Revision A's synchronized core reset reaches its flops through the
+       repair step's buffers in series: up to 37 after the test-mode
+       multiplexer (396 in all), and its worst recovery path
+       (``u_core_reset_sync.stage3`` to ``u_front_end/filter_q_pass``)
+       spends 5.3 ns between the synchronizer's output and the reset pin.
+       It meets (+2.108 ns at 8.421 ns), but nothing planned it.
+     - low
+     - The derivative gives each synchronized reset a planned buffer tree
+       (``flow/reset_tree.tcl``) of the same depth to every load. Revision A
+       keeps its chain as released, a known property in the integration
+       notes.
+     - ``make reset-report`` on revision A's and the derivative's routed
+       layouts

@@ -8,7 +8,7 @@ pairs of macros, and each pair shares a band of logic that opens onto the
 central region between the columns. The sample and test pins are on the
 west edge below the west column, and the three core_clk links are on the
 south edge. The outline was derived from the synthesized netlist at RTL
-freeze and is now fixed in ``flow/config.tcl``, so that spare cells or an
+freeze and is now fixed in ``flow/impl/cse.tcl``, so that spare cells or an
 ECO can't move it. ``flow/floorplan.tcl`` derives the bands and the macro
 places from that outline and finds the macros by their master and wrapper
 names.
@@ -415,3 +415,202 @@ Repair builds the buffer tree of ``scan_en``. ``build/cse/place/scan_chains.txt`
 lists every chain in shift order, for the shift simulation.
 ``scripts/check_floorplan.py`` traces each link pin to pin in the placed
 DEF.
+
+The compact derivative
+----------------------
+
+``cse_compact`` takes revision B's function (the patched RTL, stepping 1)
+onto a smaller outline for a cost-down chip. It is a layout of its own,
+built for core_clk at 8.138 ns from the first placement, and its settings
+are ``flow/impl/cse_compact.tcl``. Revision A's settings
+(``flow/impl/cse.tcl``) rebuild release 1.3 byte for byte, and ``make
+release-compare`` checks that against ``release/1.3.sha256``.
+
+Outline
+~~~~~~~
+
+The outline keeps the 1.5:1 shape and the PLL keep-out, which does not
+shrink with the block because the PLL and its guard ring keep their size.
+With the keep-out side K fixed at 563.22 um, the core is the smallest
+1.5:1 rectangle for which
+
+    A_synth / (1.5 H² - K²) = 0.65
+
+rounded to whole rows and sites. The die adds 10.08 um across and
+11.34 um down, half of revision A's margins, and a die-area ceiling of
+3,436,400 um² holds it in the locked limits.
+
+================================= =========================================
+Quantity                          Value
+================================= =========================================
+synthesized cells (patched RTL)   792,735 um²
+macros                            1,200,819 um²
+core H x W                        1,504.44 x 2,256.96 um (398 rows, 4,702 sites)
+keep-out side                     563.22 um
+starting utilization (plan)       64.76%
+utilisation_pct (whole core)      58.7%
+die                               2,267.04 x 1,515.78 um, 3,436,335 um²
+================================= =========================================
+
+The core's corner must lie on the site and row grid counted from the
+die's origin, so the margins are split unevenly: 5.28 um west and
+4.80 um east, 7.56 um (two rows) south and 3.78 um north. The south edge
+keeps the larger margin because most pins are there. The floorplan stage
+stops when a netlist starts outside 63% to 67%.
+
+Columns and bands
+~~~~~~~~~~~~~~~~~
+
+Two four-macro columns no longer fit. Below the keep-out there are
+941.22 um, and four macros with two bands of 90 um and their gaps need
+965.4 um. The five PSS banks therefore stand in the west column, which
+also keeps all accumulator traffic on one side, and the SSS bank and the
+two PBCH rings stand in the east column below the keep-out.
+
+======== =================== ============ ===================================
+Column   Macro, from the top Orientation  Pins face
+======== =================== ============ ===================================
+west     u_pss_bank0         R0           band 1, south
+west     u_pss_bank1         MX           band 1, north
+west     u_pss_bank2         R0           band 2, south
+west     u_pss_bank3         MX           band 2, north
+west     u_pss_bank4         R0           band 3, south, above the pin stretch
+east     u_sss_bank          R0           band 4, south
+east     u_pbch_ring0        R0           band 5, south
+east     u_pbch_ring1        MX           band 5, north
+======== =================== ============ ===================================
+
+The 46 west pins (the sample port and rf_clk, the test pins and the 16
+scan ports) need a stretch S of their own below the west column, at
+2.52 um a pin about 116 um. With a 10 um gap at the top and 10 um between
+the pairs, the west column needs
+
+    10 + 5 × 191.34 + 20 + 3b + S ≤ 1,504.44
+
+so b is at most (517.74 - S) / 3. We reserve S = 150 um, and b rounds
+down to 120.96 um (32 rows), which leaves S = 154.86 um. Band 3 opens
+onto the pin stretch, so engine 4 and the front end share 276 um below
+bank 4. In the east column each band fills the room below the keep-out:
+
+    10 + 3 × 191.34 + 2b ≤ 941.22
+
+gives 177.66 um (47 rows), and the column ends 1.9 um above the core's
+south edge. The central region between the columns is 687.68 um wide.
+Rows are cut 10 um from the macros' short edges and 20 um from their long
+edges, as in revision A.
+
+Pins
+~~~~
+
+=========================================== ===== ====================================== ======================
+Ports                                       Edge  Stretch                                Placed (run 29f)
+=========================================== ===== ====================================== ======================
+scan_in, scan_out (added by scan insertion) west  from 20 um above the core, 2.52 um     y 27.7 to 65.5 um
+scan_clk, test_mode, scan_en                west  64 to 74 um above the core             y 79.4 to 81.1 um
+rf_clk, rf_rst_n, smp_valid, smp_i, smp_q   west  78 to 148 um above the core            y 86.1 to 155.0 um
+st_valid, st_data, st_ready                 south 25% to 38% of the core width           x 830.9 to 862.6 um
+core_clk, core_rst_n, re_valid, re_data,    south 44% to 56% of the core width           x 998.9 to 1,153.4 um
+re_ready
+sb_valid, sb_data, sb_ready                 south 60% of the width to 20 um short of     x 1,359.8 to 1,456.8 um
+                                                  the east column
+=========================================== ===== ====================================== ======================
+
+The stretches are heights above the core's south edge (y = 7.56 um) and
+shares of the core width from its west edge. The pin placer packs each
+group toward its cells within the stretch.
+
+The floorplan check holds all 46 west ports below bank 4's band and the
+stretch to at least 46 x 2.52 um (design review D1).
+
+Spare cells
+~~~~~~~~~~~
+
+Revision A's rule, the coarsest 1.5:1 grid with 1% of the cell area,
+would give a 15 x 10 grid here whose rows miss band 2 altogether, so
+banks 2 and 3 would have no spare within about 510 um (D2). The compact
+therefore puts one line of clusters along the middle row of every band
+(and of the strip below bank 4), close enough along x that the band's
+outer rows stay in reach, and a grid over the central region
+(``flow/spares_bands.tcl``). Any row point still farther than the reach
+then gets a cluster of its own, and the central grid is refined until the
+clusters hold 1% of the cell area. The clusters are the same as revision
+A's (14 cells, ten kinds and four ties).
+
+=============================== =============================================
+Item                            Value
+=============================== =============================================
+clusters                        72: 5 band strips, a 5 x 10 central grid, 4 for reach
+spare cells                     1,008, of which 72 flops
+area                            12,280 um², 1.25% of the cells
+worst reach                     220.2 um (Manhattan) from a row point to every kind of one cluster
+=============================== =============================================
+
+The floorplan check (``make compact-check-floorplan``) fails when any
+row point is more than 250 um, Manhattan, from a whole cluster. With the
+clusters of band 2 taken out (``tests/faults/spare_grid_missing_band.py``)
+the worst point is 666.3 um away and the check fails.
+
+Density and routing
+~~~~~~~~~~~~~~~~~~~
+
+The placed cells fill 60.0% of the compact's rows and the routed ones
+63.2%, against 39.7% and 41.6% in revision A (``scripts/row_density.py``,
+filler cells left out; runs 28a and 29f). Every floorplan idea was judged
+at placement by the global route estimate and the placed timing, and the
+record of runs 28 and 29 gives each trial. The overflow of the first
+placement lay in two places: along the 5.28 um strip between the west
+column and the die edge, where the PSS engines' result words pass the
+macros on their way to the result select in band 2, and at the mouth of
+band 2. Shorter row halos, a density cap on the west bands, exclusive
+regions for the engines and routability-driven placement all made it
+worse or barely moved it, so the plan's floorplan stands.
+
+The router then cleared both places. On run 29f's global routes 1,427
+edges are over their adjusted capacity by 2,871 tracks, but every one of
+them still has free tracks, and the detailed route ended with no
+violation. What the density did cost was on the long nets. The result
+words that detour round the west column reached 369 fF at sign-off's slow
+corner against the library's 300 fF, so the compact repairs design with
+20% margins on slew and capacitance, and again on the global routes with a
+setup repair after it. That second repair runs with ``scan_en`` free,
+because each mode holds ``scan_en`` constant and repair would otherwise
+take its tree for constant nets, which sign-off still holds to the slew
+limit.
+
+The SRAM clock leads are set on global routes as in revision A, but the
+west banks' branches run past the crowded band mouths, and the first
+build's routed leads came out 0.03 to 0.11 ns below their estimates (bank
+4 at 0.739 ns). The compact aims at 0.84 to 1.02 ns, and its routed leads
+are 0.783 to 0.984 ns at slow (run 29f, ``make clock-check``).
+
+Port diodes and reset trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact places its port diodes after the repair that buffers the
+ports held by case analysis, so every input's own net carries its diode,
+``test_mode``'s included (83 of 83, ``make compact-diode-check``), and
+its abstract gives every input pin 2.0154 um² of diffusion.
+
+Each synchronized reset gets a planned buffer tree at placement, before
+the timing-driven placement and repair (``flow/reset_tree.tcl``). The
+loads of the reset net behind the test-mode multiplexer are halved by
+place, along the wider side of their spread, into groups of at most
+eight, each driven by a buffer at its centre, and the buffers are grouped
+the same way until one is left. Leaf buffers are ``sg13g2_buf_4`` and the
+others ``sg13g2_buf_8``. The tree's buffers and nets are dont_touch, so
+neither repair nor the timing-driven placement strings buffers into it,
+and only the wire from the multiplexer to the root buffer stays open to
+repair. The port reset (stage 2 and stage 3 into the multiplexer of
+``port_rst_n``) reaches three flops only and gets no tree.
+
+================== ====== ======= ======= =================================
+Reset              Loads  Depth   Buffers Built by
+================== ====== ======= ======= =================================
+core, compact      1,636  4       236     ``flow/reset_tree.tcl``
+rf, compact        13     2       3       ``flow/reset_tree.tcl``
+core, revision A   1,636  5 to 37 396     the repair steps, as released
+================== ====== ======= ======= =================================
+
+Depth counts the buffers between the multiplexer's output and a load.
+The integration notes give the insertion delay and the recovery and
+removal slack at both corners.

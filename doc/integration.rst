@@ -335,6 +335,68 @@ from revision A's. Revision B keeps core_clk's setup uncertainty at
 0.253 ns, the figure of revision A, which is more than 3% of its own
 period.
 
+The compact derivative
+----------------------
+
+``cse_compact`` is a third implementation for a cost-down chip: revision
+B's function (CAPABILITY reads 0x000012, stepping 1) on a layout of its
+own, built for core_clk at 8.138 ns with no ECO. Its ports, their
+function and budgets, the modes, the scan plan and the keep-out for the
+PLL are the same as revision A's. The outline, the pin places, the feed
+points and the timing models differ, and its hand-off views are in
+``views/compact/`` (``make compact-views`` and ``make
+compact-views-commit``), signed off by ``signoff/cse_compact.toml``.
+
+========================== ====================================== ======================================
+Item                       Revisions A and B                      cse_compact
+========================== ====================================== ======================================
+die                        2,543.52 x 1,704.78 um (4,336,142 um²) 2,267.04 x 1,515.78 um (3,436,335 um²)
+core inset, west and east  10.08 and 10.08 um                     5.28 and 4.80 um
+core inset, south, north   11.34 and 11.34 um                     7.56 and 3.78 um
+keep-out                   563.22 um square, north-east corner    the same
+core_clk                   8.421 ns (A), 8.138 ns (B)             8.138 ns
+========================== ====================================== ======================================
+
+Pins
+~~~~
+
+All 46 west pins sit below the west column, between 27.6 and 155.6 um
+above the die's south edge: the 16 scan ports lowest, then scan_clk,
+test_mode and scan_en, then the sample port with rf_clk and rf_rst_n.
+The south links keep their order (status, RE link with core_clk and
+core_rst_n, soft bits), between x = 569.5 and 1,457.4 um. The pin table of
+``doc/floorplan.rst`` gives each group's stretch. Every signal pin is on
+Metal2 (south) or Metal3 (west), as in the revisions.
+
+Supply and feed points
+~~~~~~~~~~~~~~~~~~~~~~
+
+VDD and VSS enter on 30 TopMetal1 straps each, 5.0 um wide at a pitch of
+75.6 um, the first VDD strap centred at x = 61.98 um and the first VSS
+strap at x = 24.18 um. They run from y = 7 um to 1,512 um, and the eight
+VDD and seven VSS straps east of x = 1,700 um stop at y = 947.1 um, below
+the keep-out. With the chip's TopMetal2 straps at the same 300 um pitch as
+for the revisions, there are 134 feed points on VDD and 136 on VSS
+(``[power]`` of ``signoff/cse_compact.toml``, from ``flow/feed_points.py``).
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each synchronized reset of the derivative reaches its flops through a
+buffer tree that the placement stage plans (``flow/reset_tree.tcl``): the
+loads are split by place into groups of at most eight, each driven by a
+buffer at its centre, level by level, so every flop is the same number of
+buffers from the synchronizer. Repair leaves the tree alone. ``make
+compact-reset-report`` gives its figures from the routed layout, with the
+routed folder's nominal parasitics at each corner.
+
+Revision A's synchronized core reset instead reaches its 1,632 reset pins
+through the repair step's buffers in series, up to 37 of them after the
+test-mode multiplexer (396 buffers in all), and spends up to 5.3 ns between
+the synchronizer and a reset pin at slow. It meets recovery with +2.108 ns
+at 8.421 ns, and it stays as released, a known property of revisions A and
+B (design review Z1).
+
 Metal fill and density
 ----------------------
 

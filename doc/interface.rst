@@ -149,7 +149,7 @@ Read-only registers (a config beat to them gives BAD_CONFIG):
 Address Name              Value
 ======= ================= ========================================================================
 0x10    CAPABILITY        bits 3 to 0: correlator lanes (CORR_LANES); bits 7 to 4: stepping, 0 on revision A (118.75 MHz),
-                          1 on revision B (122.88 MHz); bits 23 to 8: 0
+                          1 on revision B and the compact derivative (122.88 MHz); bits 23 to 8: 0
 0x11    PSS_SAMPLE_CYCLES tap cycles of the last 0.96 Msps sample in the correlator, 0 after reset
 0x12    PBCH_FOLD_CYCLES  ring-port cycles of the last folded copy (four symbols), 0 before the first
 0x13    STATE             bit 0 PSS running, bit 1 SSS running, bit 2 PBCH running
@@ -158,8 +158,11 @@ Address Name              Value
 A READ of any other address returns 0, and a config beat to any other address is ignored.
 
 The stepping field tells software which revision it runs on: revision A
-returns 0x000002 for CAPABILITY and revision B 0x000012 (with CORR_LANES = 2).
-Only revision B may run core_clk at 122.88 MHz. RESET_DONE carries
+returns 0x000002 for CAPABILITY, and revision B and the compact derivative
+(``cse_compact``) return 0x000012 (with CORR_LANES = 2). The derivative
+has revision B's function on a layout of its own, so it reads stepping 1
+from its first build. Only the implementations that read stepping 1 may
+run core_clk at 122.88 MHz. RESET_DONE carries
 CORR_LANES alone, with bits 23 to 4 at 0, on both revisions.
 
 Status packets

@@ -46,6 +46,11 @@ stepping-      the same on both revisions' routed netlists                 ``STE
 netlist                                                                    ``STEPPING_B_NETLIST``
 formal         the read-modify-write engine with its SRAM wrapper and the  ``tests/formal/port``, ``tests/formal/corr``
                correlator against release 1.1 (SBY), with a mutant each
+diode-check    every input port's own net carries an antenna diode         ``DIODE_DEF``, ``build/cse/final/cse_top.def``
+reset-report   each synchronized reset's loads, buffer depth, insertion    ``RESET_ODB``, ``build/cse/final/cse_top.odb``;
+               delay and worst recovery and removal slack, slow and fast   ``RESET_SPEF``, ``build/cse/final/cse_top.spef``
+release-       built files against release 1.3's checksums                 ``RELEASE_FILES``, ``/place/``
+compare        (``release/1.3.sha256``)
 ============== =========================================================== ====================================
 
 Logs go to ``build/cse/checks/`` (``CHECK_DIR``). Once the layout is
@@ -62,6 +67,23 @@ the stricter antenna deck on its GDS, with logs in
 checks of revision A, and then both stepping checks. The stepping checks
 are described in the verification document (*The stepping field of
 revision B*).
+
+The compact derivative runs the same checks on its own build, each as
+``make compact-<target>`` (logs in ``build/cse_compact/checks/``), and
+``make signoff`` runs them side by side with revision A's and B's: the own
+checks on its routed layout, ``diode-check``, ``reset-report`` and the
+stepping check of its routed netlist (``make stepping-netlist-compact``).
+``diode-check`` fails on revision A's released DEF, where ``test_mode``'s
+diode sits behind a buffer (82 of 83 ports), and passes on revision B's and
+the derivative's. ``tests/faults/port_diode_missing.py`` takes one diode
+off a DEF for the derivative's sign-off fault. ``reset-report`` is a report
+for revisions A and B and a check of the derivative's planned trees: it
+fails when it cannot find a reset net, time a recovery check on every reset
+pin, or read the layout and parasitics. ``release-compare`` fails when a
+file differs from its released checksum or when no file of the list
+matches (both seen with a changed checksum and a pattern that matched
+nothing). CI compares revision A's placed DEF, and ``make signoff`` both
+revisions' routed DEF and GDS.
 
 Scan shift
 ----------

@@ -403,7 +403,14 @@ revision A RTL, routed netlist       0           pass
 revision A RTL, routed netlist       1           fail: CAPABILITY stepping is 0
 revision B RTL, routed netlist       1           pass
 revision B RTL, routed netlist       0           fail: CAPABILITY stepping is 1
+cse_compact routed netlist           1           pass
+cse_compact routed netlist           0           fail: CAPABILITY stepping is 1
 ==================================== =========== =====================================
+
+The compact derivative synthesizes the same patched RTL, so its RTL is
+revision B's. ``make stepping-netlist-compact`` runs the last two rows on
+its routed netlist, and sign-off's bench, equiv and rtl checks of
+``cse_compact`` read the patched design, bench and synthesis.
 
 The patched bench with ``+stepping=0`` passed all twelve runs on revision
 A's RTL with logs equal, line for line, to the locked bench's. The unit
