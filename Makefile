@@ -583,9 +583,12 @@ COMPACT_FINAL := $(COMPACT_BUILD)/final
 
 .PHONY: signoff-build-eco signoff-build-compact own-checks-a own-checks-b own-checks-compact stepping-netlist-compact
 signoff-build-eco:
-	$(MAKE) eco views-eco
+	$(MAKE) eco
+	$(MAKE) views-eco
 signoff-build-compact:
-	$(MAKE) compact-gds compact-views compact-stage-timing
+	$(MAKE) compact-gds
+	$(MAKE) compact-views
+	$(MAKE) compact-stage-timing
 
 own-checks-a:
 	$(MAKE) own-checks CLOCK_SPEF=$(FINAL_DIR)/cse_top.spef CLOCK_DEF=$(FINAL_DEF) CLOCK_ODB=$(FINAL_DIR)/cse_top.odb
