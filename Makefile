@@ -528,7 +528,7 @@ setup-paths:
 RELEASE_RUN ?= the working tree
 release-checksums:
 	python3 scripts/release_checksums.py "$(RELEASE_RUN)" A=$(FINAL_DIR),$(VIEW_DIR) \
-	    B=$(ECO_FINAL),$(ECO_BUILD)/views > doc/release_checksums.rst.part
+	    B=$(ECO_FINAL),$(ECO_BUILD)/views cse_compact=$(COMPACT_FINAL),$(COMPACT_BUILD)/views > doc/release_checksums.rst.part
 	mv doc/release_checksums.rst.part doc/release_checksums.rst
 
 # Revisions A and B rebuilt byte for byte: the files of release 1.3 that
