@@ -217,14 +217,20 @@ corner's own extraction (``cse_top_slow.spef``, say) is taken as it is.
 
 The models carry the clock insertion delay at their clock pins
 (``min_clock_tree_path`` and ``max_clock_tree_path``), which the chip's
-tree must allow for. At zero input slew they are:
+tree must allow for. For a rising edge at zero input slew, read from the
+first entry of each table in the committed Liberty files, they are (in ns):
 
-======== ================= ================= =================
-Clock    Slow              Typical           Fast
-======== ================= ================= =================
-core_clk 1.091 to 2.133 ns 0.684 to 1.323 ns 0.457 to 0.871 ns
-rf_clk   0.993 to 1.027 ns 0.622 to 0.648 ns 0.416 to 0.435 ns
-======== ================= ================= =================
+==================== ======== ============== ============== ==============
+Implementation       Clock    Slow           Typical        Fast
+==================== ======== ============== ============== ==============
+revisions A and B    core_clk 1.303 to 2.312 0.817 to 1.445 0.536 to 0.947
+revisions A and B    rf_clk   0.864 to 0.909 0.535 to 0.573 0.354 to 0.381
+cse_compact          core_clk 1.137 to 2.178 0.707 to 1.354 0.464 to 0.875
+cse_compact          rf_clk   0.884 to 0.930 0.555 to 0.586 0.374 to 0.395
+==================== ======== ============== ============== ==============
+
+The falling-edge tables differ from these by up to 0.12 ns. Revisions A and B have
+the same figures because the ECO touched no clock net.
 
 The earliest core_clk sinks are the SRAM clock pins, which the tree feeds
 up to 1 ns ahead of the flops. These figures carry no derate. The delay
@@ -386,9 +392,29 @@ Each synchronized reset of the derivative reaches its flops through a
 buffer tree that the placement stage plans (``flow/reset_tree.tcl``): the
 loads are split by place into groups of at most eight, each driven by a
 buffer at its centre, level by level, so every flop is the same number of
-buffers from the synchronizer. Repair leaves the tree alone. ``make
-compact-reset-report`` gives its figures from the routed layout, with the
-routed folder's nominal parasitics at each corner.
+buffers from the synchronizer. Repair leaves the tree alone. The figures
+of the routed layout (run 31, ``make compact-reset-report``,
+the final layout's nominal parasitics with each corner's libraries;
+insertion delays from the synchronizer's output to its loads, slack the
+worst over the loads, in ns):
+
+====== ================== ===== ===== ======= ============== ======== =======
+Corner Synchronizer       Loads Depth Buffers Insertion      Recovery Removal
+====== ================== ===== ===== ======= ============== ======== =======
+slow   u_core_reset_sync  1,636 4     236     1.077 to 1.369 +5.725   +1.295
+fast   u_core_reset_sync  1,636 4     236     0.464 to 0.620 +6.976   +0.506
+slow   u_rf_reset_sync    13    2     3       0.518 to 0.547 +30.440  +0.853
+fast   u_rf_reset_sync    13    2     3       0.216 to 0.230 +31.109  +0.320
+====== ================== ===== ===== ======= ============== ======== =======
+
+The core reset tree's root net is ``_0670_`` and the rf reset's
+``_0671_``; 1,632 of the first's loads and 12 of the second's are reset
+pins, and 4 and 1 are other pins. Sign-off's slack check of run 31c, with
+its parasitics scaled per corner, reads recovery +5.568 ns at slow and
+removal +0.322 ns at fast for the same trees. On the global routes of run
+29f the repair step warned that switching neighbours could move one tree
+net (``reset_tree_0_l4_0000_net``) by 0.70 of the supply. No check of the
+project or of sign-off judges crosstalk, so that stands as an open point.
 
 Revision A's synchronized core reset instead reaches its 1,632 reset pins
 through the repair step's buffers in series, up to 37 of them after the
@@ -396,6 +422,19 @@ test-mode multiplexer (396 buffers in all), and spends up to 5.3 ns between
 the synchronizer and a reset pin at slow. It meets recovery with +2.108 ns
 at 8.421 ns, and it stays as released, a known property of revisions A and
 B (design review Z1).
+
+Power, drop and spares
+~~~~~~~~~~~~~~~~~~~~~~
+
+At the workload run (typical corner, core_clk at 8.138 ns) the derivative
+draws 14.19 mW: clock network 5.39, sequential 5.32, combinational 1.95
+and macros 1.53 mW, against revision B's 14.40 mW. The static drop from
+the feed points above is 0.521 mV (0.043%) on VDD and 0.445 mV (0.037%)
+on VSS (sign-off run 31c). It carries 72 spare clusters of revision A's
+kind (1,008 cells, 72 of them flops), named ``spare_`` with their place,
+tied and open as in the revisions (*Spare cells and later changes*); the
+floorplan notes give the grid. CAPABILITY reads 0x000012, as on
+revision B, and the interface document gives the stepping field.
 
 Metal fill and density
 ----------------------

@@ -168,7 +168,7 @@ Checksums
 Revision A's seven files have the sizes and checksums of release 1.2's
 table (``release_checksums_1_2.rst``) line for line.
 
-.. include:: release_checksums.rst
+.. include:: release_checksums_1_3.rst
 
 Open
 ~~~~

@@ -103,3 +103,100 @@ pins hang on the tree of ``scan_en``, which every mode holds constant, so
 repair treats those nets as constants. ``-case_ports`` (29e) did not
 change that (nine pins at 2.59 ns). Run 29f frees ``scan_en`` for that
 repair only, and sign-off's electrical check passed 28 of 28.
+
+Run 30: sign-off of run 29f
+---------------------------
+
+Run 30 was ``signoff run signoff/cse_compact.toml --record`` on run 29f's
+build, without ``--release``, so the kit's extra DRC rules ran (3 of 3
+items, no marker). It passed 30 checks, among them LVS, ``equiv`` and
+``rtl`` against the patched RTL, ``electrical`` (28 of 28) and ``ir``,
+with 14.19 mW at the workload run, setup +0.907 ns at 8.138 ns and hold
++0.065 ns, and it recorded those figures (``runs/signoff.csv``). It failed
+on one fault, ``spare_grid_missing_band``: in sign-off's copy of the
+project the placed databases are left out, so the floorplan check that
+the fault ran rebuilt the placement and overwrote the damaged DEF, and the
+damage went unseen. The fault now runs the check on the placed files as
+they stand (``make check-floorplan-as-built``), which fails the spare
+reach at 666.3 um on the damaged DEF and passes on the intact one. The
+views in ``views/compact/`` and the pictures ``doc/layout_compact.png``
+and ``doc/layout_compact_placed.png`` are from this build.
+
+Run 31: release run of all three implementations
+------------------------------------------------
+
+Run 31 rebuilt everything from a clean checkout of commit 7833286 beside
+the locked limits, with ``make signoff SIGNOFF_FLAGS=--release
+ECO_SIGNOFF_FLAGS=--release COMPACT_SIGNOFF_FLAGS=--release``, in 86 min
+43 s on 15 cores, and exited 0:
+
+=========== ================================================ ====================================================
+Run         Sign-off                                         Verdict
+=========== ================================================ ====================================================
+31 (A)      ``signoff run signoff/cse.toml --release``       **SIGNOFF PASS**, 32 passed; not applicable: frozen,
+                                                             levels
+31 (B)      ``signoff run signoff/cse_eco.toml --release``   **SIGNOFF PASS**, 33 passed (frozen 6 of 6); not
+                                                             applicable: levels
+31c         ``signoff run signoff/cse_compact.toml           **SIGNOFF PASS**, 32 passed; not applicable: frozen,
+            --release``                                      levels
+=========== ================================================ ====================================================
+
+``make release-compare RELEASE_FILES=/final/`` found revision A's DEF and
+GDS (ae53bd53…, a46aa0da…) and revision B's (60154cd8…, 5c90401a…) equal
+to release 1.3's. ``cse_compact``'s DEF (869c8674…) and GDS (327fd457…)
+are run 29f's byte for byte, so run 30's figures hold for it, and
+sign-off read the same figures again. The last lines of 31c::
+
+    PASS  ir           2 of 2 items passed, 2083 s
+            note: static, with ideal supplies: VDD at the 134 points of power.sources; VSS at the 136 points of power.sources
+    PASS  rtl          7 of 7 items passed, 2509 s
+            note: not a full proof: 180 of 31630 compare points rest on 20000 random cycles (u_front_end.inner[11], u_front_end.inner[12], u_front_end.inner[13] and 177 more)
+    PASS  mutants      2 of 2 items passed, 2561 s
+    PASS  faults       7 of 7 items passed, 75 s
+    figures: ... synth_cells=42329 die_area_um2=3.4363e+06 ... power_mw=14.19 period_ns=8.138 setup_slack_ns=0.90717 hold_slack_ns=0.064759 ...
+    SIGNOFF PASS cse_compact: 32 passed; not applicable: frozen, levels
+
+Worst slack per mode of 31c, from sign-off's slack check (ns):
+
+=========================== =========== ======================================================================
+Check                       Slack       Path
+=========================== =========== ======================================================================
+func setup, slow            +0.907      ``u_front_end/filter_q_pass`` to ``u_front_end/inner[20]``
+func hold, fast             +0.093      ``g_engine[4].u_rmw.sram_wdata[25]`` to ``u_pss_bank4`` A_DIN[25]
+func recovery, slow         +5.568      ``u_core_reset_sync.stage3`` to ``g_engine[4].u_rmw.add_use_result``
+func removal, fast          +0.322      ``u_rf_reset_sync.stage3`` to ``u_sample_cdc/write_bin[2]``
+shift and capture setup,    +8.267      ``scan_lockup_0`` to ``u_sample_cdc/sample_i[7]`` SCD
+slow
+shift and capture hold,     +0.065      port ``smp_q[9]`` to ``u_sample_cdc/port_q[9]``
+fast
+capture removal, fast       +0.102      port ``rf_rst_n`` to ``u_rf_reset_sync.stage2``
+=========================== =========== ======================================================================
+
+Power at the workload run (typical corner): 14.19 mW, of which clock
+network 5.39, sequential 5.32, combinational 1.95 and macros 1.53 mW.
+Static drop: 0.521 mV (0.043%) on VDD at ``clkbuf_0__0666_`` and 0.445 mV
+(0.037%) on VSS. Mutants: 27 of 30 and 17 of 20 caught.
+
+The own checks of ``make signoff`` passed on all three: on
+``cse_compact`` scan shift through the eight chains, the four-state runs
+(539 cycles, no unknown control output), the SRAM clock leads (0.783 to
+0.984 ns at slow, 0.338 to 0.420 ns at fast), 735 model arcs within
+tolerance at each corner, the stricter antenna deck (0 items), the port
+diodes (83 of 83 input ports) and the patched bench on the routed netlist
+(stepping 1 passes, stepping 0 stops on the stepping). The reset report
+of the same run:
+
+====== ================== ===== ====== ======= ======= ============ ========= ========
+Corner Synchronizer       Loads Depth  Buffers Latest  Earliest     Recovery  Removal
+====== ================== ===== ====== ======= ======= ============ ========= ========
+slow   u_core_reset_sync  1,636 4      236     1.369   1.077        +5.725    +1.295
+fast   u_core_reset_sync  1,636 4      236     0.620   0.464        +6.976    +0.506
+slow   u_rf_reset_sync    13    2      3       0.547   0.518        +30.440   +0.853
+fast   u_rf_reset_sync    13    2      3       0.230   0.216        +31.109   +0.320
+====== ================== ===== ====== ======= ======= ============ ========= ========
+
+Latest and earliest are the insertion delays in ns from the synchronizer's
+output to its loads; recovery and removal are the worst over those loads,
+from the final layout's nominal parasitics with each corner's libraries
+(``make compact-reset-report``), so they differ slightly from sign-off's
+figures above, which scale the parasitics per corner.
