@@ -2,11 +2,123 @@ Figurine-CSE release notes
 ==========================
 
 The block ``cse_top`` is delivered in two revisions from one routed
-database: revision A with core_clk at 8.421 ns (118.75 MHz) and revision B
+database and, from release 1.4, a compact derivative of its own layout: revision A with core_clk at 8.421 ns (118.75 MHz) and revision B
 at 8.138 ns (122.88 MHz), made by the ECO of *Revision B: the 122.88 MHz
 stepping*. Each release below names the commit and the runs that its
 figures come from.
 
+
+Release 1.4
+-----------
+
+Release 1.4 adds a third implementation, ``cse_compact``: revision B's
+function (CAPABILITY 0x000012) on a layout of its own, built for core_clk
+at 8.138 ns from the first placement, on a die of 2,267.04 x 1,515.78 um
+(3,436,335 um², 21% less than the revisions') with the same PLL keep-out.
+Revisions A and B are release 1.3's, byte for byte.
+
+What changed
+~~~~~~~~~~~~
+
+- The flow takes its outline, keep-out, utilization band, macro columns,
+  bands, pins, spares, diode order and reset distribution from a file per
+  implementation (``flow/impl/cse.tcl``, ``flow/impl/cse_compact.tcl``).
+  Revision A's file rebuilds release 1.3 byte for byte, and ``make
+  release-compare`` checks the DEF and GDS of both revisions against
+  ``release/1.3.sha256`` (CI: revision A's placed DEF).
+- ``cse_compact``: five PSS banks in the west column above a pin stretch,
+  the SSS bank and the PBCH rings in the east column below the keep-out
+  (floorplan notes, *The compact derivative*); 64.76% starting
+  utilization by the plan's definition; 72 spare clusters along the bands
+  and over the central region, every row point within 220.2 um; port
+  diodes after the repair that buffers the ports (83 of 83 input nets,
+  ``test_mode`` included); planned buffer trees for both synchronized
+  resets; SRAM clock aim 0.84 to 1.02 ns; design repair with 20% margins,
+  again on the global routes with ``scan_en`` free.
+- New own checks: the port diode check, the floorplan check with spare
+  reach per implementation, the reset report, the stepping bench on the
+  compact's routed netlist. New faults: compact outline and utilization,
+  a spare grid that misses a band, a port without its diode.
+- ``make signoff`` builds and signs off all three implementations and
+  fails if revision A or B differs from release 1.3. CI also places
+  ``cse_compact`` and runs its early sign-off and floorplan check.
+- The integration notes' table of the timing models' clock insertion gave
+  figures of an earlier build; it now gives those of the committed views
+  of all three implementations.
+
+The build and the verdicts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs 28 and 29 chose and closed the compact's layout, run 30 signed it off
+with the figures recorded, and run 31 rebuilt all three implementations
+from a clean checkout of commit 7833286 beside the locked limits, with
+``make signoff SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release
+COMPACT_SIGNOFF_FLAGS=--release``, in 86 minutes, exit 0 (*Runs 28 to 31*
+in ``runs/``):
+
+=========== ================================================ ====================================================
+Build       Sign-off run                                     Verdict
+=========== ================================================ ====================================================
+A           run 31, ``signoff/cse.toml --release``           **SIGNOFF PASS**, 32 passed; not applicable: frozen,
+                                                             levels
+B           run 31, ``signoff/cse_eco.toml --release``       **SIGNOFF PASS**, 33 passed (frozen 6 of 6); not
+                                                             applicable: levels
+cse_compact run 31c, ``signoff/cse_compact.toml --release``  **SIGNOFF PASS**, 32 passed; not applicable: frozen,
+                                                             levels
+=========== ================================================ ====================================================
+
+Revision A's DEF and GDS (ae53bd53…, a46aa0da…) and revision B's
+(60154cd8…, 5c90401a…) equal release 1.3's (``make release-compare``).
+``cse_compact``'s DEF (869c8674…) and GDS (327fd457…) equal run 29f's.
+The own checks passed on all three; on ``cse_compact``: eight scan
+chains, the four-state runs (539 cycles), SRAM leads 0.783 to 0.984 ns at
+slow, 735 model arcs at each corner, the stricter antenna deck 0 items,
+83 of 83 port diodes, and the patched bench on its routed netlist.
+
+Figures of cse_compact
+~~~~~~~~~~~~~~~~~~~~~~
+
+From sign-off run 31c and the own checks of run 31, except where a run is
+named. Slack is in ns, setup at slow and hold at fast.
+
+=================================== ==========================================================
+Figure                              cse_compact (core_clk 8.138 ns)
+=================================== ==========================================================
+func setup / hold                   +0.907 / +0.093
+shift and capture setup / hold      +8.267 / +0.065
+recovery (slow) / removal (fast)    +5.568 / +0.102 (capture, ``rf_rst_n``); func +0.322
+power, workload                     14.19 mW (revision B: 14.40 mW)
+static drop                         0.521 mV (0.043%) VDD, 0.445 mV (0.037%) VSS
+row density                         60.0% placed, 63.2% routed (run 29f; revision A 39.7%, 41.6%)
+global route, run 29f               1,427 edges over adjusted capacity by 2,871 tracks, each
+                                    with free tracks; detailed route 0 violations
+cells                               42,329 synthesized; 53,860 placed instances with 1,008
+                                    spare cells, 239 reset tree buffers, 83 port diodes and
+                                    8 SRAMs (run 29f)
+reset trees                         core: 1,636 loads, depth 4, 236 buffers, insertion 1.077
+                                    to 1.369 slow; rf: 13 loads, depth 2, 3 buffers
+mutants, main bench                 27 of 30, 17 of 20
+=================================== ==========================================================
+
+Checksums
+~~~~~~~~~
+
+.. include:: release_checksums.rst
+
+Open
+~~~~
+
+- Sign-off's rtl check rests 180 of 31,630 compare points of the compact
+  on random cycles, as for the revisions.
+- The repair step warned that switching neighbours could move the reset
+  tree net ``reset_tree_0_l4_0000_net`` by 0.70 of the supply; nothing
+  here judges crosstalk.
+- The compact's global routes keep edges over their adjusted capacity
+  (never over their real one), so any change in the crowded bands should
+  be judged at global route first.
+- Revision A keeps ``test_mode`` without a port diode and its core reset
+  chain (design review Z1), as released.
+- Everything open in release 1.3 stays open (below).
 
 Release 1.3
 -----------
