@@ -51,9 +51,8 @@ A sample is taken on each rising edge of ``rf_clk`` with ``smp_valid`` at 1.
 The modem sends one sample every 16 cycles of ``rf_clk`` (1.92 Msps).
 Closer samples are not supported, because with two correlator lanes a
 decimated sample keeps the correlator busy for 97 of the 123.7 core cycles
-between decimated samples at 118.75 MHz. A sample in the first rf_clk cycle
-after ``rf_rst_n`` rises is accepted. Samples are ignored while either reset is active, and while no PSS
-search is running.
+between decimated samples at 118.75 MHz. Samples are ignored while either
+reset is active, and while no PSS search is running.
 
 RE link
 -------
@@ -192,6 +191,8 @@ SSS_RESULT payload beat: ``[31:24]`` group 0 to 167, ``[23]`` subframe
 hypothesis (1 when the modem's subframe 0 is really subframe 5), ``[22:20]``
 frequency hypothesis 0 to 4 (phase step -2 to +2), ``[15:0]`` metric.
 
+Header and payload bits that are not named above are 0.
+
 Error codes:
 
 ==== ========== ========================================================================
@@ -225,14 +226,18 @@ Resets
 four core_clk cycles with the clock running. The port flops fall first
 (``re_ready``, ``st_valid`` and ``sb_valid`` are low from the second edge),
 and the logic behind them is cleared one edge later, so no beat is ever
-transferred into or out of logic in reset. After release, the first status
-packet is RESET_DONE, and the modem must flush its decoder input on it,
-because a stream may have been cut.
+transferred into or out of logic in reset. The block leaves reset on the
+third core_clk edge after ``core_rst_n`` rises, and on the fourth
+``re_ready`` rises and the RESET_DONE header is offered on the status link.
+RESET_DONE is the first status packet after the reset, and the modem must
+flush its decoder input on it, because a stream may have been cut.
 
 ``rf_rst_n`` clears the sample side at once. The core sees it, synchronized,
 as a sample gap: a running PSS search stops with error SAMPLE_GAP and sends no
 PSS_RESULT, and the next START_PSS runs normally. Other units continue. A
-sample in the first rf_clk cycle after ``rf_rst_n`` rises is accepted.
+sample in the first rf_clk cycle after ``rf_rst_n`` rises is taken into the
+sample FIFO. A search started after the core has seen the reset end may
+begin with that sample or a later one.
 
 An ABORT never cuts a soft-bit stream short: a stream that has started is
 completed to 240 beats with zero LLRs.

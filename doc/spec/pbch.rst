@@ -134,8 +134,9 @@ Port count
 ~~~~~~~~~~
 
 ``ports_mode`` 1, 2 and 3 fix one, two and four ports. In automatic mode the
-count is decided at the end of the first core symbol 1 after ``start`` and
-holds until the next ``start``. With h_p = a + jb the energy is
+count is decided at the end of the first core symbol 1 after ``start``,
+before the REs of that copy are equalized, and holds until the next
+``start``. With h_p = a + jb the energy is
 
   E_p = a (a >>> 2) + b (b >>> 2)
 
@@ -220,17 +221,23 @@ or folds, a stream on either ring waits between beats.
 ``beat_ready`` is low from the end of a symbol until its burst is done. In
 the unit test this took 504 cycles after core symbol 1 with two or four
 ports (404 with one port) and about 110 cycles after core symbols 2 and 3.
-The equalizer has two multipliers and takes a pair of data REs every eight
-cycles with two or four ports and every four with one port, so the unit
-takes one RE every four (or two) cycles in core symbols 2 and 3. REs of core
-symbols 0 and 1 only go to the rings and can come every cycle.
+In core symbols 2 and 3 the unit takes one RE every four cycles with two
+or four ports and every three with one port. The equalizer has two
+multipliers and takes a pair of data REs every eight cycles with two or four
+ports and every four with one port. With one port the rate is set instead by
+the combiner, which holds at most three LLR words between the equalizer's
+input and the row write into the ring, and so takes a pair every six cycles.
+REs of core symbols 0 and 1 only go to the rings and can come every cycle.
 
-``fold_cycles`` gives the cycles of the last complete copy, counted per
-burst from the cycle in which the first update is accepted to the cycle in
-which the last one is, plus two, and summed over the bursts from the one
-with core symbol 1 to the one with core symbol 3. It is updated at the end of
-every burst of core symbol 3 and is 240 when every burst runs back to back.
-A copy whose core symbol 0 was discarded folds 24 words fewer and gives 192.
+``fold_cycles`` gives the cycles of the last complete copy. A burst counts
+from the cycle in which its first update is accepted to the cycle in which
+the last one is, plus two. A burst of core symbol 1 starts the sum and every
+other burst adds to it. At the end of every burst of core symbol 3 the
+register takes the sum, and the sum is cleared then and at ``start``. The
+register reads 240 when every burst runs back to back. A copy whose core
+symbol 0 was discarded folds 24 words fewer and gives 192, and a copy of
+core symbols 2 and 3 alone (``start`` followed by those two symbols of one
+target) gives 144.
 
 Frames and streams
 ~~~~~~~~~~~~~~~~~~

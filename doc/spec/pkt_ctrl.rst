@@ -314,16 +314,16 @@ flop by ``rst_n``, except the buffer entries, the beat data and the read
 value, which their valid bits qualify. The table counts core_clk edges from
 the fall of ``core_rst_n`` (edge 1 is the first one after it).
 
-====================== ==================================================================
-Edge                   Packet control
-====================== ==================================================================
-1                      no change
-2                      ``port_rst_n`` falls, ``re_ready`` and ``st_valid`` low
-3                      ``rst_n`` falls, every other flop cleared
-release edge r         both resets rise
-r + 1                  ``re_ready`` rises, the RESET_DONE header is loaded
-r + 2                  earliest transfer on either link
-====================== ==================================================================
+=============================================== ==================================================================
+Edge                                            Packet control
+=============================================== ==================================================================
+1                                               no change
+2                                               ``port_rst_n`` falls, ``re_ready`` and ``st_valid`` low
+3                                               ``rst_n`` falls, every other flop cleared
+r, the third edge after ``core_rst_n`` rises    both resets rise
+r + 1                                           ``re_ready`` rises, the RESET_DONE header is loaded
+r + 2                                           earliest transfer on either link
+=============================================== ==================================================================
 
 A packet cut by the reset is never completed, and a beat taken at edge 2 is
 lost with the rest of the logic state. After the reset the parser has no

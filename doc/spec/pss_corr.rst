@@ -93,11 +93,11 @@ CORR_LANES  Rounds Tap cycles Segments each lane reads       Busy cycles a sampl
 =========== ====== ========== ============================== ====================
 
 A sample keeps the delay line busy for one shift cycle and its tap cycles.
-Decimated samples are 123.7 core cycles apart at 118.75 MHz for the nominal
-16 rf_clk cycles per input sample, and 61.8 core cycles apart at the fastest
-input that the interface allows (8 rf_clk cycles per sample). Every lane
-count keeps up with the nominal rate, and four or more lanes also keep up
-with the fastest one.
+Decimated samples are 123.7 core cycles apart at 118.75 MHz with the 16
+rf_clk cycles per input sample that the interface supports, and every lane
+count keeps up with them. Four or more lanes would also keep up with input
+samples 8 rf_clk cycles apart (decimated samples 61.8 core cycles apart).
+That is a margin of the design, and the interface does not allow it.
 
 Delay line
 ~~~~~~~~~~
@@ -133,11 +133,10 @@ correlator is proved equal to release 1.1's at its outputs
 A new sample is kept in an incoming register. When the line is idle, the
 sample is shifted in and the tap cycles start in the next cycle, so the
 correlator accepts a sample while it still works on the previous one and
-starts it after the last tap cycle. With four or more lanes this never
-happens at the interface's rates, because the tap cycles end before the next
-sample arrives. With two or three lanes a single early sample waits, but a
-steady input at the fastest rate is not supported, and a sample that
-arrives while another waits replaces it.
+starts it after the last tap cycle. At the supported spacing this never
+happens with any lane count, because the tap cycles end before the next
+sample arrives. Only samples closer than the interface allows can wait, and
+a sample that arrives while another waits replaces it.
 
 Pipeline
 ~~~~~~~~

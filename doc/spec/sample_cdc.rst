@@ -55,11 +55,13 @@ clocks.
 FIFO depth
 ~~~~~~~~~~
 
-The modem sends one sample every 16 rf_clk cycles, and never closer than 8.
-A written entry is read at most five core_clk cycles later, which is under
-45 ns at 118.75 MHz against 260 ns for 8 rf_clk cycles. The FIFO therefore
+The modem sends one sample every 16 rf_clk cycles (521 ns), the only
+spacing that the interface supports. A written entry is read at most five
+core_clk cycles later, which is under 45 ns at 118.75 MHz. The FIFO therefore
 holds at most one sample and never fills, so it has no full flag and the
-read pointer does not cross back. The eight entries leave the data path a
+read pointer does not cross back. This holds with samples as close as 8
+rf_clk cycles (260 ns), which is a margin of the design and not a spacing
+that the interface allows. The eight entries leave the data path a
 full seven samples between a write and the next write of the same entry.
 
 Resets
@@ -107,6 +109,12 @@ write stage on the fourth edge, which is the first one out of reset, and is
 written then. A sample taken on any earlier edge reaches the write stage
 while the write side is still in reset and is dropped. The chain and the
 reset synchronizer must keep the same length.
+
+The core drops that first sample too unless a PSS search is running when it
+is read. A START_PSS while the core still sees the rf reset stops with
+SAMPLE_GAP, so only a START_PSS in a window of at most one core cycle, whose
+place depends on the rf_clk phase, starts a search that begins with this
+sample.
 
 Crossings
 ~~~~~~~~~

@@ -52,10 +52,13 @@ n = index - 5 (n = 0 to 30 below DC, 31 to 61 above). I is
 * An SSS symbol (type 2) of subframe 0 or 5 is written to the bank, and its
   subframe is kept as the observation's label. It counts as stored once its
   RE 71 has been taken. An SSS symbol of another subframe is dropped.
-* A second SSS symbol before a PSS symbol replaces the first.
+* A second SSS symbol of subframe 0 or 5 before a PSS symbol replaces the
+  first from its header on, so if it is cut short no SSS symbol is stored.
 * A PSS symbol (type 1) that comes while an SSS symbol is stored is written
   to the bank too, and when its RE 71 has been taken the pair is one
-  observation. A PSS symbol with no stored SSS symbol is dropped.
+  observation. The observation uses up the SSS symbol, so a second PSS
+  symbol after it is dropped. A PSS symbol with no stored SSS symbol is
+  dropped.
 * Once 2 x ``frames`` observations have been taken, later symbols are dropped.
   So are all symbols while the unit is not running, and the rest of a symbol
   that was under way at ``start``.
