@@ -18,7 +18,7 @@ top_supply_layer = "TopMetal1"
 name = ["core_clk"]
 modes = ["func"]
 period_ns = 8.138
-uncertainty_ns = [0.05, 0.244]
+uncertainty_ns = [0.05, 0.245]
 
 [[timing.clock]]
 name = ["rf_clk"]
@@ -79,3 +79,9 @@ max = 3436400
 [[goal]]
 figure = "power_mw"
 max = 14.40
+
+# memory test: March C- with solid and checkerboard backgrounds, 20 x 512
+# macro cycles and the pipeline, from the synchronized start to done
+[[goal]]
+figure = "bench_mbist_cycles"
+max = 10400
