@@ -351,7 +351,9 @@ function and budgets, the modes, the scan plan and the keep-out for the
 PLL are the same as revision A's. The outline, the pin places, the feed
 points and the timing models differ, and its hand-off views are in
 ``views/compact/`` (``make compact-views`` and ``make
-compact-views-commit``), signed off by ``signoff/cse_compact.toml``.
+compact-views-commit``) and judged by ``signoff/cse_compact.toml``. It
+meets every locked limit except the memory-test goal, which waits for the
+memory test and is listed in ``signoff/pending`` (run 32, SIGNOFF OPEN).
 
 ========================== ====================================== ======================================
 Item                       Revisions A and B                      cse_compact

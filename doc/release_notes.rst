@@ -7,6 +7,17 @@ at 8.138 ns (122.88 MHz), made by the ECO of *Revision B: the 122.88 MHz
 stepping*. Each release below names the commit and the runs that its
 figures come from.
 
+Current status
+--------------
+
+Revisions A and B are signed off as released in 1.4. ``cse_compact`` is
+not signed off: its locked limits now also hold the memory-test goal
+(``bench_mbist_cycles``, at most 10,400 cycles), and the memory test is
+not built yet. On release 1.4's compact layout, rebuilt byte for byte,
+``signoff run signoff/cse_compact.toml`` gave SIGNOFF OPEN, 31 passed,
+open goals (run 32). Every locked limit is met except that goal, which
+stands in ``signoff/pending``.
+
 
 Release 1.4
 -----------

@@ -56,6 +56,7 @@ Run Stage reached                           WNS (ns)        TNS (ns) Hold (ns) O
 30  whole sign-off of 29f, figures recorded (+0.907)        (0)      +0.065    routed                        0       2,251,300
 31  release 1.4: release runs of A and B    +1.068 (+0.785) 0 (0)    +0.074    routed                        0       2,245,503
 31c release 1.4: release run of cse_compact (+0.907)        (0)      +0.065    routed                        0       2,251,300
+32  cse_compact, new limits, SIGNOFF OPEN   (+0.907)        (0)      +0.065    routed                        0       2,251,300
 === ======================================= =============== ======== ========= ============================= ======= ==========
 
 Each run that decided something has its own record: bring-up of the flow
@@ -156,3 +157,8 @@ checkout of commit 7833286 (31 for revisions A and B, 31c for
 ``cse_compact``): revisions A and B came out byte for byte as release
 1.3's and ``cse_compact`` as run 29f's, and all three gave SIGNOFF PASS.
 They share a record.
+
+Run 32 rebuilt ``cse_compact`` byte for byte and signed it off against
+its new locked limits, which add the memory test's goal: SIGNOFF OPEN,
+with that goal alone open (*Run 32: cse_compact against its new locked
+limits*).
